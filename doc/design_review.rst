@@ -1,0 +1,131 @@
+Design review
+=============
+
+The plan was reviewed before any design work by engineers who had no part in it and who had only the requirements
+and the plan. They worked concrete cases through it by hand and reported only faults they could show. Rows R1 to
+R13 come from that review. Rows S1 to S4 come from a second review of the changes made to the plan afterwards. Each
+row names the bench run or flow run that covers it.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 35 9 31 20
+
+   * - id
+     - failing case
+     - severity
+     - fix, or reason for none
+     - covered by
+   * - R1
+     - With ``vis_valid`` at 0 through reset, the gate in front of the queue's write pointer never opens, so the
+       pointer is never cleared and ``vis_ready`` is unknown after reset. From a random start the queue replays
+       stale packets.
+     - serious
+     - Every clock gate in front of a group that holds reset state is also opened by the reset.
+     - test=reset_random, test=reset_traffic
+   * - R2
+     - In a reset of the block alone during a plane load, the sender's four writes are dropped and four start-up
+       credits are then taken as their credits, so visibilities read words that were never written.
+     - serious
+     - New output ``load_ready``, 0 in reset. The sender holds its count at 4 and sends nothing while it is 0, and
+       resends writes not credited when it fell. No start-up credits.
+     - test=reset_load
+   * - R3
+     - At w = w\ :sub:`7` with P\ :sub:`6` = -1000 and P\ :sub:`7` = +1000, clamping to the pair (6, 7) with
+       f = 255 gives 992 instead of 1000.
+     - serious
+     - At or above w\ :sub:`7` the pair is (7, 6) with f = 0, so the result is plane 7 exactly.
+     - test=edges, test=model_vectors
+   * - R4
+     - Registering every tile input behind its pin would put a scan flop on ``scan_en``, which then changes during
+       shift and breaks the chains.
+     - moderate
+     - ``clk``, ``scan_en`` and ``scan_in`` are not registered.
+     - scan shift simulation through every chain of the tile
+   * - R5
+     - Gaussian w with planes at uniform spacing over +-3 sigma puts more than half of the visibilities on one bank,
+       about 4.5 cycles a visibility instead of 4.
+     - serious
+     - The eight plane positions and seven inverse spacings are configured one by one, so the host can use
+       equal-count positions. Rows outside the patch and rows of a zero-weight plane skip the bank. The rate is
+       stated as max(16/LANES, 8q).
+     - test=workload, test=gaussian_uniform
+   * - R6
+     - A sequencer two cycles away from its bank's arbiter cannot request ahead of its tile, and two tiles on one
+       plane pair then collide in the same phase every round, about 4.13 cycles a visibility.
+     - serious
+     - All sequencers and arbiters in one controller at mid-spine. Fixed-length address and row pipelines, several
+       rows in flight against the row buffer's free entries.
+     - test=workload, test=crowded
+   * - R7
+     - At LANES = 2 the last row spends two more cycles in the lanes, which takes the planned tile pipeline to 15
+       cycles against the limit of 16.
+     - moderate
+     - The latency is stated for each LANES value, and at LANES = 2 the lane's final add merges into the row-sum
+       tree.
+     - dgr_tile_tb
+   * - R8
+     - A table entry whose tap magnitudes add to more than 1.0 saturates the row and plane sums, and the model
+       saturates the same way, so bit-exact tests alone cannot show it.
+     - moderate
+     - Tables must be normalized, and the model reports every entry that is not. Saturation is tested with
+       over-range tables on purpose.
+     - test=saturation, dgr_tile_tb
+   * - R9
+     - A batch crowded into one plane pair is served by two banks, 8 cycles a visibility. Banking by row across the
+       planes was proposed.
+     - serious
+     - No change. Each plane must stay in its own two SRAMs, and this is the known crossbar risk. The host avoids it
+       with the configurable plane positions, and the rate rule states it.
+     - test=crowded
+   * - R10
+     - The aligners and tile selects alone are about 20,000 cells (ASAP7 has no multiplexer wider than two inputs),
+       and the registers about 9,000, against a top estimate of 20,000.
+     - moderate
+     - The top is planned at 35,000 cells and the figure is taken from the first synthesis.
+     - synthesis cell count
+   * - R11
+     - SRAM read, aligner, up to 500 um of spine and the 8:1 select in one cycle leave between +129 and -13 ps at SS.
+     - moderate
+     - Bank output register after each aligner, and row buffers of at least three entries for the longer round
+       trip.
+     - placed timing at SS
+   * - R12
+     - 2,048 bank-bus wires and the descriptor bus cross every cut between tiles and fill about 70% of the M5 and M7
+       tracks of a 100 um spine before any local wiring.
+     - moderate
+     - Spine of about 130 um with the buses interleaved over M3, M5 and M7, the descriptor bus over the tiles on M7,
+       die about 390 x 600 um.
+     - global-route congestion map
+   * - R13
+     - The SRAMs' typical-only view asks 50 ps of hold on every input. With SRAM clocks balanced to the registers
+       about 4,500 inputs miss hold at FF by 20 to 25 ps, about 9,000 delay cells.
+     - moderate
+     - SRAM clock pins on their own branch, about 60 ps ahead of the registers, with the bank address registers
+       beside the SRAMs.
+     - hold at FF after the tree
+   * - S1
+     - A stream sorted by w puts every window of eight visibilities on one plane pair, so one bank gives 64 rows a
+       window and the block runs at 8 cycles a visibility, although the rate stated over a whole batch promised 4.
+     - moderate
+     - The rate rule is stated over any window of eight consecutive visibilities, and the host interleaves the w
+       intervals. A sorted stream is stated to run at 8.
+     - test=crowded
+   * - S2
+     - A Q8.16 inverse spacing is too coarse for wide intervals. With w\ :sub:`6` = 3200 and w\ :sub:`7` = 12000
+       cells the raw inverse 7.45 becomes 7, and w = 11999 cells gets f = 240 instead of 255.
+     - serious
+     - The inverse is widened to Q8.28, which keeps f within one step of the exact fraction for any spacing.
+     - test=edges, test=model_vectors
+   * - S3
+     - The load credit left when a write was taken from the FIFO, before its SRAM write. A visibility sent right after
+       the credit could read the old word.
+     - serious
+     - The credit pulse follows the SRAM write edge.
+     - test=plane_load, test=reset_load
+   * - S4
+     - A lower half of entry 5 followed by an upper half of entry 6, or of the other table, wrote entry 6 from halves
+       of two different entries.
+     - serious
+     - One pending register for the lower half with its table and index. An upper half writes only on a match,
+       otherwise it is dropped, and it clears the register either way. Reset clears it too.
+     - test=config_midstream, test=model_vectors

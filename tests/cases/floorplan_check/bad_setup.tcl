@@ -1,0 +1,4 @@
+# Deliberately bad settings for the floorplan check's self-test: signals up to M7 and a denser core
+source flow/$::env(LEVEL)/setup.tcl
+set route_layers {M2 M7}
+set core_utilization 0.70
