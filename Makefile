@@ -1,0 +1,142 @@
+LEVEL ?= dgr_tile
+THREADS ?= 8
+YOSYS_THREADS ?= 4
+FLOW_HOME ?= /opt/orfs/flow
+export LEVEL THREADS YOSYS_THREADS FLOW_HOME
+
+SHELL := bash
+.SHELLFLAGS := -eo pipefail -c
+.DELETE_ON_ERROR:
+.SUFFIXES:
+
+BUILD := build/$(LEVEL)
+STAMP := $(BUILD)/.stamp
+LOGS := $(BUILD)/logs
+KIT := build/kit/lib
+KIT_LIB_DIR := $(FLOW_HOME)/platforms/asap7/lib/NLDM
+
+OPENROAD := openroad -exit -no_init -threads $(THREADS)
+YOSYS := TMPDIR=/tmp yosys -q
+
+# KIT COPIES
+# Yosys and ABC read plain Liberty, so the gzipped kit files are unpacked once
+KIT_ZIPPED := $(filter-out %250407.lib.gz,$(wildcard $(KIT_LIB_DIR)/asap7sc7p5t_*_nldm_*.lib.gz))
+KIT_COPIES := $(patsubst $(KIT_LIB_DIR)/%.lib.gz,$(KIT)/%.lib,$(KIT_ZIPPED))
+
+$(KIT)/%.lib: $(KIT_LIB_DIR)/%.lib.gz
+	@mkdir -p $(KIT)
+	gunzip -c $< > $@
+
+kit: $(KIT_COPIES)
+
+# STAGE INPUTS
+# A stage is redone when the content of its inputs changes. Each stamp is rewritten only when the
+# hash of its files and settings changes, so a fresh checkout with new dates rebuilds nothing.
+LIBRARY := $(sort $(wildcard flow/lib/*.tcl flow/lib/*.py))
+SETUP := flow/$(LEVEL)/setup.tcl
+MODES := $(sort $(wildcard constraints/$(LEVEL)_*.sdc))
+SCAN := $(sort $(wildcard flow/scan/*.tcl))
+
+INPUTS_synth := $(sort $(wildcard rtl/*.sv)) $(sort $(wildcard flow/synth/*)) flow/lib/kit.tcl $(SETUP)
+INPUTS_floorplan := flow/stages/2_floorplan.tcl $(LIBRARY) $(SETUP) flow/$(LEVEL)/floorplan.tcl $(MODES) $(SCAN)
+INPUTS_place := flow/stages/3_place.tcl $(LIBRARY) $(SETUP) $(MODES) $(SCAN)
+INPUTS_cts := flow/stages/4_cts.tcl $(LIBRARY) $(SETUP) flow/$(LEVEL)/clock.tcl $(MODES)
+INPUTS_route := flow/stages/5_route.tcl $(LIBRARY) $(SETUP) $(MODES)
+INPUTS_final := flow/stages/6_final.tcl $(LIBRARY) $(SETUP) $(MODES)
+INPUTS_abstract := flow/stages/7_abstract.tcl $(LIBRARY) $(SETUP) $(MODES)
+INPUTS_eco := flow/stages/8_eco.tcl $(LIBRARY) $(SETUP) flow/$(LEVEL)/eco.tcl $(MODES)
+
+SETTINGS := LEVEL=$(LEVEL) THREADS=$(THREADS) FLOW_HOME=$(FLOW_HOME)
+
+$(STAMP)/%.sha: FORCE
+	@mkdir -p $(STAMP)
+	@python3 flow/lib/stamp.py $@ $(INPUTS_$*) -- $(SETTINGS)
+
+FORCE:
+
+# HARDENED BLOCKS
+# The top reads the tile's abstract, so its floorplan follows the tile's views
+TILE_VIEWS := build/dgr_tile/dgr_tile.lef build/dgr_tile/dgr_tile_slow.lib build/dgr_tile/dgr_tile_fast.lib build/dgr_tile/dgr_tile_typical.lib
+BLOCKS_dgr_tile :=
+BLOCKS_dgr_top := $(TILE_VIEWS)
+
+ifneq ($(LEVEL),dgr_tile)
+$(TILE_VIEWS) &:
+	$(MAKE) LEVEL=dgr_tile abstract
+endif
+
+# STAGES
+define run_openroad
+	@mkdir -p $(LOGS) $(BUILD)/reports
+	@echo "$(LEVEL) $(1)"
+	$(OPENROAD) flow/stages/$(1).tcl > $(LOGS)/$(1).log 2>&1 || { tail -n 40 $(LOGS)/$(1).log; exit 1; }
+endef
+
+$(BUILD)/1_synth.v: $(STAMP)/synth.sha $(KIT_COPIES)
+	@mkdir -p $(LOGS) $(BUILD)/reports
+	@echo "$(LEVEL) 1_synth"
+	$(YOSYS) -l $(LOGS)/1_synth.log -c flow/synth/synth.tcl > /dev/null || { tail -n 40 $(LOGS)/1_synth.log; exit 1; }
+
+$(BUILD)/2_floorplan.odb: $(STAMP)/floorplan.sha $(BUILD)/1_synth.v $(BLOCKS_$(LEVEL))
+	$(call run_openroad,2_floorplan)
+
+$(BUILD)/3_place.odb: $(STAMP)/place.sha $(BUILD)/2_floorplan.odb
+	$(call run_openroad,3_place)
+
+$(BUILD)/4_cts.odb: $(STAMP)/cts.sha $(BUILD)/3_place.odb
+	$(call run_openroad,4_cts)
+
+$(BUILD)/5_route.odb: $(STAMP)/route.sha $(BUILD)/4_cts.odb
+	$(call run_openroad,5_route)
+
+$(BUILD)/6_final.odb $(BUILD)/6_final.gds &: $(STAMP)/final.sha $(BUILD)/5_route.odb
+	$(call run_openroad,6_final)
+
+$(BUILD)/$(LEVEL).lef $(BUILD)/$(LEVEL)_slow.lib $(BUILD)/$(LEVEL)_fast.lib $(BUILD)/$(LEVEL)_typical.lib &: $(STAMP)/abstract.sha $(BUILD)/6_final.odb
+	$(call run_openroad,7_abstract)
+
+$(BUILD)/8_eco.odb: $(STAMP)/eco.sha $(BUILD)/6_final.odb
+	$(call run_openroad,8_eco)
+
+synth: $(BUILD)/1_synth.v
+floorplan: $(BUILD)/2_floorplan.odb
+place: $(BUILD)/3_place.odb
+cts: $(BUILD)/4_cts.odb
+route: $(BUILD)/5_route.odb
+final: $(BUILD)/6_final.odb
+abstract: $(BUILD)/$(LEVEL).lef
+eco: $(BUILD)/8_eco.odb
+
+# NAMED TARGETS
+tile-%:
+	$(MAKE) LEVEL=dgr_tile $*
+
+top-%:
+	$(MAKE) LEVEL=dgr_top $*
+
+# CHECKS
+# The floorplan and scan check holds a placed database to the targets, and its self-test needs it
+# to fail on a known bad case
+CHECK := openroad -exit -no_init -threads 1 flow/check/floorplan_check.tcl 2>&1 | tee $(BUILD)/reports/floorplan_check.txt
+SELFTEST := python3 flow/check/selftest.py $(LEVEL)
+
+check: $(BUILD)/3_place.odb
+	$(CHECK)
+
+check-selftest: $(BUILD)/3_place.odb
+	$(SELFTEST)
+
+# CI
+# Synthesis, floorplan and placement of the tile. The stage scripts stop on an unconstrained
+# endpoint, a constraint that matches nothing, an illegal macro and an unconnected supply pin.
+ci-tile:
+	$(MAKE) LEVEL=dgr_tile ci-place
+
+ci-place: $(BUILD)/3_place.odb
+	$(CHECK)
+	$(SELFTEST)
+
+clean-level:
+	rm -rf $(BUILD)
+
+.PHONY: kit synth floorplan place cts route final abstract eco check check-selftest ci-tile ci-place clean-level FORCE
