@@ -14,19 +14,19 @@ module dgr_tile_select (
   output logic [2:0]        arrival_index
 );
 
-  logic            middle_valid;
-  logic [2:0]      middle_bank;
-  logic [7:0]      middle_mask;
-  logic            middle_plane;
-  logic [2:0]      middle_index;
-  logic            late_valid;
-  logic [2:0]      late_bank;
-  logic [7:0]      late_mask;
-  logic            late_plane;
-  logic [2:0]      late_index;
-  logic [7:0]      select_bank;          // one-hot
-  logic [7:0]      select_mask;          // zero when no row arrives
-  logic [7:0][7:0] select;               // [bank][sample]
+  logic              middle_valid;
+  logic [2:0]        middle_bank;
+  logic [7:0]        middle_mask;
+  logic              middle_plane;
+  logic [2:0]        middle_index;
+  logic              late_valid;
+  logic [2:0]        late_bank;
+  logic [7:0]        late_mask;
+  logic              late_plane;
+  logic [2:0]        late_index;
+  logic [7:0]        select_bank;        // one-hot
+  logic [7:0]        select_mask;        // zero when no row arrives
+  logic [7:0][255:0] selected;
 
   // RETURN PIPELINE
 
@@ -61,17 +61,13 @@ module dgr_tile_select (
   // BANK SELECT
 
   // Samples outside the patch and whole zero rows are zeroed here, through the mask
-  always_comb begin
-    for (int b = 0; b < 8; b++)
-      for (int j = 0; j < 8; j++)
-        select[b][j] = select_bank[b] & select_mask[j];
+  for (genvar b = 0; b < 8; b++) begin : bank_term
+    for (genvar j = 0; j < 8; j++) begin : sample_term
+      assign selected[b][32*j +: 32] = bank_row[b][32*j +: 32] & {32{select_bank[b] & select_mask[j]}};
+    end
   end
 
-  always_comb begin
-    arrival_row = '0;
-    for (int b = 0; b < 8; b++)
-      for (int j = 0; j < 8; j++)
-        arrival_row[32*j +: 32] = arrival_row[32*j +: 32] | (bank_row[b][32*j +: 32] & {32{select[b][j]}});
-  end
+  assign arrival_row = selected[0] | selected[1] | selected[2] | selected[3]
+                     | selected[4] | selected[5] | selected[6] | selected[7];
 
 endmodule
