@@ -341,10 +341,15 @@ Plane load port
 A plane holds 32 x 32 samples. Load word ``load_addr[1:0]`` of patch row ``load_addr[6:2]`` of plane
 ``load_addr[9:7]`` holds columns 8 x word to 8 x word + 7, sample k of the word being column 8 x word + k.
 
-The port is credited. The sender starts with 4 credits, the depth of the block's load FIFO, spends one on every cycle
-with ``load_valid`` = 1, and sends only while it holds a credit. Every ``load_credit`` pulse returns one credit. A
-credit comes back only after its word has been written into the plane, so a returned credit means that every
-visibility accepted on ``vis_data`` after the pulse sees the new word.
+The port is credited. The sender starts with 4 credits, spends one on every cycle with ``load_valid`` = 1, and sends
+only while it holds a credit. Every ``load_credit`` pulse returns one credit. A credit comes back only after its word
+has been written into the plane, so a returned credit means that every visibility accepted on ``vis_data`` after the
+pulse sees the new word.
+
+A plane write always takes its bank, so no write ever waits inside the block. It passes four registers before its
+SRAM write edge, one a cycle: the input register behind the pins, the write command register, the bank arbiter's
+access register and the bank address register. The 4 writes that the credits allow in flight therefore always find
+room.
 
 ``load_ready`` tells the sender whether the port is in operation.
 
@@ -391,7 +396,7 @@ Ordering where requests meet
      - plane bank
      - round robin between the tiles' row sequencers, which changes the timing and never a result
    * - two writes to one load address
-     - load FIFO and plane
+     - load port and plane
      - port order, the later word stays
    * - results of the eight tiles
      - output merger
@@ -435,7 +440,7 @@ reset.
      - plane positions and inverse spacings
    * - output merger slots, and every result not yet taken
      - patch origin
-   * - load FIFO and every write not yet credited
+   * - load input register and every write not yet credited
      -
    * - pending lower half of a table write
      -

@@ -58,8 +58,10 @@ The units of the top, in the order a visibility meets them:
 - **Dispatcher.** Gives visibilities to the tiles in strict round-robin order 0 to 7. It waits until the next tile's
   row sequencer is idle and the merger has a free result slot for that tile, then sends the descriptor on a bus
   shared by all tiles with a one-hot strobe and starts the tile's sequencer in the same cycle.
-- **Load port.** A 4-entry FIFO behind the ``load_*`` pins. It writes one word a cycle into the plane banks and
-  returns a credit once the word is in the SRAM.
+- **Load port.** One register behind the ``load_*`` pins. It passes one word a cycle to the plane banks and returns
+  a credit once the word is in the SRAM. A plane write always takes its bank, so the port's 4 credits need no queue.
+  Up to its SRAM write edge a write passes this register and the three registers of the bank write path, one a cycle,
+  so the four writes that the credits allow in flight always find room.
 - **Plane banks.** One bank per w-plane, each of two ``fakeram7_64x256``, one for the even and one for the odd 8-sample
   words. A support row spans two adjacent words, one even and one odd, so it is one read of each SRAM. An aligner
   swaps the two words by parity, shifts by the column offset and zeroes the samples outside the patch, and a bank
@@ -178,7 +180,7 @@ logic and wire.
      - into the queue's registers by the west pins
    * - ``load_*`` inputs (365 ps outside)
      - about 480 ps
-     - into the load FIFO by the west pins
+     - into the load input register by the west pins
    * - ``res_*`` outputs (455 ps outside)
      - about 390 ps
      - from the merger's registers by the east pins

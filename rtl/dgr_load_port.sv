@@ -1,4 +1,4 @@
-// Four-entry plane write queue behind the load pins, with credit return.
+// Plane write register behind the load pins, with credit return.
 module dgr_load_port (
   input  logic         clk,
   input  logic         rst_n,
@@ -19,104 +19,34 @@ module dgr_load_port (
   input  logic         plane_write_done
 );
 
-  localparam int DEPTH = 4;
-
-  logic             push;
-  logic             pop;
-  logic [DEPTH-1:0] write_select;
-  logic [DEPTH-1:0] read_select;
-  logic [2:0]       count;
-  logic [265:0]     entry_data [DEPTH];
-  logic [265:0]     head_data;
-  logic             write_clk;
-  logic             read_clk;
-  logic             output_clk;
+  logic push;
+  logic write_clock;
 
   // Writes are ignored while load_ready is low
   assign push = load_valid & load_ready;
 
-  // Bank writes are never refused, so the head leaves in every cycle it is valid
-  assign pop = (count != 3'd0);
+  // INPUT REGISTER
 
-  // ENTRIES
-  for (genvar i = 0; i < DEPTH; i++) begin : g_entry
-    logic         entry_clk;
-    logic [265:0] stored;
-
-    dgr_clock_gate u_gate (
-      .clk       (clk),
-      .enable    (push & write_select[i]),
-      .scan_en   (scan_en),
-      .gated_clk (entry_clk)
-    );
-
-    always_ff @(posedge entry_clk) begin
-      stored <= {load_addr, load_data};
-    end
-
-    assign entry_data[i] = stored;
-  end
-
-  // POINTERS
-  dgr_clock_gate u_write_gate (
-    .clk       (clk),
-    .enable    (push | ~rst_n),
-    .scan_en   (scan_en),
-    .gated_clk (write_clk)
-  );
-
-  always_ff @(posedge write_clk) begin
-    if (!rst_n)
-      write_select <= DEPTH'(1);
-    else
-      write_select <= {write_select[DEPTH-2:0], write_select[DEPTH-1]};
-  end
-
-  dgr_clock_gate u_read_gate (
-    .clk       (clk),
-    .enable    (pop | ~rst_n),
-    .scan_en   (scan_en),
-    .gated_clk (read_clk)
-  );
-
-  always_ff @(posedge read_clk) begin
-    if (!rst_n)
-      read_select <= DEPTH'(1);
-    else
-      read_select <= {read_select[DEPTH-2:0], read_select[DEPTH-1]};
-  end
-
-  always_ff @(posedge clk) begin
-    if (!rst_n)
-      count <= '0;
-    else
-      count <= count + 3'(push) - 3'(pop);
-  end
-
-  // HEAD TO BANKS
-  always_comb begin
-    head_data = '0;
-    for (int i = 0; i < DEPTH; i++) begin
-      head_data = head_data | (entry_data[i] & {266{read_select[i]}});
-    end
-  end
-
+  // Bank writes are never refused, so no write waits here. A write passes four registers before its
+  // SRAM write edge (this one, the write command, the arbiter access and the bank address), one a
+  // cycle, so the four credits of the port always find room.
   always_ff @(posedge clk) begin
     if (!rst_n)
       plane_write_valid <= 1'b0;
     else
-      plane_write_valid <= pop;
+      plane_write_valid <= push;
   end
 
-  dgr_clock_gate u_output_gate (
+  dgr_clock_gate u_write_gate (
     .clk       (clk),
-    .enable    (pop),
+    .enable    (push),
     .scan_en   (scan_en),
-    .gated_clk (output_clk)
+    .gated_clk (write_clock)
   );
 
-  always_ff @(posedge output_clk) begin
-    {plane_write_addr, plane_write_data} <= head_data;
+  always_ff @(posedge write_clock) begin
+    plane_write_addr <= load_addr;
+    plane_write_data <= load_data;
   end
 
   // PORT STATUS
@@ -128,12 +58,6 @@ module dgr_load_port (
       load_ready <= 1'b1;
       load_credit <= plane_write_done;
     end
-  end
-
-  // CHECKS
-  always_ff @(posedge clk) begin
-    if (rst_n)
-      assert (!(push && count == 3'(DEPTH)));
   end
 
 endmodule
