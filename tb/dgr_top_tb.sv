@@ -150,7 +150,6 @@ module dgr_top_tb;
   longint      accepted_packets = 0;
   longint      accepted_visibilities = 0;
   longint      visibilities_since_reset = 0;
-  longint      last_accept_cycle = 0;
   bit          ready_after_reset_armed = 1'b0;
   longint      first_cycle_visibilities = 0;
   longint      discarded_results = 0;
@@ -165,7 +164,6 @@ module dgr_top_tb;
   logic [63:0] hold_check_data = '0;
   longint      result_count = 0;
   longint      result_cycles [$];
-  longint      results_in_hold = 0;
 
   // load port
   load_item_t  load_queue [$];
@@ -181,7 +179,6 @@ module dgr_top_tb;
   longint      load_sent = 0;
   longint      load_credited = 0;
   longint      last_credit_latency = 0;
-  bit          load_ready_seen_low = 1'b0;
   bit          load_after_reset_armed = 1'b0;
   bit [1:0]    load_ready_history = 2'b00;
   longint      first_cycle_writes = 0;
@@ -205,6 +202,163 @@ module dgr_top_tb;
 
   logic [RECORD_BITS-1:0] vector_records [0:RECORD_LIMIT-1];
 
+  // HELPERS WITHOUT STATE
+  // Static class methods are compiled once, where module functions are copied into every caller.
+  class stimulus;
+
+    static function string result_text(logic [63:0] value);
+      return $sformatf("tag %04h I %0d Q %0d", value[63:48], $signed(value[23:0]), $signed(value[47:24]));
+    endfunction
+
+    static function int random_range(int low, int high);
+      longint span;
+      span = longint'(high) - longint'(low) + 1;
+      return int'(longint'(low) + longint'({32'b0, $urandom}) % span);
+    endfunction
+
+    static function bit chance(int percent);
+      return int'($urandom % 100) < percent;
+    endfunction
+
+    static function real random_unit();
+      return (real'($urandom) + 1.0) / 4294967297.0;
+    endfunction
+
+    static function real gaussian();
+      real first;
+      real second;
+      first = random_unit();
+      second = random_unit();
+      return $sqrt(-2.0 * $ln(first)) * $cos(6.283185307179586 * second);
+    endfunction
+
+    static function longint round_shift(longint value, int shift);
+      longint quotient;
+      longint remainder;
+      longint half;
+      quotient = value >>> shift;
+      remainder = value - (quotient <<< shift);
+      half = longint'(1) <<< (shift - 1);
+      if (remainder > half || (remainder == half && quotient[0]))
+        quotient = quotient + 1;
+      return quotient;
+    endfunction
+
+    static function logic [95:0] table_packet(int table_select, int index, bit half, logic [63:0] data);
+      logic [3:0] kind;
+      kind = (table_select == 0) ? TYPE_U_TABLE : TYPE_V_TABLE;
+      return {kind, 19'b0, half, index[7:0], data};
+    endfunction
+
+    static function logic [95:0] position_packet(int k, int w, longint inverse);
+      logic [35:0] field;
+      field = inverse[35:0];
+      return {TYPE_POSITION, 29'b0, k[2:0], field, w[23:0]};
+    endfunction
+
+    static function logic [95:0] origin_packet(int origin_u, int origin_v);
+      return {TYPE_ORIGIN, 60'b0, origin_v[15:0], origin_u[15:0]};
+    endfunction
+
+    static function logic [95:0] visibility_packet(int u, int v, int w, logic [15:0] tag);
+      logic [3:0] ignored;
+      ignored = 4'($urandom);
+      return {TYPE_VISIBILITY, ignored, tag, w[23:0], v[23:0], u[23:0]};
+    endfunction
+
+    static function longint inverse_of(int spacing);
+      longint inverse;
+      if (spacing <= 0)
+        return INVERSE_MAXIMUM;
+      inverse = (longint'(1) <<< 36) / longint'(spacing);
+      return (inverse > INVERSE_MAXIMUM) ? INVERSE_MAXIMUM : inverse;
+    endfunction
+
+    // The range is chosen before the calls, because in a class method Verilator 5.046 loses the first
+    // of two calls that sit in both arms of an if.
+    static function logic [31:0] random_sample(int amplitude);
+      int low;
+      int high;
+      int sample_i;
+      int sample_q;
+      low = (amplitude >= 32768) ? -32768 : -amplitude;
+      high = (amplitude >= 32768) ? 32767 : amplitude;
+      sample_i = random_range(low, high);
+      sample_q = random_range(low, high);
+      return {sample_q[15:0], sample_i[15:0]};
+    endfunction
+
+    static function logic [255:0] random_word(int amplitude);
+      logic [255:0] word;
+      for (int k = 0; k < 8; k++)
+        word[32 * k +: 32] = random_sample(amplitude);
+      return word;
+    endfunction
+
+    static function logic [127:0] pack_taps(int taps [0:7]);
+      logic [127:0] entry;
+      for (int j = 0; j < 8; j++)
+        entry[16 * j +: 16] = taps[j][15:0];
+      return entry;
+    endfunction
+
+    static function logic [127:0] random_normalized_entry();
+      int taps [0:7];
+      longint total;
+      longint target;
+      total = 0;
+      for (int j = 0; j < 8; j++) begin
+        taps[j] = random_range(-32768, 32767);
+        total += (taps[j] < 0) ? -taps[j] : taps[j];
+      end
+      target = random_range(8192, 32768);
+      if (total == 0)
+        total = 1;
+      for (int j = 0; j < 8; j++)
+        taps[j] = int'((longint'(taps[j]) * target) / total);
+      return pack_taps(taps);
+    endfunction
+
+    static function logic [127:0] random_wide_entry();
+      int taps [0:7];
+      for (int j = 0; j < 8; j++)
+        taps[j] = random_range(-32768, 32767);
+      return pack_taps(taps);
+    endfunction
+
+    static function logic [127:0] gaussian_entry(int offset, real sigma);
+      real weights [0:7];
+      real total;
+      real distance;
+      int taps [0:7];
+      total = 0.0;
+      for (int j = 0; j < 8; j++) begin
+        distance = real'(j - 3) - real'(offset) / 256.0;
+        weights[j] = $exp(-(distance * distance) / (2.0 * sigma * sigma));
+        total += weights[j];
+      end
+      for (int j = 0; j < 8; j++)
+        taps[j] = int'($floor(weights[j] / total * 32767.0));
+      return pack_taps(taps);
+    endfunction
+
+    static function void sort_values(int values [$], output int sorted [$]);
+      int value;
+      int slot;
+      sorted = values;
+      for (int n = 1; n < sorted.size(); n++) begin
+        value = sorted[n];
+        slot = n;
+        while (slot > 0 && sorted[slot - 1] > value) begin
+          sorted[slot] = sorted[slot - 1];
+          slot--;
+        end
+        sorted[slot] = value;
+      end
+    endfunction
+
+  endclass
+
   // REPORTING
   function automatic void fail(string reason);
     if (!failed) begin
@@ -215,43 +369,29 @@ module dgr_top_tb;
   endfunction
 
   function automatic string result_text(logic [63:0] value);
-    return $sformatf("tag %04h I %0d Q %0d", value[63:48], $signed(value[23:0]), $signed(value[47:24]));
+    return stimulus::result_text(value);
   endfunction
 
   // RANDOM HELPERS
   function automatic int random_range(int low, int high);
-    longint span;
-    span = longint'(high) - longint'(low) + 1;
-    return int'(longint'(low) + longint'({32'b0, $urandom}) % span);
+    return stimulus::random_range(low, high);
   endfunction
 
   function automatic bit chance(int percent);
-    return int'($urandom % 100) < percent;
+    return stimulus::chance(percent);
   endfunction
 
   function automatic real random_unit();
-    return (real'($urandom) + 1.0) / 4294967297.0;
+    return stimulus::random_unit();
   endfunction
 
   function automatic real gaussian();
-    real first;
-    real second;
-    first = random_unit();
-    second = random_unit();
-    return $sqrt(-2.0 * $ln(first)) * $cos(6.283185307179586 * second);
+    return stimulus::gaussian();
   endfunction
 
   // ARITHMETIC OF THE SPECIFICATION
   function automatic longint round_shift(longint value, int shift);
-    longint quotient;
-    longint remainder;
-    longint half;
-    quotient = value >>> shift;
-    remainder = value - (quotient <<< shift);
-    half = longint'(1) <<< (shift - 1);
-    if (remainder > half || (remainder == half && quotient[0]))
-      quotient = quotient + 1;
-    return quotient;
+    return stimulus::round_shift(value, shift);
   endfunction
 
   function automatic longint saturate_row(longint value);
@@ -425,28 +565,23 @@ module dgr_top_tb;
 
   // PACKET BUILDERS
   function automatic logic [95:0] table_packet(int table_select, int index, bit half, logic [63:0] data);
-    logic [3:0] kind;
-    kind = (table_select == 0) ? TYPE_U_TABLE : TYPE_V_TABLE;
-    return {kind, 19'b0, half, index[7:0], data};
+    return stimulus::table_packet(table_select, index, half, data);
   endfunction
 
   function automatic logic [95:0] position_packet(int k, int w, longint inverse);
-    logic [35:0] field;
-    field = inverse[35:0];
-    return {TYPE_POSITION, 29'b0, k[2:0], field, w[23:0]};
+    return stimulus::position_packet(k, w, inverse);
   endfunction
 
   function automatic logic [95:0] origin_packet(int origin_u, int origin_v);
-    return {TYPE_ORIGIN, 60'b0, origin_v[15:0], origin_u[15:0]};
+    return stimulus::origin_packet(origin_u, origin_v);
   endfunction
 
   function automatic logic [95:0] visibility_packet(int u, int v, int w, logic [15:0] tag);
-    logic [3:0] ignored;
-    ignored = 4'($urandom);
-    return {TYPE_VISIBILITY, ignored, tag, w[23:0], v[23:0], u[23:0]};
+    return stimulus::visibility_packet(u, v, w, tag);
   endfunction
 
   // RESET OF THE SCOREBOARD
+  // A configuration packet that no returned result has passed yet may have been lost, so it is sent again.
   function automatic void build_resend(output int count);
     logic [95:0] resend [$];
     logic [127:0] entry;
@@ -543,8 +678,6 @@ module dgr_top_tb;
       confirmed_sequence = entry.order;
       result_count++;
       result_cycles.push_back(cycle);
-      if (ready_low)
-        results_in_hold++;
     end
   endfunction
 
@@ -552,7 +685,6 @@ module dgr_top_tb;
     expect_t entry;
     packet_sequence++;
     accepted_packets++;
-    last_accept_cycle = cycle;
     if (packet[95:92] == TYPE_VISIBILITY) begin
       entry = vis_current_expect;
       entry.order = packet_sequence;
@@ -573,7 +705,6 @@ module dgr_top_tb;
         load_queue.push_front(load_uncredited.pop_back());
       load_credits = CREDITS;
       load_release_count = load_release_delay;
-      load_ready_seen_low = 1'b1;
       load_after_reset_armed = 1'b1;
     end else begin
       if (load_credit) begin
@@ -609,6 +740,8 @@ module dgr_top_tb;
     end
   endfunction
 
+  // A visibility is offered only once every write to its planes has its credit back, and a write
+  // is sent only while no visibility in flight reads its plane.
   function automatic void drive_visibility();
     logic [95:0] packet;
     expect_t entry;
@@ -651,7 +784,7 @@ module dgr_top_tb;
     next_load_valid = 1'b1;
     next_load_addr = load_current.address;
     next_load_data = load_current.data;
-    if (load_after_reset_armed && load_ready_seen_low) begin
+    if (load_after_reset_armed) begin
       if (load_ready_history == 2'b01)
         first_cycle_writes++;
     end
@@ -795,11 +928,7 @@ module dgr_top_tb;
   endfunction
 
   function automatic longint inverse_of(int spacing);
-    longint inverse;
-    if (spacing <= 0)
-      return INVERSE_MAXIMUM;
-    inverse = (longint'(1) <<< 36) / longint'(spacing);
-    return (inverse > INVERSE_MAXIMUM) ? INVERSE_MAXIMUM : inverse;
+    return stimulus::inverse_of(spacing);
   endfunction
 
   function automatic void send_positions(int positions [0:7]);
@@ -855,23 +984,11 @@ module dgr_top_tb;
 
   // DATA GENERATORS
   function automatic logic [31:0] random_sample(int amplitude);
-    int sample_i;
-    int sample_q;
-    if (amplitude >= 32768) begin
-      sample_i = random_range(-32768, 32767);
-      sample_q = random_range(-32768, 32767);
-    end else begin
-      sample_i = random_range(-amplitude, amplitude);
-      sample_q = random_range(-amplitude, amplitude);
-    end
-    return {sample_q[15:0], sample_i[15:0]};
+    return stimulus::random_sample(amplitude);
   endfunction
 
   function automatic logic [255:0] random_word(int amplitude);
-    logic [255:0] word;
-    for (int k = 0; k < 8; k++)
-      word[32 * k +: 32] = random_sample(amplitude);
-    return word;
+    return stimulus::random_word(amplitude);
   endfunction
 
   function automatic void load_plane(int plane, int amplitude);
@@ -885,50 +1002,19 @@ module dgr_top_tb;
   endfunction
 
   function automatic logic [127:0] pack_taps(int taps [0:7]);
-    logic [127:0] entry;
-    for (int j = 0; j < 8; j++)
-      entry[16 * j +: 16] = taps[j][15:0];
-    return entry;
+    return stimulus::pack_taps(taps);
   endfunction
 
   function automatic logic [127:0] random_normalized_entry();
-    int taps [0:7];
-    longint total;
-    longint target;
-    total = 0;
-    for (int j = 0; j < 8; j++) begin
-      taps[j] = random_range(-32768, 32767);
-      total += (taps[j] < 0) ? -taps[j] : taps[j];
-    end
-    target = random_range(8192, 32768);
-    if (total == 0)
-      total = 1;
-    for (int j = 0; j < 8; j++)
-      taps[j] = int'((longint'(taps[j]) * target) / total);
-    return pack_taps(taps);
+    return stimulus::random_normalized_entry();
   endfunction
 
   function automatic logic [127:0] random_wide_entry();
-    int taps [0:7];
-    for (int j = 0; j < 8; j++)
-      taps[j] = random_range(-32768, 32767);
-    return pack_taps(taps);
+    return stimulus::random_wide_entry();
   endfunction
 
   function automatic logic [127:0] gaussian_entry(int offset, real sigma);
-    real weights [0:7];
-    real total;
-    real distance;
-    int taps [0:7];
-    total = 0.0;
-    for (int j = 0; j < 8; j++) begin
-      distance = real'(j - 3) - real'(offset) / 256.0;
-      weights[j] = $exp(-(distance * distance) / (2.0 * sigma * sigma));
-      total += weights[j];
-    end
-    for (int j = 0; j < 8; j++)
-      taps[j] = int'($floor(weights[j] / total * 32767.0));
-    return pack_taps(taps);
+    return stimulus::gaussian_entry(offset, sigma);
   endfunction
 
   function automatic void send_random_tables();
@@ -964,7 +1050,8 @@ module dgr_top_tb;
   endfunction
 
   // COVERAGE OF EVERY PLANE WORD
-  // Aligned supports over both planes of the pairs (0,1), (2,3), (4,5), (6,7) read every word once.
+  // Taps are multiples of 512 of at least 2048, so with fraction 0 an error of one LSB in any sample
+  // changes the result. A second pass reads the pairs (0,1), (2,3), (4,5), (6,7) with both planes weighted.
   task automatic check_every_word();
     int taps_u [0:7];
     int taps_v [0:7];
@@ -975,6 +1062,10 @@ module dgr_top_tb;
     send_table_entry(0, 0, pack_taps(taps_u));
     send_table_entry(1, 0, pack_taps(taps_v));
     send_spaced_positions(-1000, 300);
+    for (int block_row = 0; block_row < 4; block_row++)
+      for (int block_column = 0; block_column < 4; block_column++)
+        for (int plane = 0; plane < 8; plane++)
+          send_packet(visibility_at(8 * block_column, 0, 8 * block_row, 0, plan_position[plane]));
     for (int pair = 0; pair < 4; pair++)
       for (int block_row = 0; block_row < 4; block_row++)
         for (int block_column = 0; block_column < 4; block_column++)
@@ -1065,18 +1156,7 @@ module dgr_top_tb;
   endfunction
 
   function automatic void sort_values(int values [$], output int sorted [$]);
-    int value;
-    int slot;
-    sorted = values;
-    for (int n = 1; n < sorted.size(); n++) begin
-      value = sorted[n];
-      slot = n;
-      while (slot > 0 && sorted[slot - 1] > value) begin
-        sorted[slot] = sorted[slot - 1];
-        slot--;
-      end
-      sorted[slot] = value;
-    end
+    stimulus::sort_values(values, sorted);
   endfunction
 
   function automatic void quantile_positions(int draws [$], output int positions [0:7]);
@@ -1210,7 +1290,7 @@ module dgr_top_tb;
 
     // one plane pair
     for (int n = 0; n < 200; n++)
-      batch.push_back(random_visibility(5, 3, 3));
+      batch.push_back(random_visibility(0, 3, 3));
     run_batch(batch, rate);
     $display("FIGURE cycles_per_visibility_crowded %0.2f", rate);
 
@@ -1271,7 +1351,6 @@ module dgr_top_tb;
       // long stall
       ready_percent = 100;
       ready_low = 1'b1;
-      results_in_hold = 0;
       ready_fell = 1'b0;
       accepted_before = accepted_packets;
       for (int n = 0; n < 400; n++) begin
@@ -1293,6 +1372,18 @@ module dgr_top_tb;
     wait_idle();
     ready_percent = 100;
     vis_gap_percent = 0;
+
+    // stall from an empty block
+    ready_low = 1'b1;
+    accepted_before = accepted_packets;
+    for (int n = 0; n < 80; n++)
+      send_packet(random_visibility(0, 0, 6));
+    wait_cycles(400);
+    if (vis_queue.size() == 0 || vis_ready)
+      fail("vis_ready did not fall with the block full");
+    $display("INFO backpressure: the block took %0d visibilities with res_ready low", accepted_packets - accepted_before);
+    ready_low = 1'b0;
+    wait_idle();
   endtask
 
   task automatic test_config_midstream();
@@ -1864,10 +1955,60 @@ module dgr_top_tb;
     $display("INFO model_vectors: %0d records, %0d visibilities replayed", records, visibilities);
   endtask
 
+  // GENERATOR SELF-CHECK
+  function automatic void check_generators();
+    logic [31:0] sample;
+    logic [127:0] entry;
+    logic signed [15:0] tap;
+    int seen_i;
+    int seen_q;
+    int total;
+    int nonzero;
+    seen_i = 0;
+    seen_q = 0;
+    for (int n = 0; n < 16; n++) begin
+      sample = random_sample((n % 2 == 0) ? 32768 : 300);
+      seen_i += (sample[15:0] != 0) ? 1 : 0;
+      seen_q += (sample[31:16] != 0) ? 1 : 0;
+    end
+    if (seen_i < 8 || seen_q < 8)
+      fail("sample generator returns constant halves");
+    for (int n = 0; n < 16; n++) begin
+      entry = random_normalized_entry();
+      total = 0;
+      nonzero = 0;
+      for (int j = 0; j < 8; j++) begin
+        tap = entry[16 * j +: 16];
+        total += (tap < 0) ? -int'(tap) : int'(tap);
+        nonzero += (tap != 0) ? 1 : 0;
+      end
+      if (total > 32768 || nonzero < 4)
+        fail($sformatf("table generator gave %032h", entry));
+    end
+  endfunction
+
   // MAIN
+  bit program_started = 1'b0;
+
+  task automatic finish_run(longint minimum_results);
+    wait_idle();
+    wait_cycles(20);
+    if (expect_queue.size() != 0)
+      fail($sformatf("%0d results lost", expect_queue.size()));
+    if (result_count < minimum_results)
+      fail($sformatf("only %0d results seen", result_count));
+    if (load_credits != CREDITS)
+      fail($sformatf("host holds %0d credits at the end", load_credits));
+    if (!failed) begin
+      $display("INFO %s: %0d results, %0d packets, %0d writes, %0d resets, %0d cycles", test_name, result_count,
+               accepted_packets, load_credited, reset_count - 1, cycle);
+      $display("BENCH PASS");
+      $finish;
+    end
+  endtask
+
   initial begin
     int seed;
-    longint minimum_results;
     if (!$value$plusargs("test=%s", test_name))
       test_name = "workload";
     case (test_name)
@@ -1883,10 +2024,13 @@ module dgr_top_tb;
       "reset_load":        seed = 1010;
       "reset_random":      seed = 1111;
       "model_vectors":     seed = 1212;
-      default:             seed = 1;
+      default:             seed = 0;
     endcase
+    if (seed == 0)
+      fail($sformatf("unknown test %s", test_name));
     void'($value$plusargs("seed=%d", seed));
     void'($urandom(seed));
+    check_generators();
 
     // model and host start state
     for (int address = 0; address < 1024; address++)
@@ -1912,37 +2056,103 @@ module dgr_top_tb;
     @(posedge clk);
     while (!reset_seen || reset_busy())
       @(posedge clk);
+    program_started = 1'b1;
+  end
 
-    minimum_results = 64;
-    case (test_name)
-      "workload":          test_workload();
-      "gaussian_uniform":  test_gaussian_uniform();
-      "crowded":           test_crowded();
-      "backpressure":      test_backpressure();
-      "config_midstream":  test_config_midstream();
-      "plane_load":        test_plane_load();
-      "edges":             test_edges();
-      "saturation":        test_saturation();
-      "reset_traffic":     test_reset_traffic();
-      "reset_load":        test_reset_load();
-      "reset_random":      test_reset_random();
-      "model_vectors":     test_model_vectors();
-      default:             fail($sformatf("unknown test %s", test_name));
-    endcase
+  // one program a test, each in its own process
+  initial begin
+    wait (program_started);
+    if (test_name == "workload") begin
+      test_workload();
+      finish_run(64);
+    end
+  end
 
-    wait_idle();
-    wait_cycles(20);
-    if (expect_queue.size() != 0)
-      fail($sformatf("%0d results lost", expect_queue.size()));
-    if (result_count < minimum_results)
-      fail($sformatf("only %0d results seen", result_count));
-    if (load_credits != CREDITS)
-      fail($sformatf("host holds %0d credits at the end", load_credits));
-    if (!failed) begin
-      $display("INFO %s: %0d results, %0d packets, %0d writes, %0d resets, %0d cycles", test_name, result_count,
-               accepted_packets, load_credited, reset_count - 1, cycle);
-      $display("BENCH PASS");
-      $finish;
+  initial begin
+    wait (program_started);
+    if (test_name == "gaussian_uniform") begin
+      test_gaussian_uniform();
+      finish_run(64);
+    end
+  end
+
+  initial begin
+    wait (program_started);
+    if (test_name == "crowded") begin
+      test_crowded();
+      finish_run(64);
+    end
+  end
+
+  initial begin
+    wait (program_started);
+    if (test_name == "backpressure") begin
+      test_backpressure();
+      finish_run(64);
+    end
+  end
+
+  initial begin
+    wait (program_started);
+    if (test_name == "config_midstream") begin
+      test_config_midstream();
+      finish_run(64);
+    end
+  end
+
+  initial begin
+    wait (program_started);
+    if (test_name == "plane_load") begin
+      test_plane_load();
+      finish_run(64);
+    end
+  end
+
+  initial begin
+    wait (program_started);
+    if (test_name == "edges") begin
+      test_edges();
+      finish_run(64);
+    end
+  end
+
+  initial begin
+    wait (program_started);
+    if (test_name == "saturation") begin
+      test_saturation();
+      finish_run(64);
+    end
+  end
+
+  initial begin
+    wait (program_started);
+    if (test_name == "reset_traffic") begin
+      test_reset_traffic();
+      finish_run(64);
+    end
+  end
+
+  initial begin
+    wait (program_started);
+    if (test_name == "reset_load") begin
+      test_reset_load();
+      finish_run(64);
+    end
+  end
+
+  initial begin
+    wait (program_started);
+    if (test_name == "reset_random") begin
+      test_reset_random();
+      finish_run(64);
+    end
+  end
+
+  initial begin
+    wait (program_started);
+    if (test_name == "model_vectors") begin
+      test_model_vectors();
+      finish_run(64);
     end
   end
 
