@@ -2,7 +2,8 @@ LEVEL ?= dgr_tile
 THREADS ?= 8
 YOSYS_THREADS ?= 4
 FLOW_HOME ?= /opt/orfs/flow
-export LEVEL THREADS YOSYS_THREADS FLOW_HOME
+ABSTRACT_SOURCE ?= final
+export LEVEL THREADS YOSYS_THREADS FLOW_HOME ABSTRACT_SOURCE
 
 SHELL := bash
 .SHELLFLAGS := -eo pipefail -c
@@ -37,20 +38,21 @@ SETUP := flow/$(LEVEL)/setup.tcl
 MODES := $(sort $(wildcard constraints/$(LEVEL)_*.sdc))
 SCAN := $(sort $(wildcard flow/scan/*.tcl))
 
-INPUTS_synth := $(sort $(wildcard rtl/*.sv)) $(sort $(wildcard flow/synth/*)) flow/lib/kit.tcl $(SETUP)
+INPUTS_synth := $(shell python3 flow/lib/sources.py $(LEVEL)) $(sort $(wildcard flow/synth/*)) flow/lib/kit.tcl flow/lib/sources.py $(SETUP)
 INPUTS_floorplan := flow/stages/2_floorplan.tcl $(LIBRARY) $(SETUP) flow/$(LEVEL)/floorplan.tcl $(MODES) $(SCAN)
 INPUTS_place := flow/stages/3_place.tcl $(LIBRARY) $(SETUP) $(MODES) $(SCAN)
 INPUTS_cts := flow/stages/4_cts.tcl $(LIBRARY) $(SETUP) flow/$(LEVEL)/clock.tcl $(MODES)
 INPUTS_route := flow/stages/5_route.tcl $(LIBRARY) $(SETUP) $(MODES)
-INPUTS_final := flow/stages/6_final.tcl $(LIBRARY) $(SETUP) $(MODES)
+INPUTS_final := flow/stages/6_final.tcl flow/stages/6_stream.py $(LIBRARY) $(SETUP) $(MODES)
 INPUTS_abstract := flow/stages/7_abstract.tcl $(LIBRARY) $(SETUP) $(MODES)
 INPUTS_eco := flow/stages/8_eco.tcl $(LIBRARY) $(SETUP) flow/$(LEVEL)/eco.tcl $(MODES)
 
 SETTINGS := LEVEL=$(LEVEL) THREADS=$(THREADS) FLOW_HOME=$(FLOW_HOME)
+SETTINGS_abstract := ABSTRACT_SOURCE=$(ABSTRACT_SOURCE)
 
 $(STAMP)/%.sha: FORCE
 	@mkdir -p $(STAMP)
-	@python3 flow/lib/stamp.py $@ $(INPUTS_$*) -- $(SETTINGS)
+	@python3 flow/lib/stamp.py $@ $(INPUTS_$*) -- $(SETTINGS) $(SETTINGS_$*)
 
 FORCE:
 
@@ -92,8 +94,19 @@ $(BUILD)/5_route.odb: $(STAMP)/route.sha $(BUILD)/4_cts.odb
 $(BUILD)/6_final.odb $(BUILD)/6_final.gds &: $(STAMP)/final.sha $(BUILD)/5_route.odb
 	$(call run_openroad,6_final)
 
-$(BUILD)/$(LEVEL).lef $(BUILD)/$(LEVEL)_slow.lib $(BUILD)/$(LEVEL)_fast.lib $(BUILD)/$(LEVEL)_typical.lib &: $(STAMP)/abstract.sha $(BUILD)/6_final.odb
-	$(call run_openroad,7_abstract)
+# The abstract is written from the database that ABSTRACT_SOURCE names, and each timing view in a
+# session of its own with one corner loaded
+ABSTRACT_VIEWS := lef slow fast typical
+ABSTRACT_DB_place := 3_place
+ABSTRACT_DB_cts := 4_cts
+ABSTRACT_DB_final := 6_final
+
+$(BUILD)/$(LEVEL).lef $(BUILD)/$(LEVEL)_slow.lib $(BUILD)/$(LEVEL)_fast.lib $(BUILD)/$(LEVEL)_typical.lib &: $(STAMP)/abstract.sha $(BUILD)/$(ABSTRACT_DB_$(ABSTRACT_SOURCE)).odb
+	@mkdir -p $(LOGS) $(BUILD)/reports
+	@for view in $(ABSTRACT_VIEWS); do \
+	  echo "$(LEVEL) 7_abstract $$view from $(ABSTRACT_SOURCE)"; \
+	  ABSTRACT_VIEW=$$view $(OPENROAD) flow/stages/7_abstract.tcl > $(LOGS)/7_abstract_$$view.log 2>&1 || { tail -n 40 $(LOGS)/7_abstract_$$view.log; exit 1; }; \
+	done
 
 $(BUILD)/8_eco.odb: $(STAMP)/eco.sha $(BUILD)/6_final.odb
 	$(call run_openroad,8_eco)
@@ -140,3 +153,5 @@ clean-level:
 	rm -rf $(BUILD)
 
 .PHONY: kit synth floorplan place cts route final abstract eco check check-selftest ci-tile ci-place clean-level FORCE
+
+include flow/checks.mk

@@ -7,7 +7,12 @@ read_flow_constraints
 set_flow_routing_layers
 
 # GLOBAL PLACEMENT
-global_placement -timing_driven -routability_driven -density $place_density
+# A level may turn the timing-driven passes off, since their repair runs on every net
+set placement_modes {-routability_driven}
+if {![info exists place_timing_driven] || $place_timing_driven} {
+  lappend placement_modes -timing_driven
+}
+global_placement {*}$placement_modes -density $place_density
 
 # SCAN CHAINS
 scan_stitch
