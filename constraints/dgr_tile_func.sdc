@@ -32,15 +32,26 @@ set_load 10 [all_outputs]
 source /opt/signoff/sdc.tcl
 set outside [at_mean_arrival clk]
 
-# Operands, reset and scan inputs
+# Operands and reset
 # The top's registers and its wire to the west edge take two thirds of the period. The tile
 # registers every operand right behind its pin, so one third is plenty for that hop.
-set operand_inputs [get_ports {rst_n op_* scan_en scan_in[*]}]
+# The top launches every operand and the reset from a register whose clock arrives with the tile's
+# mean, so nothing changes at a pin before that register's clock to output. The kit's fastest
+# scan flop (SDFHx1 in SLVT) takes 23 ps at FF with its least load, or 22 ps after the early derate.
+set operand_inputs [get_ports {rst_n op_*}]
 set_input_delay {*}$outside -max 606 $operand_inputs
-set_input_delay {*}$outside -min 0 $operand_inputs
+set_input_delay {*}$outside -min 20 $operand_inputs
+
+# Scan inputs
+# scan_en and scan_in come straight from the top's own pins, with no register on the way
+set scan_inputs [get_ports {scan_en scan_in[*]}]
+set_input_delay {*}$outside -max 606 $scan_inputs
+set_input_delay {*}$outside -min 0 $scan_inputs
 
 # Results and scan outputs
-# Every output comes straight from a register, and the top registers it beside the east edge
+# Every output comes straight from a register, and the top registers it beside the east edge. Its
+# register is clocked with the tile's mean and asks up to 6 ps of hold at FF (SDFH), so the
+# result must not change before 10 ps.
 set result_outputs [get_ports {res_* scan_out[*]}]
 set_output_delay {*}$outside -max 606 $result_outputs
-set_output_delay {*}$outside -min 0 $result_outputs
+set_output_delay {*}$outside -min -10 $result_outputs

@@ -25,8 +25,8 @@ reason = "the flow swaps in scan flops and stitches the chains after synthesis; 
 [[timing.port]]
 name = "*"
 modes = ["func"]
-input_ns = [0.0, 0.606]
-output_ns = [0.0, 0.606]
+input_ns = [0.02, 0.606]
+output_ns = [-0.01, 0.606]
 driver = "BUFx4_ASAP7_75t_R"
 load_ff = 10
 

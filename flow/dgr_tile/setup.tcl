@@ -32,3 +32,11 @@ set place_density 0.68
 # TIMING REPAIR
 set setup_margin 10
 set hold_margin 6
+
+# ROUTING
+# Global-routing capacity held back on each layer, most on M2 where the cell pins are reached
+set route_adjustments {M2 0.5 M3 0.3 M4 0.25 M5 0.25 M6 0.25}
+
+# Detailed routing starts only from a global route without overflow and with setup and hold
+# within this many picoseconds of their targets
+set route_slack_floor -20

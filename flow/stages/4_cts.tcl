@@ -16,9 +16,12 @@ estimate_parasitics -placement
 set ::clock_tree_built 1
 read_flow_constraints
 estimate_parasitics -placement
+set file [open $reports/cts_tree.txt w]
 foreach corner {slow fast} {
   report_clock_latency -scenes $corner
+  puts $file [format "%s: mean register arrival %.1f ps" $corner [mean_clock_arrival clk $corner]]
 }
+close $file
 
 # TIMING REPAIR
 # Faster flavours are allowed from here on, for the paths that need them. Hold keeps a margin
@@ -26,6 +29,7 @@ foreach corner {slow fast} {
 allow_faster_flavours
 repair_timing -setup -setup_margin $setup_margin -repair_tns 100 -verbose
 repair_timing -hold -hold_margin $hold_margin -verbose
+utl::info FLW 43 "[llength [get_cells -quiet hold*]] hold buffers"
 repair_timing -setup -setup_margin $setup_margin -repair_tns 100 -verbose
 detailed_placement
 optimize_mirroring

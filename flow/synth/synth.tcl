@@ -28,12 +28,9 @@ foreach name $macro_names {
 }
 
 # SOURCES
-set sources [list rtl/dgr_pkg.sv]
-foreach file [lsort [glob rtl/*.sv]] {
-  if {$file ne "rtl/dgr_pkg.sv"} {
-    lappend sources $file
-  }
-}
+# A level with its own design file reads only the sources listed there, so that the tile does not
+# follow changes of the top's RTL
+set sources [exec python3 flow/lib/sources.py $level]
 set slang_args [list --top $design_top --ignore-assertions]
 foreach module $synth_blackboxes {
   lappend slang_args --blackboxed-module $module
