@@ -58,3 +58,23 @@ extracted parasitics of the flow. Area is the standard-cell area without macros.
      - not run
      - 10,294 (synthesis)
      - 03_top_floorplan.rst
+   * - 5
+     - dgr_top
+     - global placement, stopped after 20 min in the first timing-driven repair
+     - not timed
+     - not timed
+     - not run
+     - not run
+     - not run
+     - not placed
+     - 03_top_floorplan.rst
+   * - 6
+     - dgr_top
+     - global placement, stopped after 28 routability iterations (20.7% of tiles over by the placer's estimate)
+     - not timed
+     - not timed
+     - not run
+     - not run
+     - not run
+     - not placed
+     - 03_top_floorplan.rst
