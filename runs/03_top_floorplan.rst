@@ -36,6 +36,19 @@ falls, which points at tiles whose capacity is blocked rather than at cells that
 eighteen SRAMs block M1 to M4 and the eight tiles M1 to M6, about a third of the die. That has not been
 confirmed on a congestion map yet.
 
+Trial 3, a scratch copy of the place stage (not part of the flow): global placement with neither loop,
+the scan stitch and detailed placement, no repair. It finished in 6 minutes::
+
+   [INFO GPL-1001] Global placement finished at iteration 388
+   [INFO GPL-1002] Placed Cell Area            11411.9967
+   [INFO FLW-0041] chain 0: scan_in[16], 1843 flops, scan_out[16]
+   max displacement           35.3 u
+   delta HPWL                    3 %
+
+So the density target is reachable, and the routability loop was what kept attempt 2 from finishing. Its
+timing means nothing yet: without repair the unbuffered scan_en net drives every scan flop, and its slew
+puts the worst endpoint (an SE pin in the merger) at -134 ns. The functional paths were not read.
+
 Next run, with the causes above:
 
 - global placement without the routability loop, congestion judged by the global router's own map;

@@ -78,3 +78,13 @@ extracted parasitics of the flow. Area is the standard-cell area without macros.
      - not run
      - not placed
      - 03_top_floorplan.rst
+   * - 7
+     - dgr_top
+     - global and detailed placement from a scratch copy of the stage, no repair, not timed
+     - not meaningful (unbuffered scan_en)
+     - not meaningful
+     - not run
+     - 0.099 (placer density overflow)
+     - not run
+     - 11,412
+     - 03_top_floorplan.rst
