@@ -35,3 +35,10 @@ clustered sinks. The tile stays at 100% RVT cells after repair.
 
 Not yet run on this database: the sign-off command's whole run (timing at both corners from its own
 extraction, IR drop, DRC and LVS).
+
+The whole sign-off run on this database then gave setup +57.9 ps, func hold +0.5 ps at FF, clock latency
+204 ps, skew 25.7 ps, port skew 13.0 ps, clock slew 42 ps, IR drop 0.42% (limit 0.6%), 11.45 mW, no DRC
+marker beyond the stock ones and no router violation. It failed on hold in shift mode, -19.5 ps at FF on the
+operand input registers, because the shift SDC still has a minimum input delay of 0 on ``op_*`` and
+``rst_n``. Every other failed item in that run was a pending row that no longer matched a failure; the
+pending list now holds only the shift hold and the record.

@@ -88,3 +88,13 @@ extracted parasitics of the flow. Area is the standard-cell area without macros.
      - not run
      - 11,412
      - 03_top_floorplan.rst
+   * - 8
+     - dgr_tile
+     - whole sign-off run on the routed tile
+     - +57.9
+     - 0
+     - +0.5 func, -19.5 shift (FF)
+     - 0
+     - 0 (router and deck)
+     - 3,320
+     - 02_tile_route.rst
