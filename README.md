@@ -18,7 +18,7 @@ the review table in [doc/design_review.rst](doc/design_review.rst).
 
 Figures come from commit `375f20d` and the runs named; `runs/README.rst` has the run table. Timing is at SS
 (0.63 V, 100 C) with 5% OCV and 27 ps of setup uncertainty, hold at FF, unless a row says otherwise. None of it is
-signed off yet: no level has had a whole `signoff run`.
+signed off yet: the tile's one whole `signoff run` (run 8) fails on hold in shift mode, and the top has had none.
 
 | target | specification | measured | from |
 |---|---|---|---|
@@ -34,7 +34,7 @@ signed off yet: no level has had a whole `signoff run`.
 | tile utilization | 58% starting | 58.0% (core 93.9 x 56.7 um), 62.4% after routing | runs 2, 3 |
 | channels between tiles | at most 12 um | 10.2 um | run 4 |
 | routing layers | tile M1 to M6, top M1 to M7, M8 and M9 for power | tile routed on M2 to M6; top not routed | run 3 |
-| static IR drop | 0.6% in the tile, 1.4% at the top | not run | |
+| static IR drop | 0.6% in the tile, 1.4% at the top | tile 0.42%; top not run | run 8 |
 | Vt mix after closure | at least 35% RVT, at most 25% SLVT, each level | tile 100% RVT after routing; top not closed | run 3 |
 | DRC and LVS | the kit's decks clean | tile router check 0 violations; decks not run | run 3 |
 
@@ -48,7 +48,8 @@ Closed:
 - Full RTL of both levels at LANES = 4; both benches pass every run under `signoff run --only lock,design,bench`.
   Mutants pass the bars: tile 30 of 30 and 18 of 20 control, top 15 of 20 control. Tile coverage 100% of lines and
   branches.
-- Tile: synthesized, placed, clock tree, routed with no router violation, GDS written.
+- Tile: synthesized, placed, clock tree, routed with no router violation, GDS written. Its whole `signoff run`
+  passes everything but shift-mode hold (-19.5 ps at FF, run 8): IR drop 0.42%, func hold +0.5 ps, setup +57.9 ps.
 - Top: synthesized (size check passes) and floorplanned with its power grid.
 
 Open:
