@@ -35,14 +35,15 @@ kit: $(KIT_COPIES)
 # hash of its files and settings changes, so a fresh checkout with new dates rebuilds nothing.
 LIBRARY := $(sort $(wildcard flow/lib/*.tcl flow/lib/*.py))
 SETUP := flow/$(LEVEL)/setup.tcl
-MODES := $(sort $(wildcard constraints/$(LEVEL)_*.sdc))
+# The stages read the functional mode only, with scan_en free; sign-off reads every mode
+MODES := constraints/$(LEVEL)_func.sdc
 SCAN := $(sort $(wildcard flow/scan/*.tcl))
 
 INPUTS_synth := $(shell python3 flow/lib/sources.py $(LEVEL)) $(sort $(wildcard flow/synth/*)) flow/lib/kit.tcl flow/lib/sources.py $(SETUP)
 INPUTS_floorplan := flow/stages/2_floorplan.tcl $(LIBRARY) $(SETUP) flow/$(LEVEL)/floorplan.tcl $(MODES) $(SCAN)
-INPUTS_place := flow/stages/3_place.tcl $(LIBRARY) $(SETUP) $(MODES) $(SCAN)
+INPUTS_place := flow/stages/3_place.tcl $(LIBRARY) $(SETUP) $(MODES) $(SCAN) $(sort $(wildcard flow/$(LEVEL)/place*.tcl))
 INPUTS_cts := flow/stages/4_cts.tcl $(LIBRARY) $(SETUP) flow/$(LEVEL)/clock.tcl $(MODES)
-INPUTS_route := flow/stages/5_route.tcl $(LIBRARY) $(SETUP) $(MODES)
+INPUTS_route := flow/stages/5_route.tcl $(LIBRARY) $(SETUP) $(MODES) $(wildcard flow/$(LEVEL)/route.tcl)
 INPUTS_final := flow/stages/6_final.tcl flow/stages/6_stream.py $(LIBRARY) $(SETUP) $(MODES)
 INPUTS_abstract := flow/stages/7_abstract.tcl $(LIBRARY) $(SETUP) $(MODES)
 INPUTS_eco := flow/stages/8_eco.tcl $(LIBRARY) $(SETUP) flow/$(LEVEL)/eco.tcl $(MODES)
@@ -155,3 +156,34 @@ clean-level:
 .PHONY: kit synth floorplan place cts route final abstract eco check check-selftest ci-tile ci-place clean-level FORCE
 
 include flow/checks.mk
+include flow/targets.mk
+
+# SIGN-OFF
+# Every level is rebuilt to GDS, the sign-off command judges each, tile first, and the project's
+# own scripts run with their self-tests. Every step runs even after one fails, and the target
+# fails if any did.
+SIGNOFF_CORES ?= 8
+SIGNOFF_OUT := build/signoff
+SIGNOFF_RECORD ?= --record
+OWN_CHECKS := xcheck tile-latency tile-latency-selftest \
+  tile-scan-sim tile-scan-sim-selftest top-scan-sim top-scan-sim-selftest \
+  tile-final-targets tile-final-targets-selftest top-final-targets top-final-targets-selftest \
+  top-flat-timing top-flat-timing-selftest level-clock
+
+signoff-tile:
+	$(MAKE) LEVEL=dgr_tile final abstract
+	signoff run signoff/dgr_tile.toml --out $(SIGNOFF_OUT)/dgr_tile -j $(SIGNOFF_CORES) $(SIGNOFF_RECORD)
+
+signoff-top:
+	$(MAKE) LEVEL=dgr_top final
+	signoff run signoff/dgr_top.toml --out $(SIGNOFF_OUT)/dgr_top -j $(SIGNOFF_CORES) $(SIGNOFF_RECORD)
+
+signoff:
+	@failed=""; \
+	for step in signoff-tile signoff-top $(OWN_CHECKS); do \
+	  $(MAKE) $$step || failed="$$failed $$step"; \
+	done; \
+	if [ -n "$$failed" ]; then echo "make signoff: failed:$$failed"; exit 1; fi; \
+	echo "make signoff: every step passed"
+
+.PHONY: signoff signoff-tile signoff-top

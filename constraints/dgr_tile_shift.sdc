@@ -26,10 +26,17 @@ source /opt/signoff/sdc.tcl
 set outside [at_mean_arrival clk]
 
 # Inputs
-# The tester's budget is four of the ten nanoseconds, as at the top
-set tile_inputs [get_ports {rst_n op_* scan_en scan_in[*]}]
-set_input_delay {*}$outside -max 4000 $tile_inputs
-set_input_delay {*}$outside -min 0 $tile_inputs
+# The tester's budget is four of the ten nanoseconds, as at the top. The operands and the reset
+# come from the top's registers in shift mode as in the functional one, so nothing changes at
+# those pins before a scan flop's clock to output (22 ps at FF after the early derate).
+set operand_inputs [get_ports {rst_n op_*}]
+set_input_delay {*}$outside -max 4000 $operand_inputs
+set_input_delay {*}$outside -min 20 $operand_inputs
+
+# scan_en and scan_in come straight from the top's own pins, with no register on the way
+set scan_inputs [get_ports {scan_en scan_in[*]}]
+set_input_delay {*}$outside -max 4000 $scan_inputs
+set_input_delay {*}$outside -min 0 $scan_inputs
 
 # Outputs
 set tile_outputs [get_ports {res_* scan_out[*]}]

@@ -31,7 +31,9 @@ set place_density 0.68
 
 # TIMING REPAIR
 set setup_margin 10
-set hold_margin 6
+# Hold inside a tile reads a few picoseconds worse in flat timing across the levels than alone,
+# and sign-off's extraction about 5 ps worse than the flow's, so hold keeps 12 ps
+set hold_margin 12
 
 # ROUTING
 # Global-routing capacity held back on each layer, most on M2 where the cell pins are reached

@@ -55,6 +55,17 @@ proc read_corner_libraries {} {
   }
 }
 
+# LEVEL HOOKS
+# A stage sources flow/LEVEL/NAME.tcl at its hook when the level has one
+proc level_hook {name} {
+  global level
+  set file flow/$level/$name.tcl
+  if {[file exists $file]} {
+    utl::info FLW 3 "sourcing $file"
+    uplevel #0 source $file
+  }
+}
+
 proc read_stage_db {name} {
   global build
   read_corner_libraries

@@ -21,6 +21,9 @@ proc route_overflow {log} {
   return $overflow
 }
 
+# The level's own steps ahead of global routing
+level_hook route
+
 pin_access
 utl::teeStringBegin
 global_route -congestion_report_file $reports/route_congestion.rpt -verbose
