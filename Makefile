@@ -157,6 +157,7 @@ clean-level:
 
 include flow/checks.mk
 include flow/targets.mk
+include flow/flat.mk
 
 # SIGN-OFF
 # Every level is rebuilt to GDS, the sign-off command judges each, tile first, and the project's

@@ -1,0 +1,2 @@
+# The session ends before its figures are written
+exit 2
