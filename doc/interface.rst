@@ -508,7 +508,7 @@ The tile is hardened once and placed eight times. It is verified at its own port
    * - ``res_data``
      - out
      - 64
-     - tag [63:48], Q [47:24], I [23:0]
+     - tag [63:48], Q [47:24], I [23:0]; holds its value between pulses of ``res_valid``
    * - ``scan_en``, ``scan_in``, ``scan_out``
      - in, in, out
      - 1, 2, 2

@@ -713,6 +713,7 @@ module dgr_tile_tb;
   bit in_reset;
   int latency;
   int result_count;
+  logic [63:0] held_res_data;
 
   function automatic string result_text(input logic [63:0] value);
     return $sformatf("tag %04h I %0d Q %0d", value[63:48], $signed(value[23:0]), $signed(value[47:24]));
@@ -740,6 +741,12 @@ module dgr_tile_tb;
       last_row_queue.delete();
       expected_queue.delete();
     end
+
+    // res_data changes only together with a res_valid pulse; a result caught by the reset may still load it
+    if (!in_reset && cycle >= 2 && res_valid !== 1'b1 && res_data !== held_res_data)
+      report_error($sformatf("res_data changed without res_valid: was %s, now %s", result_text(held_res_data),
+                             result_text(res_data)));
+    held_res_data = res_data;
 
     if (cycle >= 2) begin
       if (last_row_queue.size() != expected_queue.size())

@@ -1227,6 +1227,88 @@ module dgr_top_tb;
     end
   endfunction
 
+  // bank rows read: inside the patch, far plane only with f > 0
+  function automatic void count_bank_rows(logic [95:0] packet, ref int rows [0:7]);
+    int column_start;
+    int row_start;
+    int near;
+    int far;
+    int fraction;
+    bit columns_inside;
+    column_start = ($signed(packet[23:0]) >>> 8) - origin_u_model - 3;
+    row_start = ($signed(packet[47:24]) >>> 8) - origin_v_model - 3;
+    plane_pair($signed(packet[71:48]), near, far, fraction);
+    columns_inside = column_start <= 31 && column_start + 7 >= 0;
+    for (int i = 0; i < 8; i++) begin
+      if (columns_inside && row_start + i >= 0 && row_start + i <= 31) begin
+        rows[near]++;
+        if (fraction != 0)
+          rows[far]++;
+      end
+    end
+  endfunction
+
+  // ZERO ROWS IN THE RATE
+  // Seven of every eight visibilities read eight rows of one bank, so the stream runs at the bank's rate.
+  // The visibilities of one tile reach that bank only through zero rows, which take no bank cycle.
+  task automatic check_zero_row_rate(int tolerance_permille);
+    logic [95:0] batch [$];
+    int rows [0:7];
+    int busiest;
+    int tile;
+    int column_start;
+    int row_start;
+    int w;
+    real expected;
+    real rate;
+    real worst;
+    string kinds [0:2];
+    kinds = '{"far plane at f = 0", "columns outside", "rows outside"};
+    worst = 0.0;
+    send_spaced_positions(-2000, 500);
+    wait_idle();
+    for (int kind = 0; kind < 3; kind++) begin
+      for (int target = 0; target < 8; target++) begin
+        batch.delete();
+        for (int plane = 0; plane < 8; plane++)
+          rows[plane] = 0;
+        for (int n = 0; n < 96; n++) begin
+          tile = (n + int'(visibilities_since_reset)) % 8;
+          column_start = random_range(0, 24);
+          row_start = random_range(0, 24);
+          w = plan_position[4];
+          if (tile == target) begin
+            case (kind)
+              0: w = plan_position[3];
+              1: column_start = chance(50) ? random_range(-14, -8) : random_range(32, 40);
+              default: row_start = chance(50) ? random_range(-14, -8) : random_range(32, 40);
+            endcase
+            if (kind != 0)
+              w = w_in_interval(4, random_range(1, 255));
+          end
+          batch.push_back(visibility_at(column_start, random_range(0, 255), row_start, random_range(0, 255), w));
+          count_bank_rows(batch[n], rows);
+        end
+        busiest = 0;
+        for (int plane = 0; plane < 8; plane++)
+          if (rows[plane] > busiest)
+            busiest = rows[plane];
+        expected = real'(busiest) / real'(batch.size());
+        if (expected < 16.0 / real'(LANES))
+          expected = 16.0 / real'(LANES);
+        run_batch(batch, rate);
+        $display("INFO zero rows: %s on tile %0d, %0.3f cycles a visibility, %0.3f from the rows read", kinds[kind], target,
+                 rate, expected);
+        if (rate / expected > worst)
+          worst = rate / expected;
+        if (rate > expected * (1.0 + real'(tolerance_permille) / 1000.0))
+          fail($sformatf("zero rows (%s) of tile %0d cost bank cycles: %0.3f cycles a visibility, %0.3f from the rows read",
+                         kinds[kind], target, rate, expected));
+      end
+    end
+    $display("INFO zero rows: worst rate %0.4f of the rows read", worst);
+  endtask
+
   // TESTS
   task automatic test_workload();
     int draws [$];
@@ -1333,6 +1415,8 @@ module dgr_top_tb;
     $display("INFO crowded: drawn order, largest bank count in a window of eight %0d", batch_share(batch));
     run_batch(batch, rate);
     $display("FIGURE cycles_per_visibility_random_order %0.2f", rate);
+
+    check_zero_row_rate(10);
   endtask
 
   task automatic test_backpressure();
