@@ -18,14 +18,14 @@ model-test:
 .PHONY: scan-sim scan-sim-selftest xcheck model-test
 
 # CI
-# Function of both levels with mutants, the tile through global placement with its floorplan and scan
+# Function of both levels with mutants and coverage, the tile through global placement with its floorplan and scan
 # checks, and the early sign-off of every level: the tile on its placed database, the top on its netlist
 SIGNOFF_CORES ?= 8
 CI_OUT := build/ci
 
 ci: model-test xcheck
-	signoff run signoff/dgr_tile.toml --only lock,design,bench,mutants --out $(CI_OUT)/dgr_tile.function -j $(SIGNOFF_CORES)
-	signoff run signoff/dgr_top.toml --only lock,design,bench,mutants --out $(CI_OUT)/dgr_top.function -j $(SIGNOFF_CORES)
+	signoff run signoff/dgr_tile.toml --only lock,design,bench,mutants,coverage --out $(CI_OUT)/dgr_tile.function -j $(SIGNOFF_CORES)
+	signoff run signoff/dgr_top.toml --only lock,design,bench,mutants,coverage --out $(CI_OUT)/dgr_top.function -j $(SIGNOFF_CORES)
 	$(MAKE) ci-tile
 	$(MAKE) LEVEL=dgr_tile scan-sim
 	signoff run signoff/dgr_tile.toml --early build/dgr_tile/3_place.odb --out $(CI_OUT)/dgr_tile.early -j $(SIGNOFF_CORES)

@@ -1,7 +1,8 @@
 set db [ord::get_db]
 set block [ord::get_db_block]
 set clock_net [[$block findBTerm clk] getNet]
-set clock_pin_location [[lindex [[$block findBTerm clk] getBPins] 0] getLocation]
+set clock_pin_box [[lindex [[$block findBTerm clk] getBPins] 0] getBBox]
+set clock_pin_location [list [$clock_pin_box xMax] [expr {([$clock_pin_box yMin] + [$clock_pin_box yMax]) / 2}]]
 
 # MACRO CLOCK PINS
 # The tree builder would put the memories and tiles on a macro tree of its own, ahead of or behind
@@ -128,48 +129,62 @@ estimate_parasitics -placement
 repair_design
 detailed_placement
 
-clock_tree_synthesis -clk_nets clk -root_buf $root_buffer -buf_list $tree_buffers \
+# The port's modelled driver would otherwise drive the long wire to the tree's centre, so the tree
+# starts at a root buffer right beside the clock pin
+set clock_root [odb::dbInst_create $block [$db findMaster $root_buffer] clock_root]
+$clock_root setLocation {*}$clock_pin_location
+$clock_root setPlacementStatus PLACED
+set register_clock [odb::dbNet_create $block clock_root]
+foreach iterm [$clock_net getITerms] {
+  $iterm disconnect
+  $iterm connect $register_clock
+}
+[$clock_root findITerm A] connect $clock_net
+[$clock_root findITerm Y] connect $register_clock
+
+clock_tree_synthesis -clk_nets clock_root -root_buf $root_buffer -buf_list $tree_buffers \
   -sink_clustering_enable -sink_clustering_size 20 -sink_clustering_max_diameter 40
 
 # MACRO BRANCHES
-# Each branch starts at a buffer beside the clock pin, on the port's net next to the register
-# tree's root. The tree builder balances the branch below that buffer.
-proc start_branch {name pins} {
-  global db block clock_net clock_pin_location root_buffer
-  set inst [odb::dbInst_create $block [$db findMaster $root_buffer] ${name}_root]
-  [$inst findITerm A] connect $clock_net
-  set net [odb::dbNet_create $block $name]
-  [$inst findITerm Y] connect $net
-  $inst setLocation {*}$clock_pin_location
-  $inst setPlacementStatus PLACED
-  foreach iterm $pins {
-    $iterm connect $net
+# Each memory's clock pin leads the registers' mean arrival by memory_clock_lead, and each tile's
+# clock pin leads it by the tile's own mean register arrival, so that the registers of both levels
+# see the clock together. Both are set at the fast corner, where the memories' 50 ps of hold and the
+# short paths across the tile boundary are the risk; the slow corner's lead comes out larger. Each
+# pin gets a chain of its own, hung on the register tree's buffer that leaves the longest common
+# path and still lets the chain be early, so that on-chip variation eats as little of the lead as
+# possible. Delay buffers at the chain's start then bring every pin within branch_tolerance of
+# its target.
+set tile_clock_latency {}
+foreach corner {slow fast} {
+  set report [format $tile_clock_report $corner]
+  if {![file exists $report]} {
+    utl::error FLW 82 "$report is missing: the tile's abstract gives its clock latency"
   }
+  if {![regexp {^\w+: mean register arrival ([\d.]+) ps} [read [open $report]] -> latency]} {
+    utl::error FLW 82 "$report gives no tile clock latency"
+  }
+  dict set tile_clock_latency $corner $latency
+}
+
+set chain_step 60.0
+set chain_stage_delay 30.0
+set chain_margin 30.0
+set chain_master [kit_cell BUFx16f $vt_base]
+set delay_master [kit_cell BUFx4f $vt_base]
+set dbu [$block getDbUnitsPerMicron]
+
+proc new_buffer {name master x y} {
+  global db block
+  set inst [odb::dbInst_create $block [$db findMaster $master] $name]
+  $inst setLocation [expr {round($x)}] [expr {round($y)}]
+  $inst setPlacementStatus PLACED
   return $inst
 }
 
-set memory_root [start_branch memory_clock $memory_pins]
-set tile_root [start_branch tile_clock $tile_pins]
-detailed_placement
-clock_tree_synthesis -clk_nets {memory_clock tile_clock} -buf_list $tree_buffers -no_insertion_delay
-
-# BRANCH TIMING
-# At the slow corner the memories' clock pins lead the registers' mean arrival by
-# memory_clock_lead, and the tiles' clock pins lead it by the tile's own mean register arrival, so
-# that the registers of both levels see the clock together. The register tree's root, or a
-# branch's root, takes one buffer at a time until both branches are within branch_tolerance.
-set tile_clock_latency {}
-foreach line [split [read [open $tile_clock_report]] "\n"] {
-  if {[regexp {^(\w+): mean register arrival ([\d.]+) ps} $line -> corner latency]} {
-    dict set tile_clock_latency $corner $latency
-  }
+proc pin_centre {iterm} {
+  set box [$iterm getBBox]
+  return [list [expr {([$box xMin] + [$box xMax]) / 2}] [expr {([$box yMin] + [$box yMax]) / 2}]]
 }
-if {![dict exists $tile_clock_latency slow] || ![dict exists $tile_clock_latency fast]} {
-  utl::error FLW 82 "$tile_clock_report gives no tile clock latency at both corners"
-}
-
-set_propagated_clock [all_clocks]
-set delay_master [kit_cell BUFx4f $vt_base]
 
 proc pin_arrival {iterm corner} {
   set pin [sta::find_pin [$iterm getName]]
@@ -177,74 +192,162 @@ proc pin_arrival {iterm corner} {
   return [sta::time_sta_ui [dict get $times clk $corner]]
 }
 
-proc mean_pin_arrival {pins corner} {
-  set sum 0.0
-  foreach iterm $pins {
-    set sum [expr {$sum + [pin_arrival $iterm $corner]}]
+proc pin_target {iterm corner registers} {
+  global tile_master tile_clock_latency memory_clock_lead
+  if {[[[$iterm getInst] getMaster] getName] eq $tile_master} {
+    return [expr {$registers - [dict get $tile_clock_latency $corner]}]
   }
-  return [expr {$sum / [llength $pins]}]
+  return [expr {$registers - $memory_clock_lead}]
 }
 
-# Mean arrivals of the registers, memories and tiles, and each branch's offset from its target in
-# ps, positive when late
-proc branch_timing {corner} {
-  global memory_pins tile_pins memory_clock_lead tile_clock_latency
-  set registers [mean_clock_arrival clk $corner]
-  set memory [mean_pin_arrival $memory_pins $corner]
-  set tile [mean_pin_arrival $tile_pins $corner]
-  set memory_offset [expr {$memory - ($registers - $memory_clock_lead)}]
-  set tile_offset [expr {$tile - ($registers - [dict get $tile_clock_latency $corner])}]
-  return [list $registers $memory $tile $memory_offset $tile_offset]
+# Chain of buffers from a tap net to a pin, the first beside the tap so that the tap takes no more
+# wire, then one every chain_step along the way, first east or west, then north or south; returns
+# the chain's first buffer
+proc hang_chain {name tap_net tap_location iterm} {
+  global block chain_step chain_master dbu
+  lassign $tap_location x0 y0
+  lassign [pin_centre $iterm] x1 y1
+  set length [expr {abs($x1 - $x0) + abs($y1 - $y0)}]
+  set count [expr {max(1, int(ceil($length / ($chain_step * $dbu))))}]
+  set load $iterm
+  for {set index $count} {$index >= 1} {incr index -1} {
+    set along [expr {$length * ($index - 1) / $count}]
+    if {$along <= abs($x1 - $x0)} {
+      set x [expr {$x0 + ($x1 > $x0 ? $along : -$along)}]
+      set y $y0
+    } else {
+      set rest [expr {$along - abs($x1 - $x0)}]
+      set x $x1
+      set y [expr {$y0 + ($y1 > $y0 ? $rest : -$rest)}]
+    }
+    set inst [new_buffer ${name}_$index $chain_master $x $y]
+    set net [odb::dbNet_create $block ${name}_$index]
+    [$inst findITerm Y] connect $net
+    $load connect $net
+    set load [$inst findITerm A]
+  }
+  $load connect $tap_net
+  return [$load getInst]
 }
 
-# A buffer beside the clock pin, ahead of the given input pins of one net; returns its input
+# TAPS
+# The clock port's net and every buffer of the register tree, with its arrival and location
+estimate_parasitics -placement
+set_propagated_clock [all_clocks]
+set registers [mean_clock_arrival clk $branch_corner]
+utl::info FLW 86 [format "registers at %.1f ps at the %s corner after the register tree" $registers $branch_corner]
+set taps [list [list $clock_net 0.0 $clock_pin_location]]
+foreach inst [concat [list $clock_root] [$block getInsts]] {
+  if {$inst ne $clock_root && ![string match clkbuf_* [$inst getName]]} continue
+  set output [$inst findITerm Y]
+  lappend taps [list [$output getNet] [pin_arrival $output $branch_corner] [$inst getLocation]]
+}
+
+# The latest tap that the chain's estimated delay still brings to the pin by its target
+set chain_starts {}
+set index 0
+foreach iterm [concat $memory_pins $tile_pins] {
+  set target [expr {[pin_target $iterm $branch_corner $registers] - $chain_margin}]
+  lassign [pin_centre $iterm] x y
+  set best [lindex $taps 0]
+  foreach tap $taps {
+    lassign $tap net arrival location
+    set length [expr {(abs([lindex $location 0] - $x) + abs([lindex $location 1] - $y)) / double($dbu)}]
+    set estimate [expr {$arrival + max(1, ceil($length / $chain_step)) * $chain_stage_delay}]
+    if {$estimate <= $target && $arrival > [lindex $best 1]} {
+      set best $tap
+    }
+  }
+  lassign $best net arrival location
+  set start [hang_chain macro_clock_$index $net $location $iterm]
+  lappend chain_starts [list $iterm [$start findITerm A]]
+  incr index
+}
+
+# TUNING
+# Delay buffers at a chain's start for each pin still early. The first round puts one on every early
+# pin and measures its delay there; later rounds put as many as the rest of the offset needs, so
+# that the pin lands within branch_tolerance. Each round estimates the wires and the registers'
+# mean again, since the new buffers' nets have no estimate until then.
+proc delay_ahead_of {iterm name} {
+  global block delay_master dbu
+  lassign [[$iterm getInst] getLocation] x y
+  insert_buffer -buffer_cell $delay_master -load_pins [list [sta::find_pin [$iterm getName]]] \
+    -location [list [expr {double($x) / $dbu}] [expr {double($y) / $dbu}]] -buffer_name $name -net_name $name
+  # The new buffer's name gets a number appended, so it is found as the pin's new driver
+  foreach other [[$iterm getNet] getITerms] {
+    if {[$other isOutputSignal]} {
+      return [[$other getInst] findITerm A]
+    }
+  }
+}
+
+proc pin_offset {iterm corner registers} {
+  return [expr {[pin_arrival $iterm $corner] - [pin_target $iterm $corner $registers]}]
+}
+
+set register_means {}
 set delay_count 0
-proc delay_ahead_of {iterms} {
-  global block delay_master delay_count clock_pin_location dbu
-  set name clock_delay_$delay_count
-  incr delay_count
-  set net [sta::find_net [[[lindex $iterms 0] getNet] getName]]
-  insert_buffer -buffer_cell $delay_master -net $net \
-    -load_pins [lmap iterm $iterms {sta::find_pin [$iterm getName]}] \
-    -location [lmap value $clock_pin_location {expr {double($value) / $dbu}}] \
-    -buffer_name $name -net_name $name
-  return [list [[$block findInst $name] findITerm A]]
-}
-
-set dbu [$block getDbUnitsPerMicron]
-set register_inputs {}
-foreach iterm [$clock_net getITerms] {
-  set inst [$iterm getInst]
-  if {$inst ne $memory_root && $inst ne $tile_root} {
-    lappend register_inputs $iterm
-  }
-}
-set memory_inputs [list [$memory_root findITerm A]]
-set tile_inputs [list [$tile_root findITerm A]]
-
-for {set round 0} {$round < 40} {incr round} {
+set steps {}
+set last {}
+for {set round 0} {$round < 6} {incr round} {
   estimate_parasitics -placement
-  lassign [branch_timing slow] registers memory tile memory_offset tile_offset
-  if {max($memory_offset, $tile_offset) > $branch_tolerance} {
-    set register_inputs [delay_ahead_of $register_inputs]
-  } elseif {$memory_offset < -$branch_tolerance} {
-    set memory_inputs [delay_ahead_of $memory_inputs]
-  } elseif {$tile_offset < -$branch_tolerance} {
-    set tile_inputs [delay_ahead_of $tile_inputs]
-  } else {
-    break
+  set registers [mean_clock_arrival clk $branch_corner]
+  set early 0
+  set added 0
+  set updated {}
+  foreach entry $chain_starts {
+    lassign $entry iterm start
+    set name [$iterm getName]
+    set offset [pin_offset $iterm $branch_corner $registers]
+    if {[dict exists $last $name]} {
+      lassign [dict get $last $name] previous count
+      if {$count > 0 && $offset - $previous > 1.0} {
+        dict set steps $name [expr {($offset - $previous) / $count}]
+      }
+    }
+    set count 0
+    if {$offset < -$branch_tolerance} {
+      set count 1
+      if {[dict exists $steps $name]} {
+        set count [expr {max(1, int(ceil((-$offset - $branch_tolerance) / [dict get $steps $name])))}]
+      }
+      for {set index 0} {$index < $count} {incr index} {
+        set start [delay_ahead_of $start clock_delay_$delay_count]
+        incr delay_count
+      }
+      incr early
+      incr added $count
+    }
+    dict set last $name [list $offset $count]
+    lappend updated [list $iterm $start]
   }
+  set chain_starts $updated
+  utl::info FLW 87 [format "branch round %d: registers at %.1f ps, %d pins early, %d delay buffers added" \
+    $round $registers $early $added]
+  if {!$early} break
 }
 
-# The fast corner is reported only: the tile's latency there is its own, and the memories' lead
-# shrinks with the tree's delay
+# REPORT AND CHECK
+estimate_parasitics -placement
 foreach corner {slow fast} {
-  lassign [branch_timing $corner] registers memory tile memory_offset tile_offset
-  utl::info FLW 83 [format "%s: registers at %.1f ps, memories at %.1f ps (%.1f ps ahead), tiles at %.1f ps (%+.1f ps from the target)" \
-    $corner $registers $memory [expr {$registers - $memory}] $tile $tile_offset]
+  set registers [mean_clock_arrival clk $corner]
+  dict set register_means $corner $registers
+  foreach kind {memory tile} {
+    set offsets [lmap iterm [set ${kind}_pins] {pin_offset $iterm $corner $registers}]
+    utl::info FLW 83 [format "%s: registers at %.1f ps, %s pins %+.1f to %+.1f ps from their targets" \
+      $corner $registers $kind [tcl::mathfunc::min {*}$offsets] [tcl::mathfunc::max {*}$offsets]]
+  }
 }
-utl::info FLW 84 "$delay_count delay buffers on the clock roots"
-lassign [branch_timing slow] registers memory tile memory_offset tile_offset
-if {abs($memory_offset) > $branch_tolerance || abs($tile_offset) > $branch_tolerance} {
-  utl::error FLW 85 "the memory and tile branches did not settle within $branch_tolerance ps of their targets"
+utl::info FLW 84 "$delay_count delay buffers in the macro branches"
+set missed {}
+foreach iterm [concat $memory_pins $tile_pins] {
+  set offset [pin_offset $iterm $branch_corner [dict get $register_means $branch_corner]]
+  if {abs($offset) > $branch_tolerance} {
+    lappend missed [format "%s %+.1f ps" [$iterm getName] $offset]
+  }
+}
+if {[llength $missed]} {
+  write_db $build/4_cts_branches.odb
+  utl::error FLW 85 "[llength $missed] macro clock pins off their targets at the $branch_corner corner, see $build/4_cts_branches.odb: [join $missed {, }]"
 }

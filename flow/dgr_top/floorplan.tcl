@@ -164,14 +164,15 @@ foreach inst [$block getInsts] {
 
 # KEEP-OUTS
 # The gaps between memory rows carry the write data west to east and the bank outputs toward the
-# spine. The placer is held to half density there, so that the wires find room at the mouths of
-# the bank channel.
+# spine. Soft blockages keep the placer's cells out of them, so that the wires find room at the
+# mouths of the bank channel, while repair may still put buffers there. A partial blockage would
+# leave the taps in these rows off the legalizer's grid.
 set memory_west [expr {$west_x - $macro_halo_x}]
 set memory_east [expr {$east_x + $plane_width + $macro_halo_x}]
 for {set bank 0} {$bank < 8} {incr bank} {
   set gap_bottom [expr {$core_margin + $bank * $bank_pitch + $plane_height}]
   set gap_top [expr {$bank < 7 ? $gap_bottom + $bank_gap : $kernel_y}]
-  create_blockage -region [list $memory_west $gap_bottom $memory_east $gap_top] -max_density 50
+  create_blockage -region [list $memory_west $gap_bottom $memory_east $gap_top] -soft
 }
 
 # TAPS
@@ -186,8 +187,11 @@ tapcell \
 
 # PINS
 # West edge from north to south: the visibility stream by the kernel tables, the plane load port
-# level with the middle banks, clock and reset at mid-height, and the scan ports. Results leave
-# from the middle of the east edge, beside the merger's output register.
+# level with the middle banks, clock and reset at mid-height, and the scan enable and the inputs
+# of the top's own chains, which start in the west. Results leave from the middle of the east
+# edge, beside the merger's output register. A tile's chains run straight between its own pins
+# and the top's, so their top pins stand on the east edge level with their tile, and the outputs
+# of the top's own chains, which end in the east, stand on the east edge below the results.
 proc port_names {pattern} {
   set names {}
   foreach port [get_ports $pattern] {
@@ -200,7 +204,22 @@ set middle [expr {$die_height / 2.0}]
 set_io_pin_constraint -pin_names [port_names vis_*] -region left:[expr {$middle + 110}]-[expr {$core_top - 20}]
 set_io_pin_constraint -pin_names [port_names load_*] -region left:[expr {$middle - 100}]-[expr {$middle + 100}]
 set_io_pin_constraint -pin_names [port_names {clk rst_n}] -region left:[expr {$middle - 2}]-[expr {$middle + 2}]
-set_io_pin_constraint -pin_names [port_names scan_*] -region left:[expr {$core_margin + 20}]-[expr {$middle - 110}]
+set top_chain_inputs {}
+set top_chain_outputs {}
+for {set bit 16} {$bit < 24} {incr bit} {
+  lappend top_chain_inputs scan_in\[$bit\]
+  lappend top_chain_outputs scan_out\[$bit\]
+}
+set_io_pin_constraint -pin_names [concat scan_en $top_chain_inputs] -region left:[expr {$core_margin + 20}]-[expr {$middle - 110}]
+set_io_pin_constraint -pin_names $top_chain_outputs -region right:[expr {$core_margin + 20}]-[expr {$middle - 110}]
+dict for {index name} $tiles {
+  set bottom [expr {$tile_y + $index * $tile_pitch}]
+  set chain_ports {}
+  foreach bit [list [expr {2 * $index}] [expr {2 * $index + 1}]] {
+    lappend chain_ports scan_in\[$bit\] scan_out\[$bit\]
+  }
+  set_io_pin_constraint -pin_names $chain_ports -region right:$bottom-[expr {$bottom + $tile_height}]
+}
 set_io_pin_constraint -pin_names [port_names res_*] -region right:[expr {$middle - 40}]-[expr {$middle + 40}]
 place_pins -hor_layers $pin_layers_horizontal -ver_layers $pin_layers_vertical -min_distance 2 -min_distance_in_tracks
 

@@ -56,6 +56,11 @@ set place_density 0.60
 # not finished in 20 minutes. Repair runs once after placement instead.
 set place_timing_driven 0
 
+# The routability passes judge the channels between the macros over capacity whatever the cells
+# do, and inflated the cells from 11,400 to 70,600 um2 in 28 passes without a change in the
+# overflowed share, so congestion is judged by the global router's own map instead
+set place_routability_driven 0
+
 # TIMING REPAIR
 set setup_margin 10
 set hold_margin 6
@@ -67,7 +72,8 @@ set route_slack_floor -20
 # CLOCK BRANCHES
 # The memories' typical-only view asks 50 ps of hold on every input, so their clock pins run ahead
 # of the registers. The tiles' clock pins run ahead by the tile's own insertion delay, which its
-# tree stage reports.
+# abstract reports for each corner from the routed tile.
 set memory_clock_lead 60
-set branch_tolerance 10
-set tile_clock_report build/dgr_tile/reports/cts_tree.txt
+set branch_corner fast
+set branch_tolerance 8
+set tile_clock_report build/dgr_tile/reports/abstract_clock_%s.txt

@@ -53,3 +53,8 @@ set_clock_latency -source 0 [all_clocks]
 
 write_timing_model -scene $corner -library_name ${level}_$corner -cell_name $level $build/${level}_$corner.lib
 report_clock_latency -scenes $corner
+
+# The level above balances its clock pins to the registers' mean arrival behind this one's pin
+set file [open $reports/abstract_clock_$corner.txt w]
+puts $file [format "%s: mean register arrival %.1f ps" $corner [mean_clock_arrival clk $corner]]
+close $file
