@@ -13,6 +13,12 @@ source flow/check/targets.tcl
 set target [dict get $targets $level]
 source $setup_file
 
+# Macro orientations are a floorplan target: the west plane column and the u table mirrored to face
+# the bank channel, the tiles with their operand edge west
+if {![info exists macro_orientations] && [dict exists $target macro_orientations]} {
+  set macro_orientations [dict get $target macro_orientations]
+}
+
 set failures 0
 proc verdict {name ok detail} {
   if {$ok} {
@@ -163,16 +169,27 @@ if {[llength $macros] && !([info exists macro_halo_x] && [info exists macro_halo
   set short {}
   set crowded {}
   set turned {}
+  # A macro keeps its halo either by the placer's halo or by rows cut back around it
   foreach macro $macros {
-    set halo [$macro getHalo]
-    if {$halo eq "NULL" || [$halo xMin] < $reach_x || [$halo xMax] < $reach_x || [$halo yMin] < $reach_y || [$halo yMax] < $reach_y} {
-      lappend short [$macro getName]
-    }
     set box [$macro getBBox]
     set x0 [expr {[$box xMin] - $reach_x}]
     set x1 [expr {[$box xMax] + $reach_x}]
     set y0 [expr {[$box yMin] - $reach_y}]
     set y1 [expr {[$box yMax] + $reach_y}]
+    set halo [$macro getHalo]
+    if {$halo eq "NULL" || [$halo xMin] < $reach_x || [$halo xMax] < $reach_x || [$halo yMin] < $reach_y || [$halo yMax] < $reach_y} {
+      set cut 1
+      foreach row [$block getRows] {
+        set span [$row getBBox]
+        if {[$span xMin] < $x1 && [$span xMax] > $x0 && [$span yMin] < $y1 && [$span yMax] > $y0} {
+          set cut 0
+          break
+        }
+      }
+      if {!$cut} {
+        lappend short [$macro getName]
+      }
+    }
     foreach inst [$block getInsts] {
       if {[[$inst getMaster] getType] ne "CORE"} continue
       set cell [$inst getBBox]

@@ -40,7 +40,10 @@ if made.returncode != 0 or not os.path.isfile(bad_database):
     print(f"FAIL bad database: not written\n{made.stdout[-2000:]}{made.stderr[-2000:]}")
     results.append(False)
 else:
-    results.append(check("bad database", False, ["pins/", "scan/"], CHECK_PLACED=bad_database))
+    wanted = ["pins/", "scan/"]
+    if level == "dgr_top":
+        wanted += ["macros/halo", "macros/orientation"]
+    results.append(check("bad database", False, wanted, CHECK_PLACED=bad_database))
 
 print("SELFTEST PASS" if all(results) else "SELFTEST FAIL")
 sys.exit(0 if all(results) else 1)

@@ -11,5 +11,12 @@ set targets {
     signal_layers {M1 M7}
     pin_sides {west {vis_* load_*} east {res_*}}
     scan_chains 8
+    macro_orientations {
+      *u_even.u_ram MY
+      *u_odd.u_ram R0
+      *u_u_table.u_ram MY
+      *u_v_table.u_ram R0
+      g_tile* R0
+    }
   }
 }

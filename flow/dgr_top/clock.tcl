@@ -83,7 +83,7 @@ proc drive_group {group master name inputs} {
   dict for {pin net} $inputs {
     [$inst findITerm $pin] connect $net
   }
-  set net [odb::dbNet_create $block $name]
+  set net [odb::dbNet_create $block ${name}_net]
   foreach mterm [$master getMTerms] {
     if {[$mterm getIoType] eq "OUTPUT"} {
       [$inst findITerm [$mterm getName]] connect $net
@@ -134,7 +134,7 @@ detailed_placement
 set clock_root [odb::dbInst_create $block [$db findMaster $root_buffer] clock_root]
 $clock_root setLocation {*}$clock_pin_location
 $clock_root setPlacementStatus PLACED
-set register_clock [odb::dbNet_create $block clock_root]
+set register_clock [odb::dbNet_create $block clock_root_net]
 foreach iterm [$clock_net getITerms] {
   $iterm disconnect
   $iterm connect $register_clock
@@ -142,7 +142,7 @@ foreach iterm [$clock_net getITerms] {
 [$clock_root findITerm A] connect $clock_net
 [$clock_root findITerm Y] connect $register_clock
 
-clock_tree_synthesis -clk_nets clock_root -root_buf $root_buffer -buf_list $tree_buffers \
+clock_tree_synthesis -clk_nets clock_root_net -root_buf $root_buffer -buf_list $tree_buffers \
   -sink_clustering_enable -sink_clustering_size 20 -sink_clustering_max_diameter 40
 
 # MACRO BRANCHES
@@ -221,7 +221,7 @@ proc hang_chain {name tap_net tap_location iterm} {
       set y [expr {$y0 + ($y1 > $y0 ? $rest : -$rest)}]
     }
     set inst [new_buffer ${name}_$index $chain_master $x $y]
-    set net [odb::dbNet_create $block ${name}_$index]
+    set net [odb::dbNet_create $block ${name}_${index}_net]
     [$inst findITerm Y] connect $net
     $load connect $net
     set load [$inst findITerm A]
@@ -273,7 +273,7 @@ proc delay_ahead_of {iterm name} {
   global block delay_master dbu
   lassign [[$iterm getInst] getLocation] x y
   insert_buffer -buffer_cell $delay_master -load_pins [list [sta::find_pin [$iterm getName]]] \
-    -location [list [expr {double($x) / $dbu}] [expr {double($y) / $dbu}]] -buffer_name $name -net_name $name
+    -location [list [expr {double($x) / $dbu}] [expr {double($y) / $dbu}]] -buffer_name $name -net_name ${name}_net
   # The new buffer's name gets a number appended, so it is found as the pin's new driver
   foreach other [[$iterm getNet] getITerms] {
     if {[$other isOutputSignal]} {

@@ -33,6 +33,7 @@ proc tree_groups {entries limit} {
     [tree_groups [lrange $sorted $half end] $limit]]
 }
 
+# An instance and a net never share a name, which Verilog does not allow in one module
 proc buffer_tree {net_name limit master} {
   set db [ord::get_db]
   set block [ord::get_db_block]
@@ -62,7 +63,7 @@ proc buffer_tree {net_name limit master} {
       set inst [odb::dbInst_create $block $cell $name]
       $inst setLocation [expr {$x - $half_width}] [expr {$y - $half_height}]
       $inst setPlacementStatus PLACED
-      set branch [odb::dbNet_create $block $name]
+      set branch [odb::dbNet_create $block ${name}_net]
       [$inst findITerm Y] connect $branch
       foreach entry $group {
         set iterm [lindex $entry 0]

@@ -356,6 +356,13 @@ def port_index(bit):
     return int(match.group(1)) if match else 0
 
 
+# A setting names a register as in the RTL; synthesis appends the cell kind ($_DFF_P_ and the like)
+# to its flop's name
+def register_matches(name, pattern):
+    plain = re.sub(r"\$_[A-Za-z0-9_]*$", "", name.replace("\\", ""))
+    return fnmatch.fnmatchcase(name, pattern) or fnmatch.fnmatchcase(plain, pattern)
+
+
 def trace(module, cells, blocks, segments, sync_first, async_inputs, black_boxes=()):
     graph = Graph(module, cells, blocks)
     failures = []
@@ -460,7 +467,7 @@ def trace(module, cells, blocks, segments, sync_first, async_inputs, black_boxes
                                 f"not through tile {index // 2} chain {index % 2}")
         if chain["flops"]:
             last = chain["flops"][-1]
-            if any(fnmatch.fnmatchcase(last, pattern) for pattern in sync_first):
+            if any(register_matches(last, pattern) for pattern in sync_first):
                 failures.append(f"chain {index} ends on the synchronizer first stage {last}")
             net = graph.net(last, "D")
             port = graph.source(net, memo)[0] if net else None
@@ -470,7 +477,7 @@ def trace(module, cells, blocks, segments, sync_first, async_inputs, black_boxes
     if [chain["index"] for chain in chains] != list(range(len(chains))):
         failures.append(f"the scan_in bits are not numbered from 0: {' '.join(chain['scan_in'] for chain in chains)}")
     for pattern in sync_first:
-        if not any(fnmatch.fnmatchcase(name, pattern) for name in flops):
+        if not any(register_matches(name, pattern) for name in flops):
             failures.append(f"the synchronizer first stage {pattern} matches no scan flop")
 
     unowned = [name for name in flops if name not in owner]

@@ -1,5 +1,6 @@
-# Deliberately bad database for the floorplan check's self-test: one west pin moved to the east edge
-# and one scan flop cut out of its chain
+# Deliberately bad database for the floorplan check's self-test: one west pin moved to the east edge,
+# one scan flop cut out of its chain, and at a level with macros one macro turned and a row laid
+# across another's halo
 source flow/check/targets.tcl
 set level $::env(LEVEL)
 read_db build/$level/3_place.odb
@@ -20,6 +21,21 @@ foreach inst [$block getInsts] {
     [$inst findITerm SI] disconnect
     break
   }
+}
+
+set macros {}
+foreach inst [$block getInsts] {
+  if {[[$inst getMaster] isBlock]} {
+    lappend macros $inst
+  }
+}
+if {[llength $macros] >= 2} {
+  [lindex $macros 0] setPlacementStatus PLACED
+  [lindex $macros 0] setOrient R180
+  set box [[lindex $macros 1] getBBox]
+  set row [lindex [$block getRows] 0]
+  set site [$row getSite]
+  odb::dbRow_create $block bad_row $site [$box xMin] [$box yMin] R0 HORIZONTAL 10 [$site getWidth]
 }
 
 file mkdir build/$level/check_selftest
