@@ -304,6 +304,14 @@ Verification
   in mid-stream, plane loads, out-of-patch and out-of-range coordinates, saturation, reset in mid-traffic and during
   a plane load, reset from a random state, and the model's top vectors.
 
+RTL freeze
+----------
+
+The RTL of both levels is frozen at commit ``0c2d45a``, the RTL that the tile's signed-off layout and the
+top's placement were built from. The tile's whole sign-off run and the top's placement at 909 ps called for no
+RTL change. A later change to ``rtl/`` needs a reason from a report, a review or a failing test, named in its
+commit.
+
 Planned figures
 ---------------
 

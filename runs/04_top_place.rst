@@ -67,7 +67,8 @@ Run 16, the stage with all of the above, from synthesis at the commit that adds 
    vt SL    357 cells, 0.4%
    [INFO FLW-0008] place: WNS -8.4 ps, TNS -9.3 ps
 
-The worst endpoints are two of the merger's ``slot_release`` registers (-8.4 and -0.4 ps) and two bank
+The stage was repeated at the flow's pinned 8 threads (run 17) with the same figures. The worst endpoints
+are two of the merger's ``slot_release`` registers (-8.4 and -0.4 ps) and two bank
 output registers (-0.3 and -0.2 ps). Eight top chains of 1,843 or 1,844 flops were stitched. The timing
 repair after the clock tree starts from here.
 

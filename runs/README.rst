@@ -98,3 +98,123 @@ extracted parasitics of the flow. Area is the standard-cell area without macros.
      - 0 (router and deck)
      - 3,320
      - 02_tile_route.rst
+   * - 9
+     - dgr_top
+     - placement (scan_en tree only, wires split at 40 um, no timing repair)
+     - -943.7
+     - -474,900
+     - not run
+     - not run
+     - not run
+     - 14,035 (95,524 cells)
+     - 04_top_place.rst
+   * - 10
+     - dgr_tile
+     - detailed route, GDS, abstract (hold margin 12 ps, shift budget fixed)
+     - +14.6
+     - 0
+     - +7.0
+     - 0
+     - 0
+     - 3,362
+     - 05_tile_signoff.rst
+   * - 11
+     - dgr_top
+     - scratch placement: trees on wide nets, 150 um wires; repair without wire estimates, stopped
+     - -926
+     - not read
+     - not run
+     - not run
+     - not run
+     - not read
+     - 04_top_place.rst
+   * - 12
+     - dgr_top
+     - scratch placement with the timing-driven passes, stopped in their first repair
+     - not timed
+     - not timed
+     - not run
+     - not run
+     - not run
+     - not placed
+     - 04_top_place.rst
+   * - 13
+     - dgr_tile
+     - whole sign-off run on run 10
+     - +19.5 (sign-off)
+     - 0
+     - +8.3 (sign-off)
+     - 0
+     - 0 (deck)
+     - 3,362
+     - 05_tile_signoff.rst
+   * - 14
+     - dgr_top
+     - scratch placement, wires estimated before repair, then one timing repair
+     - -403.7, then -0.5
+     - -74,345, then -0.5
+     - not run
+     - not run
+     - not run
+     - 15,392 (91,907 cells)
+     - 04_top_place.rst
+   * - 15
+     - dgr_tile
+     - whole sign-off run on run 10, pending rows removed: SIGNOFF PASS
+     - +19.5 (sign-off)
+     - 0
+     - +8.3 (sign-off)
+     - 0
+     - 0 (deck)
+     - 3,362
+     - 05_tile_signoff.rst
+   * - 16
+     - dgr_top
+     - placement stage with the fixes of run 14
+     - -8.4
+     - -9.3
+     - not run
+     - not run
+     - not run
+     - 15,437 (92,130 cells)
+     - 04_top_place.rst
+   * - 17
+     - dgr_top
+     - placement stage of run 16 repeated at 8 threads, the flow's pinned count
+     - -8.4
+     - -9.3
+     - not run
+     - not run
+     - not run
+     - 15,437 (92,130 cells)
+     - 04_top_place.rst
+   * - 18
+     - dgr_top
+     - scratch clock tree stage on run 14, stopped in the branch tuning after 12 min
+     - not timed
+     - not timed
+     - not run
+     - not run
+     - not run
+     - not read
+     - 06_top_cts.rst
+   * - 19
+     - dgr_top
+     - scratch clock tree stage on run 14, stopped by its branch check (v table +16.6 ps at FF)
+     - not timed
+     - not timed
+     - not run
+     - not run
+     - not run
+     - not read
+     - 06_top_cts.rst
+   * - 20
+     - dgr_top
+     - clock tree stage on run 17; register skew 337 ps at FF; timing repair stopped
+     - -70.9 (at stop)
+     - -9,096 (at stop)
+     - not read
+     - not run
+     - not run
+     - not read
+     - 06_top_cts.rst

@@ -32,8 +32,9 @@ def check(name, expect_pass, wanted, **settings):
 
 
 results = [check("placed design", True, [])]
-results.append(check("bad settings", False, ["settings/route_layers", "settings/utilization"],
-                     CHECK_SETUP=f"{cases}/bad_setup.tcl"))
+# Only the tile has a starting utilization target
+bad_settings = ["settings/route_layers"] + (["settings/utilization"] if level == "dgr_tile" else [])
+results.append(check("bad settings", False, bad_settings, CHECK_SETUP=f"{cases}/bad_setup.tcl"))
 
 made = openroad(f"{cases}/bad_database.tcl")
 if made.returncode != 0 or not os.path.isfile(bad_database):

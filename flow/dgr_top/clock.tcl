@@ -35,17 +35,24 @@ set leaf_master [$db findMaster [kit_cell BUFx6f $vt_base]]
 set tree_buffers [list [kit_cell BUFx12f $vt_base] [kit_cell BUFx16f $vt_base]]
 set root_buffer [kit_cell BUFx16f $vt_base]
 
-# Groups of at most size sinks, split at the median of the longer side
+# A group also spans at most leaf_group_span um each way. Without that bound, the few registers
+# of a gate or the sparse free registers near each tile (such as the tiles' reset stages) shared one
+# driver across hundreds of microns, and the first tree had 337 ps of skew between registers at FF.
+set leaf_group_span 30.0
+set leaf_group_reach [expr {round($leaf_group_span * [$block getDbUnitsPerMicron])}]
+
+# Groups of at most size sinks within the span, split at the median of the longer side
 proc sink_groups {sinks size} {
-  if {[llength $sinks] <= $size} {
-    return [list $sinks]
-  }
+  global leaf_group_reach
   set xs [lmap sink $sinks {lindex $sink 1}]
   set ys [lmap sink $sinks {lindex $sink 2}]
   set width [expr {[tcl::mathfunc::max {*}$xs] - [tcl::mathfunc::min {*}$xs]}]
   set height [expr {[tcl::mathfunc::max {*}$ys] - [tcl::mathfunc::min {*}$ys]}]
+  if {[llength $sinks] == 1 || ([llength $sinks] <= $size && max($width, $height) <= $leaf_group_reach)} {
+    return [list $sinks]
+  }
   set sorted [lsort -integer -index [expr {$width >= $height ? 1 : 2}] $sinks]
-  set groups [expr {([llength $sinks] + $size - 1) / $size}]
+  set groups [expr {max(2, ([llength $sinks] + $size - 1) / $size)}]
   set first [expr {(($groups + 1) / 2) * [llength $sinks] / $groups}]
   return [concat \
     [sink_groups [lrange $sorted 0 [expr {$first - 1}]] $size] \

@@ -1,0 +1,58 @@
+Top, clock tree
+===============
+
+The top's clock script (``flow/dgr_top/clock.tcl``) takes the 18 SRAM and 8 tile clock pins off the clock
+net, copies each clock gate once for every group of nearby registers and gives the free registers a leaf
+buffer per group, builds the tree on a root buffer beside the clock pin, and then hangs each macro clock
+pin on a buffer chain of its own from the register tree's latest buffer that still lets it be early.
+Delay buffers at a chain's start bring each pin to its target at the fast corner: 60 ps ahead of the
+registers' mean for an SRAM, and the tile's own register latency ahead for a tile (103.6 ps at FF and
+180.0 ps at SS, from the routed tile's abstract).
+
+Run 18, a scratch copy of the stage on the placement of run 14, was stopped after 12 minutes in the
+branch tuning: each pin's offset took the mean over all 15,000 register clock pins again, at every pin
+and round. The mean is now taken once a round.
+
+Run 19, the same, stopped on its own check::
+
+   [INFO FLW-0086] registers at 427.6 ps at the fast corner after the register tree
+   [INFO FLW-0083] fast: registers at 463.7 ps, memory pins +11.1 to +51.3 ps from their targets
+   [ERROR FLW-0085] u_kernel_lookup.u_v_table.u_ram/clk is +16.6 ps from its clock target at the fast corner
+
+The registers moved 36 ps later once the chains hung on the tree, since each chain's first buffer stood
+up to 60 um from its tap and loaded it with that wire, and the tuning rounds had not estimated the wires
+again. The chains now start beside their tap, every round estimates the wires and the registers' mean
+again, and a round adds as many delay buffers as the measured step of the last round says.
+
+Run 20, the stage on the placement of run 17::
+
+   [INFO FLW-0081] 790 clock gate copies and 52 leaf buffers for groups of 16 registers
+   [INFO CTS-0101]  Average sink wire length 343.43 um
+   [INFO CTS-0102]  Path depth 7 - 8
+   [INFO FLW-0087] branch round 0: registers at 447.3 ps, 20 pins early, 20 delay buffers added
+   [INFO FLW-0087] branch round 1: registers at 437.4 ps, 14 pins early, 49 delay buffers added
+   [INFO FLW-0087] branch round 2: registers at 437.4 ps, 10 pins early, 15 delay buffers added
+   [INFO FLW-0087] branch round 3: registers at 437.4 ps, 0 pins early, 0 delay buffers added
+   [INFO FLW-0083] slow: registers at 705.7 ps, memory pins -91.4 to +18.2 ps from their targets
+   [INFO FLW-0083] slow: registers at 705.7 ps, tile pins -14.1 to +42.1 ps from their targets
+   [INFO FLW-0083] fast: registers at 437.4 ps, memory pins -7.7 to +4.6 ps from their targets
+   [INFO FLW-0083] fast: registers at 437.4 ps, tile pins -7.3 to +1.4 ps from their targets
+
+The branches met their targets at FF within 8 ps. At SS the same chains put the SRAMs up to 91 ps further
+ahead and the tiles up to 42 ps behind, since chain buffers and the register tree slow down by different
+factors. The register tree itself was the problem::
+
+    343.30         network latency u_fetch.bank[6].u_bank.bank_row[25]$_DFF_P_/CLK
+            680.00 network latency g_tile_reset[0].u_tile_reset.rst_out_n$_DFF_P_/CLK
+            336.69 skew
+
+337 ps of skew between registers at FF (up to 1,003 ps of latency at SS). The groups below each gate copy
+and leaf buffer were cut by count alone, so a gate with a few registers, or the sparse free registers
+such as the reset stage beside each tile, shared one driver across hundreds of microns. Timing repair
+after the tree started at -232.9 ps (TNS -85.5 ns, 1,657 endpoints) and stood at -70.9 ps after 2,980
+moves, still on the merger's ``slot_release`` and SRAM write data; the run was stopped. Groups now also
+span at most 30 um each way.
+
+This run's database also named some new nets after their instances, which Verilog does not allow in one
+module; the top's scan shift simulation stopped in Verilator on it. Placement and the clock tree are
+being rebuilt with distinct names.

@@ -8,7 +8,7 @@ interpolates across w and returns one complex result with its tag on a 64-bit st
 do the arithmetic; the top holds the 18 SRAMs, the visibility queue, the kernel lookup, the dispatcher, the
 plane-pair fetch crossbar and the output merger.
 
-![top floorplan: plane SRAM columns west, tile column east](runs/dgr_top_2_floorplan.png)
+![top placement: plane SRAM columns west, spine logic in the middle, tile column east](runs/dgr_top_3_place.png)
 
 The specification is in [doc/specification.rst](doc/specification.rst), the ports and registers in
 [doc/interface.rst](doc/interface.rst), notes for chip integration in [doc/integration.rst](doc/integration.rst) and
@@ -16,66 +16,81 @@ the review table in [doc/design_review.rst](doc/design_review.rst).
 
 ## Targets and measured results
 
-Figures come from commit `375f20d` and the runs named; `runs/README.rst` has the run table. Timing is at SS
-(0.63 V, 100 C) with 5% OCV and 27 ps of setup uncertainty, hold at FF, unless a row says otherwise. None of it is
-signed off yet: the tile's one whole `signoff run` (run 8) fails on hold in shift mode, and the top has had none.
+Figures come from the runs named, made with the flow at commit `4eecc3b`; `runs/README.rst` has the run table
+and a record for each run. Timing is at SS (0.63 V, 100 C) with 5% OCV and 27 ps of setup uncertainty, hold at
+FF, unless a row says otherwise. The tile is signed off (`SIGNOFF PASS`, run 15). The top is placed, and its
+clock tree, routing and sign-off have not run yet, so the top is not signed off.
 
 | target | specification | measured | from |
 |---|---|---|---|
-| clock, tile | 909 ps, setup and hold met | WNS +57.9 ps, TNS 0, hold +1.5 ps after detailed routing (flow's extraction) | run 3 |
-| clock, top | 909 ps | not timed yet: floorplan only | run 4 |
+| clock, tile | 909 ps, setup and hold met | sign-off: setup +19.5 ps at SS, hold +8.3 ps at FF, both modes | run 15 |
+| clock, top | 909 ps | placed, ideal clocks: WNS -8.4 ps, TNS -9.3 ps; not routed | run 16 |
 | throughput | cycles per visibility x LANES at most 16.16 | 4.01 x 4 = 16.04 | top bench, workload run |
 | throughput, Gaussian w at uniform spacing | recorded | 5.10 cycles per visibility | top bench |
 | throughput, crowded batch | recorded | 7.72 (w-sorted stream 8.06) | top bench |
-| tile latency | at most 16 cycles | 13 cycles, fixed | tile bench |
+| tile latency | at most 16 cycles | 13 cycles, fixed (bench and `make tile-latency`) | tile bench |
 | multiply lanes | 2 to 4 | 4 | `rtl/dgr_pkg.sv` |
-| tile size | 25,000 cells planned | 19,482 synthesized, 18,495 without buffers | size check |
-| top size | 40,000 cells planned, 60,000 allowed | 67,457 synthesized, 59,619 without buffers (size check passes) | size check |
-| tile utilization | 58% starting | 58.0% (core 93.9 x 56.7 um), 62.4% after routing | runs 2, 3 |
-| channels between tiles | at most 12 um | 10.2 um | run 4 |
-| routing layers | tile M1 to M6, top M1 to M7, M8 and M9 for power | tile routed on M2 to M6; top not routed | run 3 |
-| static IR drop | 0.6% in the tile, 1.4% at the top | tile 0.42%; top not run | run 8 |
-| Vt mix after closure | at least 35% RVT, at most 25% SLVT, each level | tile 100% RVT after routing; top not closed | run 3 |
-| DRC and LVS | the kit's decks clean | tile router check 0 violations; decks not run | run 3 |
+| tile size | 25,000 cells planned | 19,482 synthesized, 18,495 without buffers; 20,733 placed after routing | run 15 |
+| top size | 40,000 cells planned, 60,000 allowed | 67,457 synthesized, 59,619 without buffers (size check passes); 92,130 placed | run 16 |
+| tile utilization | 58% starting | 58.0% (core 93.9 x 56.7 um), 63.6% after routing | run 15 |
+| channels between tiles | at most 12 um | 10.26 um | `make final-targets` on the top floorplan |
+| routing layers | tile M1 to M6, top M1 to M7, M8 and M9 for power | tile routed on M2 to M6; top not routed | run 15 |
+| static IR drop | 0.6% in the tile, 1.4% at the top | tile 0.47% (3.3 mV); top not run | run 15 |
+| Vt mix after closure | at least 35% RVT, at most 25% SLVT, each level | tile 100% RVT; top placed 99.6% RVT, 0.4% SLVT | runs 15, 16 |
+| DRC and LVS | the kit's decks clean | tile: 0 violations beyond the stock block's markers, LVS clean; top not run | run 15 |
+| tile power | recorded | 11.80 mW on the workload's activity | run 15 |
 
 ## Status
+
+RTL freeze: the RTL of both levels is frozen at commit `0c2d45a` (see the specification). A later RTL change
+needs a reason from a report, a review or a failing test.
 
 Closed:
 - Specification, interface, integration notes and the review table, with the second review's four cases settled
   (rate rule over any eight consecutive visibilities, Q8.28 inverse spacing, credit after the SRAM write, one
   pending lower half for table writes).
 - Bit-exact Python model (55 unit tests) and the vectors that both benches replay.
-- Full RTL of both levels at LANES = 4; both benches pass every run under `signoff run --only lock,design,bench`.
-  Mutants pass the bars: tile 30 of 30 and 18 of 20 control, top 15 of 20 control. Tile coverage 100% of lines and
-  branches.
-- Tile: synthesized, placed, clock tree, routed with no router violation, GDS written. Its whole `signoff run`
-  passes everything but shift-mode hold (-19.5 ps at FF, run 8): IR drop 0.42%, func hold +0.5 ps, setup +57.9 ps.
-- Top: synthesized (size check passes) and floorplanned with its power grid.
+- Full RTL of both levels at LANES = 4; both benches pass every run. Mutants: tile 30 of 30 and 19 of 20 control,
+  top 30 of 30 and 17 of 20 control. Coverage 100% of lines and branches on both levels. CI runs all of these.
+- Tile: synthesized, placed, clock tree, routed, GDS and hand-off views (LEF; SS, TT and FF Liberty, each written
+  with one corner loaded), and `signoff run` gives SIGNOFF PASS (run 15, `runs/05_tile_signoff.rst`). Flat timing
+  of the routed tile alone in sta meets at both corners in both modes.
+- Top: synthesized, floorplanned with its power grid, and placed at 909 ps with WNS -8.4 ps (run 16,
+  `runs/04_top_place.rst`).
 
 Open:
-- Top placement at 909 ps: two global placement attempts were stopped, one in a repair over every net and one
-  in a routability loop that did not converge (21% of the placer's routing tiles over capacity throughout, which
-  points at the area blocked by the macros). `runs/03_top_floorplan.rst` gives the next run's changes.
-- Top clock tree, routing and GDS; the tile's and the top's whole `signoff run`, the IR drop, DRC and LVS; flat
-  timing across the levels; the leakage-recovery ECO; the hand-off views.
-- `signoff/pending` lists every check that a whole run would fail today, with its reason.
+- Top clock tree: the script builds the register tree and hangs each SRAM and tile clock pin on a delay chain of its
+  own; a scratch run on the trial placement put the registers at 464 ps (FF) and 751 ps (SS) of insertion, and
+  its branch check stopped the stage with the kernel SRAMs 16.6 ps off their target at FF. The chains now start
+  beside their tap and the wires are estimated again in each tuning round; the stage has not finished yet.
+- Top routing, GDS, whole `signoff run`, flat timing across the levels, the top scan shift simulation on a routed
+  database, the clock arrival check across the levels and the final target check of the top.
+- The leakage-recovery ECO and the top's hand-off views.
+- `signoff/pending` lists every check of the top that a whole run would fail today, with its reason.
 
 Known weaknesses:
-- Surviving mutants with no test that sees them yet: tile `rtl/dgr_tile.sv` blend_far in the tag gate enable and a
-  lost reset on plane_rounded_valid (only a reset shorter than the 8-cycle minimum would show it); top far_zero
-  and an all-columns-outside row sent as bank reads instead of zero rows (only the bank traffic changes), a
-  reset term of a credit gate enable, the row buffer's head_free and the tile's row_first_in.
+- Mutant survivors with no test that sees them: tile 109 (a lost reset of plane_rounded_valid, which only a reset
+  shorter than two cycles shows, against the 8-cycle minimum); top 94 (a credit clock gate held open) and 105 (the
+  row buffer's head reloading only when empty), where a side-by-side simulation of 2 x 20 million cycles and a
+  bounded proof of 23 and 18 cycles found no difference but no proof was finished; top 107 (the tile's row_first_in
+  without its valid), argued equivalent at LANES = 4 by one cycle of margin.
+- The top's register clock tree is deep: 751 ps of insertion at SS in the scratch run, so 5% OCV on the part that
+  two registers do not share costs tens of picoseconds on paths across the die.
+- The wirelength-driven placement gathers the spine's tile selects and row buffers at mid-height instead of level
+  with their tiles (see `runs/dgr_top_3_place.png`); repair closes the resulting wires at placement, and routing
+  has not yet shown the congestion.
 - RTL assertions in the merger, the dispatcher and the tile can fire before the first reset when the RTL starts
   from random flop values; the sign-off command's RTL runs start from zeros and are not affected.
 - The workload run reaches 4.01 cycles only with the host's interleaving that the rate rule asks for; the same
   Gaussian w in drawn order gives 4.12.
 - The top four-state check runs in Icarus, which cannot take every SystemVerilog form the RTL could use; the RTL
   avoids those forms.
+- The tile's `res_data` holding between result pulses is now in the interface and checked by the bench.
 
 ## Building and testing
 
 The test command is `make ci` (CI runs it through `.ci/run`). It runs the model's unit tests, the four-state reset
-check, `signoff run --only lock,design,bench,mutants` on both levels, the tile through synthesis, floorplan and
+check, `signoff run --only lock,design,bench,mutants,coverage` on both levels, the tile through synthesis, floorplan and
 global and detailed placement with the floorplan and scan target check and its self-test, the scan shift
 simulation of the placed tile, and `signoff run --early` on the placed tile and on the synthesized top.
 
@@ -87,6 +102,11 @@ simulation of the placed tile, and `signoff run --early` on the placed tile and 
 | `make LEVEL=dgr_tile check` | the floorplan and scan target check on a placed database |
 | `make LEVEL=dgr_tile scan-sim` | the scan shift simulation through every chain |
 | `make xcheck` | the four-state reset check in Icarus, with its self-test |
+| `make LEVEL=L flat-timing` | flat timing in sta on the final netlists and SPEF, each tile instance by `read_spef -path`, SS and FF, both modes; `flat-timing-selftest` |
+| `make LEVEL=L final-targets` | tile outline and utilization, pin sides, channels between tiles, Vt mix and clock-path slew on the final database; `final-targets-selftest` |
+| `make tile-latency` | the tile's latency measured in simulation against 16 cycles; `tile-latency-selftest` |
+| `make level-clock` | tile against top register clock arrival, from the flat timing run |
+| `make signoff` | both levels rebuilt to GDS, `signoff run --record` on each, and every script above with its self-test |
 | `make model-test` | the reference model's unit tests |
 
 Results go to `build/LEVEL/`. A stage is redone when the content of its inputs changes (sha256 stamps in
