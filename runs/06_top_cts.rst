@@ -54,5 +54,30 @@ moves, still on the merger's ``slot_release`` and SRAM write data; the run was s
 span at most 30 um each way.
 
 This run's database also named some new nets after their instances, which Verilog does not allow in one
-module; the top's scan shift simulation stopped in Verilator on it. Placement and the clock tree are
-being rebuilt with distinct names.
+module; the top's scan shift simulation stopped in Verilator on it.
+
+Run 21 rebuilt the placement with distinct names (same figures as run 17: WNS -8.4 ps, TNS -9.3 ps, 92,130
+cells). On it the scan shift simulation passes through all 24 chains, the top's 8 and the tiles' 16 in the
+tiles' routed netlist (``SCAN PASS: 24 chains``, 3,944 cycles of 10 ns), and the floorplan check and its
+self-test pass. The scan simulation's self-test rejects a bad netlist at the top too (trace and
+simulation).
+
+Run 22, the clock tree stage on run 21 with groups bounded to 30 um::
+
+   [INFO FLW-0081] 896 clock gate copies and 106 leaf buffers for groups of 16 registers
+   [INFO FLW-0083] slow: registers at 705.3 ps, memory pins -73.4 to +14.3 ps from their targets
+   [INFO FLW-0083] slow: registers at 705.3 ps, tile pins -26.8 to +29.0 ps from their targets
+   [INFO FLW-0083] fast: registers at 439.8 ps, memory pins -7.8 to +6.9 ps from their targets
+   [INFO FLW-0083] fast: registers at 439.8 ps, tile pins -7.2 to +1.3 ps from their targets
+   [INFO FLW-0084] 97 delay buffers in the macro branches
+
+    344.98         network latency u_fetch.tile[5].u_buffer.store[0].entry_row[73]$_DFF_P_/CLK
+            553.24 network latency u_kernel_lookup.inverse2[17]$_DFF_P_/CLK
+            208.25 skew
+
+The bound took the register skew at FF from 337 to 208 ps and the longest latency at SS from 1,003 to
+861 ps; the skew is still far above what the tile's tree reaches (26.6 ps), so its cause lies above the
+groups, in how the tree builder balances the gate copies against the leaf buffers across the die, and has
+not been read yet. Timing repair started at -172.4 ps (TNS -48.1 ns, 1,448 endpoints) and stood at
+-77.1 ps after 200 moves, on the merger's ``slot_release``, when this record was written; the stage had not
+finished when the work of this pass was landed, and its result is not part of this record.

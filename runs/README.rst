@@ -218,3 +218,23 @@ extracted parasitics of the flow. Area is the standard-cell area without macros.
      - not run
      - not read
      - 06_top_cts.rst
+   * - 21
+     - dgr_top
+     - placement stage rebuilt with distinct net names; top scan shift simulation passes on it
+     - -8.4
+     - -9.3
+     - not run
+     - not run
+     - not run
+     - 15,437 (92,130 cells)
+     - 06_top_cts.rst
+   * - 22
+     - dgr_top
+     - clock tree stage on run 21, groups bounded to 30 um; register skew 208 ps at FF; unfinished at landing
+     - -172.4 before repair
+     - -48,131 before repair
+     - not read
+     - not run
+     - not run
+     - not read
+     - 06_top_cts.rst

@@ -16,7 +16,7 @@ the review table in [doc/design_review.rst](doc/design_review.rst).
 
 ## Targets and measured results
 
-Figures come from the runs named, made with the flow at commit `4eecc3b`; `runs/README.rst` has the run table
+Figures come from the runs named, made at commit `9cfa982`; `runs/README.rst` has the run table
 and a record for each run. Timing is at SS (0.63 V, 100 C) with 5% OCV and 27 ps of setup uncertainty, hold at
 FF, unless a row says otherwise. The tile is signed off (`SIGNOFF PASS`, run 15). The top is placed, and its
 clock tree, routing and sign-off have not run yet, so the top is not signed off.
@@ -24,19 +24,19 @@ clock tree, routing and sign-off have not run yet, so the top is not signed off.
 | target | specification | measured | from |
 |---|---|---|---|
 | clock, tile | 909 ps, setup and hold met | sign-off: setup +19.5 ps at SS, hold +8.3 ps at FF, both modes | run 15 |
-| clock, top | 909 ps | placed, ideal clocks: WNS -8.4 ps, TNS -9.3 ps; not routed | run 16 |
+| clock, top | 909 ps | placed, ideal clocks: WNS -8.4 ps, TNS -9.3 ps; clock tree stage unfinished; not routed | run 21 |
 | throughput | cycles per visibility x LANES at most 16.16 | 4.01 x 4 = 16.04 | top bench, workload run |
 | throughput, Gaussian w at uniform spacing | recorded | 5.10 cycles per visibility | top bench |
 | throughput, crowded batch | recorded | 7.72 (w-sorted stream 8.06) | top bench |
 | tile latency | at most 16 cycles | 13 cycles, fixed (bench and `make tile-latency`) | tile bench |
 | multiply lanes | 2 to 4 | 4 | `rtl/dgr_pkg.sv` |
 | tile size | 25,000 cells planned | 19,482 synthesized, 18,495 without buffers; 20,733 placed after routing | run 15 |
-| top size | 40,000 cells planned, 60,000 allowed | 67,457 synthesized, 59,619 without buffers (size check passes); 92,130 placed | run 16 |
+| top size | 40,000 cells planned, 60,000 allowed | 67,457 synthesized, 59,619 without buffers (size check passes); 92,130 placed | run 21 |
 | tile utilization | 58% starting | 58.0% (core 93.9 x 56.7 um), 63.6% after routing | run 15 |
 | channels between tiles | at most 12 um | 10.26 um | `make final-targets` on the top floorplan |
 | routing layers | tile M1 to M6, top M1 to M7, M8 and M9 for power | tile routed on M2 to M6; top not routed | run 15 |
 | static IR drop | 0.6% in the tile, 1.4% at the top | tile 0.47% (3.3 mV); top not run | run 15 |
-| Vt mix after closure | at least 35% RVT, at most 25% SLVT, each level | tile 100% RVT; top placed 99.6% RVT, 0.4% SLVT | runs 15, 16 |
+| Vt mix after closure | at least 35% RVT, at most 25% SLVT, each level | tile 100% RVT; top placed 99.6% RVT, 0.4% SLVT | runs 15, 21 |
 | DRC and LVS | the kit's decks clean | tile: 0 violations beyond the stock block's markers, LVS clean; top not run | run 15 |
 | tile power | recorded | 11.80 mW on the workload's activity | run 15 |
 
@@ -55,16 +55,18 @@ Closed:
 - Tile: synthesized, placed, clock tree, routed, GDS and hand-off views (LEF; SS, TT and FF Liberty, each written
   with one corner loaded), and `signoff run` gives SIGNOFF PASS (run 15, `runs/05_tile_signoff.rst`). Flat timing
   of the routed tile alone in sta meets at both corners in both modes.
-- Top: synthesized, floorplanned with its power grid, and placed at 909 ps with WNS -8.4 ps (run 16,
-  `runs/04_top_place.rst`).
+- Top: synthesized, floorplanned with its power grid, and placed at 909 ps with WNS -8.4 ps (runs 16, 17 and 21,
+  `runs/04_top_place.rst`); the floorplan and scan check and its self-test pass, and the scan shift simulation
+  passes through all 24 chains.
 
 Open:
-- Top clock tree: the script builds the register tree and hangs each SRAM and tile clock pin on a delay chain of its
-  own; a scratch run on the trial placement put the registers at 464 ps (FF) and 751 ps (SS) of insertion, and
-  its branch check stopped the stage with the kernel SRAMs 16.6 ps off their target at FF. The chains now start
-  beside their tap and the wires are estimated again in each tuning round; the stage has not finished yet.
-- Top routing, GDS, whole `signoff run`, flat timing across the levels, the top scan shift simulation on a routed
-  database, the clock arrival check across the levels and the final target check of the top.
+- Top clock tree (`runs/06_top_cts.rst`): the stage meets the SRAM and tile branch targets at FF within 8 ps, but
+  its register tree has 208 ps of skew at FF (run 22; 337 ps in run 20 before the register groups were bounded
+  to 30 um), against 26.6 ps in the tile. Timing repair after the tree starts at -172.4 ps; run 22 had not
+  finished when this was landed.
+- Top routing, GDS, whole `signoff run`, flat timing across the levels, the clock arrival check across the
+  levels and the final target check of the top. The top's scan shift simulation passes on the placed top (run
+  21, all 24 chains); it has not run on a routed top.
 - The leakage-recovery ECO and the top's hand-off views.
 - `signoff/pending` lists every check of the top that a whole run would fail today, with its reason.
 
@@ -74,8 +76,13 @@ Known weaknesses:
   row buffer's head reloading only when empty), where a side-by-side simulation of 2 x 20 million cycles and a
   bounded proof of 23 and 18 cycles found no difference but no proof was finished; top 107 (the tile's row_first_in
   without its valid), argued equivalent at LANES = 4 by one cycle of margin.
-- The top's register clock tree is deep: 751 ps of insertion at SS in the scratch run, so 5% OCV on the part that
+- The top's register clock tree is deep: 706 ps of mean insertion at SS in run 20, so 5% OCV on the part that
   two registers do not share costs tens of picoseconds on paths across the die.
+- At SS the macro branches, tuned at FF, put the SRAM clocks up to 91 ps further ahead and the tile clocks up to
+  42 ps behind their targets (run 20).
+- The scan stitch's synchronizer setting names the register as in the RTL, and the stitch matches it against
+  the flop's cell name, so it moves nothing at the top and does not say so; no top chain ends on the synchronizer's first stage in
+  the placement (the floorplan check lists each chain's last flop), and the scan check now matches the RTL name.
 - The wirelength-driven placement gathers the spine's tile selects and row buffers at mid-height instead of level
   with their tiles (see `runs/dgr_top_3_place.png`); repair closes the resulting wires at placement, and routing
   has not yet shown the congestion.
