@@ -35,5 +35,7 @@ clock slew 42.7 ps, 20,733 placed cells, 3,361.9 um2 of cells (63.6% of the core
 11.80 mW, static IR drop 0.47% (3.3 mV), 0 DRC violations beyond the stock block's markers, LVS clean,
 coverage 100% of lines and branches, mutants 100% and 95% of the control draw.
 
-The bench and mutant checks of run 15 ran while the tile bench was gaining its ``res_data`` hold check;
-which version each read is not recorded, so the tile's whole run is repeated on the landing commit.
+The bench and mutant checks of run 15 ran while the tile bench was gaining its ``res_data`` hold check, and
+which version each read is not recorded. The whole run was repeated once that check was committed
+(``f4e80c9``), on the same layout: SIGNOFF PASS again, with the same figures, and ``runs/signoff.csv`` holds
+that run's record.

@@ -18,8 +18,8 @@ the review table in [doc/design_review.rst](doc/design_review.rst).
 
 Figures come from the runs named, made at commit `9cfa982`; `runs/README.rst` has the run table
 and a record for each run. Timing is at SS (0.63 V, 100 C) with 5% OCV and 27 ps of setup uncertainty, hold at
-FF, unless a row says otherwise. The tile is signed off (`SIGNOFF PASS`, run 15). The top is placed, and its
-clock tree, routing and sign-off have not run yet, so the top is not signed off.
+FF, unless a row says otherwise. The tile is signed off (`SIGNOFF PASS`, run 15). The top is placed; its clock
+tree stage has run but not finished, and routing and sign-off have not run, so the top is not signed off.
 
 | target | specification | measured | from |
 |---|---|---|---|
@@ -81,8 +81,8 @@ Known weaknesses:
 - At SS the macro branches, tuned at FF, put the SRAM clocks up to 91 ps further ahead and the tile clocks up to
   42 ps behind their targets (run 20).
 - The scan stitch's synchronizer setting names the register as in the RTL, and the stitch matches it against
-  the flop's cell name, so it moves nothing at the top and does not say so; no top chain ends on the synchronizer's first stage in
-  the placement (the floorplan check lists each chain's last flop), and the scan check now matches the RTL name.
+  the flop's cell name, so it moves nothing at the top and does not say so. No top chain ends on the
+  synchronizer's first stage in the placement: the scan check, which now matches the RTL name, passes.
 - The wirelength-driven placement gathers the spine's tile selects and row buffers at mid-height instead of level
   with their tiles (see `runs/dgr_top_3_place.png`); repair closes the resulting wires at placement, and routing
   has not yet shown the congestion.
@@ -92,7 +92,6 @@ Known weaknesses:
   Gaussian w in drawn order gives 4.12.
 - The top four-state check runs in Icarus, which cannot take every SystemVerilog form the RTL could use; the RTL
   avoids those forms.
-- The tile's `res_data` holding between result pulses is now in the interface and checked by the bench.
 
 ## Building and testing
 
