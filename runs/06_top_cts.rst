@@ -78,6 +78,15 @@ Run 22, the clock tree stage on run 21 with groups bounded to 30 um::
 The bound took the register skew at FF from 337 to 208 ps and the longest latency at SS from 1,003 to
 861 ps; the skew is still far above what the tile's tree reaches (26.6 ps), so its cause lies above the
 groups, in how the tree builder balances the gate copies against the leaf buffers across the die, and has
-not been read yet. Timing repair started at -172.4 ps (TNS -48.1 ns, 1,448 endpoints) and stood at
--77.1 ps after 200 moves, on the merger's ``slot_release``, when this record was written; the stage had not
-finished when the work of this pass was landed, and its result is not part of this record.
+not been read yet. Timing repair started at -172.4 ps (TNS -48.1 ns, 1,448 endpoints). The stage finished just before this
+pass was landed::
+
+   [INFO FLW-0043] 6273 hold buffers
+   cells 99538, area 16284.3 um2, utilization 7.9%
+   vt R   97821 cells, 98.3%
+   vt SL   1656 cells, 1.7%
+   [INFO FLW-0008] cts: WNS -93.6 ps, TNS -6779.3 ps
+
+The worst endpoints are the plane write data registers (-93.6 ps), fed from the load port across the
+die, and the merger's ``slot_release`` (-82.7 ps). Its hold and the paths behind these figures have not
+been read yet.

@@ -230,11 +230,11 @@ extracted parasitics of the flow. Area is the standard-cell area without macros.
      - 06_top_cts.rst
    * - 22
      - dgr_top
-     - clock tree stage on run 21, groups bounded to 30 um; register skew 208 ps at FF; unfinished at landing
-     - -172.4 before repair
-     - -48,131 before repair
+     - clock tree stage on run 21, groups bounded to 30 um; register skew 208 ps at FF; 6,273 hold buffers
+     - -93.6
+     - -6,779
      - not read
      - not run
      - not run
-     - not read
+     - 16,284 (99,538 cells)
      - 06_top_cts.rst

@@ -18,13 +18,13 @@ the review table in [doc/design_review.rst](doc/design_review.rst).
 
 Figures come from the runs named, made at commit `9cfa982`; `runs/README.rst` has the run table
 and a record for each run. Timing is at SS (0.63 V, 100 C) with 5% OCV and 27 ps of setup uncertainty, hold at
-FF, unless a row says otherwise. The tile is signed off (`SIGNOFF PASS`, run 15). The top is placed; its clock
-tree stage has run but not finished, and routing and sign-off have not run, so the top is not signed off.
+FF, unless a row says otherwise. The tile is signed off (`SIGNOFF PASS`, run 15). The top is placed and has a
+clock tree that misses setup by 93.6 ps; routing and sign-off have not run, so the top is not signed off.
 
 | target | specification | measured | from |
 |---|---|---|---|
 | clock, tile | 909 ps, setup and hold met | sign-off: setup +19.5 ps at SS, hold +8.3 ps at FF, both modes | run 15 |
-| clock, top | 909 ps | placed, ideal clocks: WNS -8.4 ps, TNS -9.3 ps; clock tree stage unfinished; not routed | run 21 |
+| clock, top | 909 ps | placed, ideal clocks: WNS -8.4 ps, TNS -9.3 ps; after the clock tree -93.6 ps, TNS -6.8 ns; not routed | runs 21, 22 |
 | throughput | cycles per visibility x LANES at most 16.16 | 4.01 x 4 = 16.04 | top bench, workload run |
 | throughput, Gaussian w at uniform spacing | recorded | 5.10 cycles per visibility | top bench |
 | throughput, crowded batch | recorded | 7.72 (w-sorted stream 8.06) | top bench |
@@ -62,8 +62,8 @@ Closed:
 Open:
 - Top clock tree (`runs/06_top_cts.rst`): the stage meets the SRAM and tile branch targets at FF within 8 ps, but
   its register tree has 208 ps of skew at FF (run 22; 337 ps in run 20 before the register groups were bounded
-  to 30 um), against 26.6 ps in the tile. Timing repair after the tree starts at -172.4 ps; run 22 had not
-  finished when this was landed.
+  to 30 um), against 26.6 ps in the tile. After the tree and its repair, WNS is -93.6 ps and TNS -6.8 ns
+  (run 22), on the plane write data registers and the merger's `slot_release`; 6,273 hold buffers.
 - Top routing, GDS, whole `signoff run`, flat timing across the levels, the clock arrival check across the
   levels and the final target check of the top. The top's scan shift simulation passes on the placed top (run
   21, all 24 chains); it has not run on a routed top.
