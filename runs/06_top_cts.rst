@@ -88,5 +88,6 @@ pass was landed::
    [INFO FLW-0008] cts: WNS -93.6 ps, TNS -6779.3 ps
 
 The worst endpoints are the plane write data registers (-93.6 ps), fed from the load port across the
-die, and the merger's ``slot_release`` (-82.7 ps). Its hold and the paths behind these figures have not
+die, and the merger's ``slot_release`` (-82.7 ps). Hold reads -18.4 ps in the stage's own report after its
+repair; the paths behind these figures have not
 been read yet.

@@ -233,7 +233,7 @@ extracted parasitics of the flow. Area is the standard-cell area without macros.
      - clock tree stage on run 21, groups bounded to 30 um; register skew 208 ps at FF; 6,273 hold buffers
      - -93.6
      - -6,779
-     - not read
+     - -18.4 (flow's estimate)
      - not run
      - not run
      - 16,284 (99,538 cells)
