@@ -149,8 +149,177 @@ foreach iterm [$clock_net getITerms] {
 [$clock_root findITerm A] connect $clock_net
 [$clock_root findITerm Y] connect $register_clock
 
-clock_tree_synthesis -clk_nets clock_root_net -root_buf $root_buffer -buf_list $tree_buffers \
-  -sink_clustering_enable -sink_clustering_size 20 -sink_clustering_max_diameter 40
+# The tree builder's own sink clustering (groups of 20 within 40 um) left 84 clusters and an H-tree of
+# three levels, whose last buffers drove up to 15 clusters each over unbuffered wires of up to 150 um:
+# their registers saw the clock from 363 to 500 ps at FF (run 22). Without it the H-tree goes seven
+# levels down to the gates and leaf buffers themselves (385 to 476 ps in run 24, a scratch copy of
+# the stage).
+clock_tree_synthesis -clk_nets clock_root_net -root_buf $root_buffer -buf_list $tree_buffers
+
+# The tree builder moves the net's driver to the tree's centre, which left the port's modelled
+# driver on 180 um of wire (111 ps at FF in run 22); the root buffer goes back beside the pin, at
+# the core's edge
+set core [$block getCoreArea]
+$clock_root setLocation [expr {max([lindex $clock_pin_location 0], [$core xMin])}] \
+  [expr {min(max([lindex $clock_pin_location 1], [$core yMin]), [$core yMax])}]
+$clock_root setPlacementStatus PLACED
+
+# BALANCE
+# The H-tree is balanced by wire length, not by delay: branches that detour round the macros or end
+# on a few light sinks still differ by tens of picoseconds. Each of the tree's last buffers gets delay
+# buffers ahead of its input until the registers below it see the clock within balance_tolerance of
+# a target that is fixed at the first round: the balance_percentile of the last buffers' means.
+# Buffers later than that are left as they are. Buffer delays and wire delays scale differently
+# between corners, so a register's arrival is measured as the mean of its arrivals at SS and FF,
+# the SS one scaled to FF by the ratio of the two corners' means. In run 24 this took the registers
+# from 330-421 ps to 349-420 ps at FF (p1 to p99: 360-415) and to 573-644 ps at SS, with 168 buffers.
+set balance_percentile 80
+set balance_tolerance 4.0
+set balance_master [kit_cell BUFx2 $vt_base]
+set balance_first_step 15.0
+set balance_min_step 6.0
+set balance_max_step 40.0
+set balance_max_count 6
+set dbu [$block getDbUnitsPerMicron]
+
+proc sta_pin {iterm} {
+  set pin [sta::find_pin [$iterm getName]]
+  if {$pin eq "NULL" || $pin eq ""} {
+    utl::error FLW 90 "no timing pin for [$iterm getName]"
+  }
+  return $pin
+}
+
+# Register clock pins below one of the tree's last buffers
+proc register_pins_below {inst} {
+  set pins {}
+  foreach sink [[[$inst findITerm Y] getNet] getITerms] {
+    if {![$sink isInputSignal]} continue
+    set below [$sink getInst]
+    if {[string match clkbuf_* [$below getName]]} continue
+    set output [expr {[string match ICG* [[$below getMaster] getName]] ? "GCLK" : "Y"}]
+    set output_iterm [$below findITerm $output]
+    if {$output_iterm eq "NULL"} {
+      lappend pins [sta_pin $sink]
+      continue
+    }
+    if {[$output_iterm getNet] eq "NULL"} continue
+    foreach register [[$output_iterm getNet] getITerms] {
+      if {[$register isInputSignal]} {
+        lappend pins [sta_pin $register]
+      }
+    }
+  }
+  return $pins
+}
+
+# Mean arrival at SS and at FF of a list of clock pins
+proc clock_means {pins} {
+  set sums {slow 0.0 fast 0.0}
+  set count 0
+  foreach pin $pins {
+    set found [::clock_arrival::at_vertex [lindex [$pin vertices] 0] rise 1]
+    if {![dict exists $found clk slow] || ![dict exists $found clk fast]} continue
+    foreach corner {slow fast} {
+      dict set sums $corner [expr {[dict get $sums $corner] + [sta::time_sta_ui [dict get $found clk $corner]]}]
+    }
+    incr count
+  }
+  if {!$count} {
+    return {}
+  }
+  return [dict map {corner sum} $sums {expr {$sum / $count}}]
+}
+
+# A delay buffer beside the load, between the load and its driver; returns the buffer's input
+proc delay_ahead {load name x y} {
+  global block db balance_master
+  set inst [odb::dbInst_create $block [$db findMaster $balance_master] $name]
+  $inst setLocation $x $y
+  $inst setPlacementStatus PLACED
+  set driver_net [$load getNet]
+  set net [odb::dbNet_create $block ${name}_net]
+  $load disconnect
+  $load connect $net
+  [$inst findITerm Y] connect $net
+  [$inst findITerm A] connect $driver_net
+  return [$inst findITerm A]
+}
+
+# The tree's last buffers are those that drive gates or leaf buffers
+set tree_leaves {}
+foreach inst [$block getInsts] {
+  if {![string match clkbuf_* [$inst getName]]} continue
+  set pins [register_pins_below $inst]
+  if {[llength $pins]} {
+    dict set tree_leaves [$inst getName] $pins
+  }
+}
+if {![dict size $tree_leaves]} {
+  utl::error FLW 91 "the clock tree has no buffer that drives registers' gates or leaf buffers"
+}
+
+set_propagated_clock [all_clocks]
+set balance_count 0
+set balance_steps {}
+set balance_last {}
+for {set round 0} {$round < 8} {incr round} {
+  estimate_parasitics -placement
+  sta::worst_slack_cmd max
+  set corner_means {}
+  dict for {name pins} $tree_leaves {
+    set found [clock_means $pins]
+    if {[llength $found]} {
+      dict set corner_means $name $found
+    }
+  }
+  if {$round == 0} {
+    set fast_sum 0.0
+    set slow_sum 0.0
+    dict for {name found} $corner_means {
+      set fast_sum [expr {$fast_sum + [dict get $found fast]}]
+      set slow_sum [expr {$slow_sum + [dict get $found slow]}]
+    }
+    set corner_ratio [expr {$fast_sum / $slow_sum}]
+  }
+  set means [dict map {name found} $corner_means {
+    expr {([dict get $found fast] + [dict get $found slow] * $corner_ratio) / 2}
+  }]
+  set sorted [lsort -real [dict values $means]]
+  if {$round == 0} {
+    set target [lindex $sorted [expr {[llength $sorted] * $balance_percentile / 100}]]
+  }
+  set early 0
+  set added 0
+  dict for {name mean} $means {
+    set offset [expr {$mean - $target}]
+    if {[dict exists $balance_last $name]} {
+      lassign [dict get $balance_last $name] previous count
+      if {$count > 0} {
+        set step [expr {($mean - $previous) / $count}]
+        dict set balance_steps $name [expr {min($balance_max_step, max($balance_min_step, $step))}]
+      }
+    }
+    set count 0
+    if {$offset < -$balance_tolerance} {
+      set step [expr {[dict exists $balance_steps $name] ? [dict get $balance_steps $name] : $balance_first_step}]
+      set count [expr {min($balance_max_count, max(1, int(round((-$offset) / $step))))}]
+      set load [[$block findInst $name] findITerm A]
+      lassign [[$load getInst] getLocation] x y
+      for {set index 0} {$index < $count} {incr index} {
+        set load [delay_ahead $load clock_balance_$balance_count $x $y]
+        incr balance_count
+      }
+      incr early
+      incr added $count
+    }
+    dict set balance_last $name [list $mean $count]
+  }
+  utl::info FLW 88 [format "balance round %d: last buffers' means %.1f to %.1f ps (FF scale), target %.1f ps, %d of %d early, %d delay buffers added" \
+    $round [lindex $sorted 0] [lindex $sorted end] $target $early [dict size $means] $added]
+  if {!$early} break
+}
+utl::info FLW 89 "$balance_count delay buffers balance the register tree"
 
 # MACRO BRANCHES
 # Each memory's clock pin leads the registers' mean arrival by memory_clock_lead, and each tile's
