@@ -91,3 +91,68 @@ The worst endpoints are the plane write data registers (-93.6 ps), fed from the 
 die, and the merger's ``slot_release`` (-82.7 ps). Hold reads -18.4 ps in the stage's own report after its
 repair; the paths behind these figures have not
 been read yet.
+
+Reading run 22's tree
+---------------------
+
+A scratch session on run 22's database listed every register's clock arrival at FF with the gate or leaf buffer
+that drives it and the tree buffer above that. The registers spread from 371 to 509 ps; below each gate or leaf
+buffer they took 14 to 38 ps, and under one of the tree builder's 84 last buffers the gates' inputs lay within
+6 ps of each other. The spread was therefore between the last buffers: 341 to 469 ps at their outputs. The
+builder's log says why::
+
+   [INFO CTS-0019]  Total number of sinks after clustering: 84.
+   [INFO CTS-0032]  Stop criterion found. Max number of sinks is 15.
+   [INFO CTS-0017]     Max level of the clock tree: 3.
+
+Its own clustering (groups of 20 within 40 um) left 84 clusters, the H-tree stopped at three levels, and each
+third-level buffer drove up to 15 clusters over unbuffered wires of up to 150 um. The same session showed the
+clock's root buffer at (182.2, 302.7) um, the die's middle, with its input at 111 ps at FF: the tree builder had
+moved the net's driver to the tree's centre, so the port's modelled driver drove 180 um of wire.
+
+Run 24, scratch copies of the register-tree part of the stage on run 21's placement (mean, lowest and highest
+register arrival)::
+
+   builder's clustering, 20 within 40 um (as run 22)   FF 363.5 - 499.5   SS 599.9 - 772.0    106 tree buffers
+   clustering 6 within 20 um                           FF 377.6 - 495.3   SS 616.2 - 775.6    287 tree buffers
+   no builder clustering                               FF 385.2 - 476.2   SS 627.0 - 736.6    199 tree buffers
+
+Without clustering the H-tree goes seven levels down to the gates and leaf buffers. The stage now also puts the
+root buffer back beside the clock pin after the builder has run, and balances the tree's 128 last buffers: each
+gets BUFx2 delay buffers ahead of its input until the mean arrival of the registers below it comes within 4 ps of
+a target fixed at the first round, the 80th percentile of the last buffers' means. A register's arrival counts
+as the mean of its FF arrival and its SS arrival scaled to FF, since buffers and wires scale differently between
+the corners; a first try that balanced at FF alone against a target that moved each round added 868 buffers in
+eight rounds without converging and left 111 ps of spread at SS. With the fixed two-corner target::
+
+   [INFO FLW-0088] balance round 0: last buffers' means 340.0 to 407.5 ps (FF scale), target 373.4 ps, 99 of 128 early, 135 delay buffers added
+   [INFO FLW-0088] balance round 1: last buffers' means 363.5 to 406.8 ps (FF scale), target 373.4 ps, 33 of 128 early, 33 delay buffers added
+   [INFO FLW-0088] balance round 2: last buffers' means 369.7 to 406.8 ps (FF scale), target 373.4 ps, 0 of 128 early, 0 delay buffers added
+   [INFO FLW-0900] root2 slow: n 14749 min 573.4 p1 591.0 p50 614.3 p99 641.1 max 644.3 mean 614.0
+   [INFO FLW-0900] root2 fast: n 14749 min 348.8 p1 359.5 p50 372.9 p99 415.1 max 420.1 mean 375.1
+
+Registers now see the clock within 71 ps at FF and SS (p1 to p99: 56 ps at FF, 50 ps at SS), against 137 ps
+and 172 ps in run 22's register tree, and the mean insertion at SS fell from 705 to 614 ps, which also takes
+about 9 ps of OCV off every path from a port.
+
+Run 25, the clock tree stage with these changes on run 21::
+
+   [INFO FLW-0086] registers at 375.1 ps at the fast corner after the register tree
+   [INFO FLW-0083] slow: registers at 637.6 ps, memory pins -90.8 to -34.5 ps from their targets
+   [INFO FLW-0083] slow: registers at 637.6 ps, tile pins -25.8 to +11.6 ps from their targets
+   [INFO FLW-0083] fast: registers at 387.1 ps, memory pins -7.4 to +2.4 ps from their targets
+   [INFO FLW-0083] fast: registers at 387.1 ps, tile pins -4.9 to +0.9 ps from their targets
+   [INFO FLW-0084] 73 delay buffers in the macro branches
+   [INFO FLW-0043] 4048 hold buffers
+   cells 97925, area 16211.3 um2, utilization 7.9%
+   vt R   95612 cells, 97.6%
+   vt SL   2276 cells, 2.3%
+   [INFO FLW-0008] cts: WNS -62.6 ps, TNS -184.3 ps
+
+Repair started at -221.5 ps (TNS -17.5 ns, 1,004 endpoints; run 22: -172.4 ps, TNS -48.1 ns), led by the kernel
+lookup's clock gate enables, and ended at -62.6 ps, TNS -184 ps. The macro branches hung on the balanced tree
+took the registers' mean at FF from 375 to 387 ps. What is left is the merger's ``slot_release`` from
+``res_ready``: the port is on the east edge at y = 282 um, the AND gate that joins it to tile 2's result sits
+by the tiles at y = 192 um, and the eight ``slot_release`` registers sit mid-die (x = 145 to 173 um), about
+370 um of wire in all, with the register clocked 47 ps ahead of the registers' mean at SS. Hold reads -7.5 ps
+in the stage's own report, on a scan shift path (``op_desc_data[72]`` to ``[73]`` SI) after CRPR.

@@ -238,3 +238,33 @@ extracted parasitics of the flow. Area is the standard-cell area without macros.
      - not run
      - 16,284 (99,538 cells)
      - 06_top_cts.rst
+   * - 23
+     - dgr_top
+     - route stage on run 22; global route overflowed in the west input strip after 50 extra iterations (2 h) and stopped
+     - not reached
+     - not reached
+     - not reached
+     - 878 edges
+     - not run
+     - 16,284
+     - 07_top_route.rst
+   * - 24
+     - dgr_top
+     - scratch copies of the clock tree stage's register tree: builder's clustering against none, root buffer, leaf balancing
+     - not read
+     - not read
+     - not read
+     - not run
+     - not run
+     - not read
+     - 06_top_cts.rst
+   * - 25
+     - dgr_top
+     - clock tree stage on run 21: H-tree down to the gates, root at the pin, 168 balance buffers; 4,048 hold buffers
+     - -62.6
+     - -184
+     - -7.5 (flow's estimate)
+     - not run
+     - not run
+     - 16,211 (97,925 cells)
+     - 06_top_cts.rst
