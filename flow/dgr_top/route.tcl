@@ -7,43 +7,60 @@ set route_slack_floor -200
 
 # INPUT STRIP
 # Global routing of run 23 overflowed only in the input strip, the 10.8 um between the west core
-# edge and the west memory column, level with the load port's pins: 878 overflowed edges, all at
-# x < 20 um and y 240 to 300 um, after 50 extra iterations and two hours. The placer and the hold
-# repair had put 3,904 cells there (1,831 of them hold buffers on the load port's inputs), where
-# each needs M2 and M3 access beside 269 pins. The memories block only M1 to M4, so the pins reach
-# across the column on M5 and M6: every movable cell of the strip moves east past the column at
-# its own height, the strip is blocked to cells, and the placement is legalised again.
+# edge and the west memory column, between y = 240 and 300 um, beside the load port's 269 pins
+# (878 overflowed edges after 50 extra iterations and two hours). The clock tree stage had put
+# 3,904 cells there, 1,704 to 1,831 of them hold buffers on the load port's inputs. Moving the
+# strip's cells east past the column only moved the overflow into the bank channel (3,109 edges,
+# run 27, a scratch global route of three iterations). Spreading the crowded part of the strip to
+# twice its height about its middle, with its hold buffers taken out and repaired again afterwards,
+# left no overflow in the strip (run 28, the same scratch route) at the same setup slack (-56 ps at
+# placement).
 set block [ord::get_db_block]
 set dbu [$block getDbUnitsPerMicron]
 set core [$block getCoreArea]
-set halo_x [expr {round($macro_halo_x * $dbu)}]
-set column_west {}
-set column_east {}
+set strip_east {}
 foreach inst [$block getInsts] {
   if {[[$inst getMaster] getName] ne $plane_memory_master} continue
-  set box [$inst getBBox]
-  if {$column_west eq "" || [$box xMin] < $column_west} {
-    set column_west [$box xMin]
-    set column_east [$box xMax]
+  set west [expr {[[$inst getBBox] xMin] - round($macro_halo_x * $dbu)}]
+  if {$strip_east eq "" || $west < $strip_east} {
+    set strip_east $west
   }
 }
-set strip_east [expr {$column_west - $halo_x}]
+set crowd_bottom [expr {round(230 * $dbu)}]
+set crowd_top [expr {round(310 * $dbu)}]
+set crowd_middle [expr {($crowd_bottom + $crowd_top) / 2}]
+set spread 2.0
+proc in_crowd {inst} {
+  global strip_east crowd_bottom crowd_top
+  lassign [$inst getLocation] x y
+  return [expr {$x < $strip_east && $y >= $crowd_bottom && $y <= $crowd_top}]
+}
+
+set names {}
+foreach inst [$block getInsts] {
+  if {[string match hold* [$inst getName]] && [in_crowd $inst]} {
+    lappend names [$inst getName]
+  }
+}
+# remove_buffers with no names would take every buffer, the clock tree's too
+if {[llength $names]} {
+  remove_buffers {*}$names
+}
 set moved 0
 foreach inst [$block getInsts] {
-  if {[$inst getPlacementStatus] ni {PLACED}} continue
-  lassign [$inst getLocation] x y
-  if {$x >= $strip_east} continue
+  if {[$inst getPlacementStatus] ne "PLACED" || ![in_crowd $inst]} continue
   # The clock's root buffer and the macro branches that start at the clock pin stay by the pin
-  if {[regexp {^(clock_root|clock_delay_|macro_clock_)} [$inst getName]]} {
-    $inst setPlacementStatus FIRM
-    continue
-  }
-  $inst setLocation [expr {$column_east + $halo_x + ($x - [$core xMin])}] $y
+  if {[regexp {^(clock_root|clock_delay_|macro_clock_)} [$inst getName]]} continue
+  lassign [$inst getLocation] x y
+  $inst setLocation $x [expr {round($crowd_middle + ($y - $crowd_middle) * $spread)}]
   incr moved
 }
-odb::dbBlockage_create $block [$core xMin] [$core yMin] $strip_east [$core yMax]
-utl::info FLW 93 "$moved cells moved out of the input strip, east of the west memory column"
+utl::info FLW 93 "input strip: [llength $names] hold buffers removed, $moved cells spread to twice the height"
+detailed_placement -max_displacement {80 80}
+set_propagated_clock [all_clocks]
+estimate_parasitics -placement
+repair_timing -hold -hold_margin $hold_margin
+utl::info FLW 94 "[llength [get_cells -quiet hold*]] hold buffers after the strip's repair"
 detailed_placement
 check_placement -verbose
 global_connect
-estimate_parasitics -placement
