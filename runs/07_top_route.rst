@@ -20,7 +20,34 @@ core edge and the west plane memory column, level with the load port's 269 pins.
 ``plane_write_data``, ``u_fetch.u_write.command_data`` and, most of all, hold buffers' nets. The clock tree stage
 had put 3,904 cells there, 1,831 of them hold buffers on the load port's inputs (about seven a bit: the port's
 minimum input delay is 0 against the registers' mean clock arrival, and 5% OCV on 388 ps of insertion at FF adds
-39 ps to what hold needs). The memories block only M1 to M4, so the port's wires can cross the column on M5 and
-M6; the route stage's hook now moves every movable cell of the strip east past the column at its own height,
-blocks the strip to cells and legalises the placement again before global routing. The clock's root buffer and
-the macro branches that start at the clock pin stay where they are.
+39 ps to what hold needs). Run 26 moved every movable cell of the strip east past the west memory column at its own height and put a
+placement blockage over the strip; the blockage took the sites from under the strip rows' end caps, and the
+legaliser rejected 3,599 of them (DPL-0004). Run 27 did the same without the blockage; it legalised (largest move
+14 um), but global routing went into extra iterations again and was stopped. A scratch global route of the same
+database with three extra iterations showed why::
+
+   Total         19756649       3633450           18.39%            16 /  7 / 3109
+
+with the overflow now in the bank channel east of the column (x = 40 to 60 um, y = 240 to 320 um), on the
+banks' own word and write data nets beside the load port's: that channel already carries both memory columns'
+pins. Run 28, scratch copies of the same route on run 25's clock tree (global route with three extra
+iterations):
+
+* all 4,048 hold buffers removed and repaired again at placement: 2,246 inserted, overflow 1,327, still in the strip;
+* the strip's cells between y = 230 and 310 um spread to 2.5 and 4 times that height about its middle: overflow
+  235 and 292, none left in the strip, but setup at placement fell from -56 to -154 and -429 ps, on the load port's
+  paths with their hold buffers stretched;
+* the strip's 1,704 hold buffers in that window removed first, its cells spread to twice and 2.5 times the height,
+  and hold repaired again: overflow 209 and 211, none in the strip, setup -56.0 ps, hold +4.8 and +5.8 ps.
+
+The rest of the overflow in run 28 lay over the tile column (x = 290 to 300 um), on two long nets that crossed a
+tile where no track is left; the full global route of the stage routes them round.
+
+Run 29, the route stage with the last of these (twice the height) in its hook::
+
+   [INFO FLW-0093] input strip: 1704 hold buffers removed, 1468 cells spread to twice the height
+   [INFO FLW-0094] 4111 hold buffers after the strip's repair
+   Total         19756648       3494014           17.69%             0 /  0 /  0
+   [INFO GRT-0303] Global routing runtime = 00:05:28
+
+Global routing finished with no overflow after seven extra iterations.

@@ -16,15 +16,16 @@ the review table in [doc/design_review.rst](doc/design_review.rst).
 
 ## Targets and measured results
 
-Figures come from the runs named, made at commit `9cfa982`; `runs/README.rst` has the run table
-and a record for each run. Timing is at SS (0.63 V, 100 C) with 5% OCV and 27 ps of setup uncertainty, hold at
-FF, unless a row says otherwise. The tile is signed off (`SIGNOFF PASS`, run 15). The top is placed and has a
-clock tree that misses setup by 93.6 ps; routing and sign-off have not run, so the top is not signed off.
+Figures come from the runs named, made at commit `db81495` (the tile's at `9cfa982`, whose tile scripts are
+unchanged since); `runs/README.rst` has the run table and a record for each run. Timing is at SS (0.63 V, 100 C)
+with 5% OCV and 27 ps of setup uncertainty, hold at FF, unless a row says otherwise. The tile is signed off
+(`SIGNOFF PASS`, run 15). The top has a clock tree that misses setup by 62.6 ps and routes globally without
+overflow; detailed routing, GDS and sign-off have not finished, so the top is not signed off.
 
 | target | specification | measured | from |
 |---|---|---|---|
 | clock, tile | 909 ps, setup and hold met | sign-off: setup +19.5 ps at SS, hold +8.3 ps at FF, both modes | run 15 |
-| clock, top | 909 ps | placed, ideal clocks: WNS -8.4 ps, TNS -9.3 ps; after the clock tree -93.6 ps, TNS -6.8 ns; not routed | runs 21, 22 |
+| clock, top | 909 ps | placed, ideal clocks: WNS -8.4 ps, TNS -9.3 ps; after the clock tree -62.6 ps, TNS -184 ps; after global routing and its repair -26.8 ps, 7 endpoints; not detail-routed | runs 21, 25, 29 |
 | throughput | cycles per visibility x LANES at most 16.16 | 4.01 x 4 = 16.04 | top bench, workload run |
 | throughput, Gaussian w at uniform spacing | recorded | 5.10 cycles per visibility | top bench |
 | throughput, crowded batch | recorded | 7.72 (w-sorted stream 8.06) | top bench |
@@ -60,11 +61,17 @@ Closed:
   passes through all 24 chains.
 
 Open:
-- Top clock tree (`runs/06_top_cts.rst`): the stage meets the SRAM and tile branch targets at FF within 8 ps, but
-  its register tree has 208 ps of skew at FF (run 22; 337 ps in run 20 before the register groups were bounded
-  to 30 um), against 26.6 ps in the tile. After the tree and its repair, WNS is -93.6 ps and TNS -6.8 ns
-  (run 22), on the plane write data registers and the merger's `slot_release`; 6,273 hold buffers.
-- Top routing, GDS, whole `signoff run`, flat timing across the levels, the clock arrival check across the
+- Top clock tree (`runs/06_top_cts.rst`): the H-tree now goes down to the clock gates, its root buffer stands
+  by the clock pin and its last buffers are balanced by delay buffers, which took the registers' spread from
+  137 to 71 ps at FF and their mean insertion at SS from 705 to 614 ps (runs 24 and 25). After the tree and its
+  repair WNS is -62.6 ps and TNS -184 ps (run 25), on the merger's `slot_release` registers, fed from `res_ready`
+  on the east edge over about 370 um and clocked 47 ps ahead of the registers' mean at SS.
+- Top routing (`runs/07_top_route.rst`): the first global route overflowed in the west input strip beside the
+  load port (run 23); the route stage now spreads that part of the strip and repairs its hold again, and global
+  routing is clean (run 29). Repair after global routing took setup to -26.8 ps (7 endpoints), but its hold
+  repair found 1,197 endpoints down to -50 ps, led by the descriptor registers (`op_desc_data`), and
+  re-routes globally after every buffer it adds; it had not finished after 25 minutes when this pass was landed.
+- Top detailed routing, GDS, whole `signoff run`, flat timing across the levels, the clock arrival check across the
   levels and the final target check of the top. The top's scan shift simulation passes on the placed top (run
   21, all 24 chains); it has not run on a routed top.
 - The leakage-recovery ECO and the top's hand-off views.
@@ -76,10 +83,18 @@ Known weaknesses:
   row buffer's head reloading only when empty), where a side-by-side simulation of 2 x 20 million cycles and a
   bounded proof of 23 and 18 cycles found no difference but no proof was finished; top 107 (the tile's row_first_in
   without its valid), argued equivalent at LANES = 4 by one cycle of margin.
-- The top's register clock tree is deep: 706 ps of mean insertion at SS in run 20, so 5% OCV on the part that
-  two registers do not share costs tens of picoseconds on paths across the die.
-- At SS the macro branches, tuned at FF, put the SRAM clocks up to 91 ps further ahead and the tile clocks up to
-  42 ps behind their targets (run 20).
+- The top's register clock tree is deep: 614 ps of mean insertion at SS after the tree (run 25), so 5% OCV on
+  the part that two registers do not share costs tens of picoseconds on paths across the die and on every port
+  path, whose reference register shares none of it. The balance works on the placement's wire estimates; the
+  hold misses after global routing (down to -50 ps) suggest that routed clock wires, which must go round the
+  tiles, shift some branches.
+- At SS the macro branches, tuned at FF, put the SRAM clocks 35 to 91 ps further ahead and the tile clocks up to
+  26 ps behind their targets (run 25).
+- Hold repair over-fills the load port's inputs: in run 25 a sampled input path (`load_data[128]`) kept six hold
+  buffers with +51.6 ps of hold slack at FF and +173.8 ps at SS; the cause was not found. The route stage's
+  spreading of the input strip works on a window (y = 230 to 310 um) read from run 23's congestion report, not
+  on a rule, and the west strip beside 269 load pins is a floorplan weakness: spreading the pins along the edge
+  would be the lasting fix.
 - The scan stitch's synchronizer setting names the register as in the RTL, and the stitch matches it against
   the flop's cell name, so it moves nothing at the top and does not say so. No top chain ends on the
   synchronizer's first stage in the placement: the scan check, which now matches the RTL name, passes.
