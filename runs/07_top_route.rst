@@ -51,3 +51,18 @@ Run 29, the route stage with the last of these (twice the height) in its hook::
    [INFO GRT-0303] Global routing runtime = 00:05:28
 
 Global routing finished with no overflow after seven extra iterations.
+
+Repair after global routing, on the routed estimate::
+
+          0* | ... |  -156.274 |   -27933.6 |   -26447.1 |    843 | g_tile\[0\].u_tile/op_desc_data[1..
+       final |     215 |    1219 |       24 |      0 |     6 |    -0.0% |  -26.832 |    -4572.7 |      -72.7 |      7 | slot_release\[2\]$_SDFF_PN0_/D
+   [INFO RSZ-0046] Found 1197 endpoints with hold violations.
+           0 |       0 |       0 |            0 |    +0.0% | -50.169 | -9836.046 | op_desc_data[212]$_DFF_P_/D
+
+Setup repair took the descriptor bus into the tiles from -156.3 ps to within the worst endpoint's reach, and
+left seven endpoints, the worst the merger's ``slot_release[2]`` at -26.8 ps. Hold repair then found 1,197
+endpoints down to -50.2 ps; it re-routes globally after every buffer it inserts (a stack sample showed
+``RepairHold::makeHoldDelay`` in ``GlobalRouter::updateDirtyRoutes``), and after 25 minutes it had printed no
+further progress line. The clock tree stage had left hold at -7.5 ps on the placement's estimate, so the routed
+estimate moves hold by up to about 50 ps; the clock's own wires, which cross the tile column and the memory
+columns, are the first suspect and have not been read yet.

@@ -268,3 +268,43 @@ extracted parasitics of the flow. Area is the standard-cell area without macros.
      - not run
      - 16,211 (97,925 cells)
      - 06_top_cts.rst
+   * - 26
+     - dgr_top
+     - route stage on run 25, strip cells moved east under a placement blockage; the legaliser rejected the strip rows' end caps
+     - not reached
+     - not reached
+     - not reached
+     - not run
+     - not run
+     - 16,211
+     - 07_top_route.rst
+   * - 27
+     - dgr_top
+     - as run 26 without the blockage; global route in extra iterations, stopped; a scratch route of three iterations overflowed in the bank channel
+     - not reached
+     - not reached
+     - not reached
+     - 3,109 edges (scratch)
+     - not run
+     - 16,211
+     - 07_top_route.rst
+   * - 28
+     - dgr_top
+     - scratch global routes on run 25: hold repaired again, the strip's crowded part spread by 2, 2.5 and 4
+     - -56.0 (placement estimate)
+     - -130
+     - +4.8 (placement estimate)
+     - 209 edges, none in the strip
+     - not run
+     - not read
+     - 07_top_route.rst
+   * - 29
+     - dgr_top
+     - route stage on run 25 with the strip spread by 2 and its hold repaired again; repair after global routing; hold repair still running at landing
+     - -26.8 (global route)
+     - -73 (endpoints)
+     - -50.2 before hold repair (global route)
+     - 0
+     - not run
+     - not read
+     - 07_top_route.rst
