@@ -66,3 +66,16 @@ endpoints down to -50.2 ps; it re-routes globally after every buffer it inserts 
 further progress line. The clock tree stage had left hold at -7.5 ps on the placement's estimate, so the routed
 estimate moves hold by up to about 50 ps; the clock's own wires, which cross the tile column and the memory
 columns, are the first suspect and have not been read yet.
+
+The hold repair finished after about 45 minutes with 239 buffers (5,425 hold buffers in all), and the stage's own
+check after the incremental global route read::
+
+   [INFO FLW-0050] global route: overflow 0, setup -24.3 ps, hold -4.1 ps, 5425 hold buffers
+
+Run 30, a scratch session on run 25's database with the same hook, read the worst hold path before and after
+global routing (SS, from the kernel's v table SRAM into ``op_desc_data[212]``): the register's clock came 39 ps
+later on the routed estimate (the root wire from the clock buffer at the pin to the tree's first buffer 129 to
+145 ps, each later level 1 to 3 ps, the dispatcher's clock gate 119 to 126 ps), the SRAM's clock branch 16 ps
+earlier, and the wire from the SRAM's output to the register 50 to 19 ps. The balance of the register tree and
+the macro branches is made on the placement's wire estimate, and the routed clock drifts from it by tens of
+picoseconds.
