@@ -16,16 +16,16 @@ the review table in [doc/design_review.rst](doc/design_review.rst).
 
 ## Targets and measured results
 
-Figures come from the runs named, made at commit `db81495` (the tile's at `9cfa982`, whose tile scripts are
-unchanged since); `runs/README.rst` has the run table and a record for each run. Timing is at SS (0.63 V, 100 C)
+Figures come from the runs named: the tile's made at commit `9cfa982`, the top's clock tree (run 25) at
+`95b4918` and its global route (run 29) at `dbb4e8a`; the scripts behind each are unchanged since. `runs/README.rst` has the run table and a record for each run. Timing is at SS (0.63 V, 100 C)
 with 5% OCV and 27 ps of setup uncertainty, hold at FF, unless a row says otherwise. The tile is signed off
 (`SIGNOFF PASS`, run 15). The top has a clock tree that misses setup by 62.6 ps and routes globally without
-overflow; detailed routing, GDS and sign-off have not finished, so the top is not signed off.
+overflow at -24.3 ps; detailed routing, GDS and sign-off have not finished, so the top is not signed off.
 
 | target | specification | measured | from |
 |---|---|---|---|
 | clock, tile | 909 ps, setup and hold met | sign-off: setup +19.5 ps at SS, hold +8.3 ps at FF, both modes | run 15 |
-| clock, top | 909 ps | placed, ideal clocks: WNS -8.4 ps, TNS -9.3 ps; after the clock tree -62.6 ps, TNS -184 ps; after global routing and its repair -26.8 ps, 7 endpoints; not detail-routed | runs 21, 25, 29 |
+| clock, top | 909 ps | placed, ideal clocks: WNS -8.4 ps, TNS -9.3 ps; after the clock tree -62.6 ps, TNS -184 ps; after global routing and its repair -24.3 ps, hold -4.1 ps; not detail-routed | runs 21, 25, 29 |
 | throughput | cycles per visibility x LANES at most 16.16 | 4.01 x 4 = 16.04 | top bench, workload run |
 | throughput, Gaussian w at uniform spacing | recorded | 5.10 cycles per visibility | top bench |
 | throughput, crowded batch | recorded | 7.72 (w-sorted stream 8.06) | top bench |
@@ -68,9 +68,11 @@ Open:
   on the east edge over about 370 um and clocked 47 ps ahead of the registers' mean at SS.
 - Top routing (`runs/07_top_route.rst`): the first global route overflowed in the west input strip beside the
   load port (run 23); the route stage now spreads that part of the strip and repairs its hold again, and global
-  routing is clean (run 29). Repair after global routing took setup to -26.8 ps (7 endpoints), but its hold
-  repair found 1,197 endpoints down to -50 ps, led by the descriptor registers (`op_desc_data`), and
-  re-routes globally after every buffer it adds; it had not finished after 25 minutes when this pass was landed.
+  routing is clean (run 29). Repair after global routing took setup to -24.3 ps and hold to -4.1 ps; its hold
+  repair found 1,197 endpoints down to -50 ps, led by the descriptor registers (`op_desc_data`), since the
+  routed clock drifts from the placement's estimate that the tree was balanced on, and it took about 45 minutes
+  because it routes globally again after every buffer. Detailed routing was in its first iteration (5,690
+  violations at 30%) when this pass was landed, and has not finished.
 - Top detailed routing, GDS, whole `signoff run`, flat timing across the levels, the clock arrival check across the
   levels and the final target check of the top. The top's scan shift simulation passes on the placed top (run
   21, all 24 chains); it has not run on a routed top.
