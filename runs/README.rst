@@ -300,10 +300,10 @@ extracted parasitics of the flow. Area is the standard-cell area without macros.
      - 07_top_route.rst
    * - 29
      - dgr_top
-     - route stage on run 25 with the strip spread by 2 and its hold repaired again; repair after global routing; hold repair still running at landing
-     - -26.8 (global route)
-     - -73 (endpoints)
-     - -50.2 before hold repair (global route)
+     - route stage on run 25 with the strip spread by 2 and its hold repaired again; repair after global routing; detailed routing unfinished at landing
+     - -24.3 (global route)
+     - not read
+     - -4.1 (global route, after its repair)
      - 0
      - not run
      - not read
