@@ -79,3 +79,7 @@ later on the routed estimate (the root wire from the clock buffer at the pin to 
 earlier, and the wire from the SRAM's output to the register 50 to 19 ps. The balance of the register tree and
 the macro branches is made on the placement's wire estimate, and the routed clock drifts from it by tens of
 picoseconds.
+
+``dgr_top_5_1_global.png`` is run 29's database after global routing and its repair (``make LEVEL=dgr_top picture
+STAGE=5_1_global``): the input strip's cells at the west edge now run along about twice the height beside the
+load pins.
