@@ -83,3 +83,11 @@ picoseconds.
 ``dgr_top_5_1_global.png`` is run 29's database after global routing and its repair (``make LEVEL=dgr_top picture
 STAGE=5_1_global``): the input strip's cells at the west edge now run along about twice the height beside the
 load pins.
+
+Detailed routing of run 29 started at about 15:00 on eight threads. Its first iteration reported::
+
+    Completing 30% with 5690 violations.
+    Completing 60% with 12824 violations.
+    Completing 90% with 17370 violations.
+
+after about 70 minutes; the pass was landed there, so the run did not finish and its routed figures do not exist.

@@ -71,8 +71,8 @@ Open:
   routing is clean (run 29). Repair after global routing took setup to -24.3 ps and hold to -4.1 ps; its hold
   repair found 1,197 endpoints down to -50 ps, led by the descriptor registers (`op_desc_data`), since the
   routed clock drifts from the placement's estimate that the tree was balanced on, and it took about 45 minutes
-  because it routes globally again after every buffer. Detailed routing was in its first iteration (5,690
-  violations at 30%) when this pass was landed, and has not finished.
+  because it routes globally again after every buffer. Detailed routing was 90% through its first iteration
+  (17,370 violations, about 70 minutes in) when this pass was landed, and has not finished.
 - Top detailed routing, GDS, whole `signoff run`, flat timing across the levels, the clock arrival check across the
   levels and the final target check of the top. The top's scan shift simulation passes on the placed top (run
   21, all 24 chains); it has not run on a routed top.
