@@ -312,6 +312,13 @@ top's placement were built from. The tile's whole sign-off run and the top's pla
 RTL change. A later change to ``rtl/`` needs a reason from a report, a review or a failing test, named in its
 commit.
 
+Changes since the freeze:
+
+- The tile's ``row_spacing`` assertion (``rtl/dgr_tile.sv``) starts once ``reset_n`` has been high for three
+  clock edges. Reason: a failing test, the top's gate-level simulation of the sign-off command started from
+  ones and from a random seed, in which the assertion fired while the top's reset synchronizer still held its
+  start value. Synthesis reads no assertion, and the tile's synthesized netlist is unchanged.
+
 Planned figures
 ---------------
 

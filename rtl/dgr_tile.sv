@@ -115,12 +115,12 @@ module dgr_tile (
     end
   end
 
-  // A new row never arrives while the previous one is still in the lanes
-  always_ff @(posedge clk) begin
-    if (reset_n) begin
-      row_spacing : assert (!(row_valid_in && lane_advance));
-    end
-  end
+  // A new row never arrives while the previous one is still in the lanes. The check starts once
+  // reset_n has been high for three edges: from an arbitrary start, the reset synchronizer ahead of
+  // this level holds reset_n high for its first two edges, while the inputs and the lanes hold no
+  // row yet.
+  row_spacing : assert property (@(posedge clk)
+    (reset_n && $past(reset_n) && $past(reset_n, 2)) |-> !(row_valid_in && lane_advance));
 
   // ROW HOLD
   logic                  hold_clk;

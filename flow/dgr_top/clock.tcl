@@ -38,7 +38,9 @@ set root_buffer [kit_cell BUFx16f $vt_base]
 # A group also spans at most leaf_group_span um each way. Without that bound, the few registers
 # of a gate or the sparse free registers near each tile (such as the tiles' reset stages) shared one
 # driver across hundreds of microns, and the first tree had 337 ps of skew between registers at FF.
-set leaf_group_span 30.0
+# At 30 um, a gate's 16 registers could spread over 20 x 30 um, and the clock-pin slew at TT reached
+# 64.9 ps against the 60 ps limit (bank 6's row registers, run 37), so groups span 20 um at most.
+set leaf_group_span 20.0
 set leaf_group_reach [expr {round($leaf_group_span * [$block getDbUnitsPerMicron])}]
 
 # Groups of at most size sinks within the span, split at the median of the longer side
@@ -173,7 +175,11 @@ $clock_root setPlacementStatus PLACED
 # between corners, so a register's arrival is measured as the mean of its arrivals at SS and FF,
 # the SS one scaled to FF by the ratio of the two corners' means. In run 24 this took the registers
 # from 330-421 ps to 349-420 ps at FF (p1 to p99: 360-415) and to 573-644 ps at SS, with 168 buffers.
-set balance_percentile 80
+# The target is the 95th percentile: at the 80th, 17 of the 1,116 port registers ended over 45.5 ps
+# from the mean arrival (run 36), and the tiles at the column's ends could not reach a target
+# tile_route_allowance sooner (run 41: tiles 0 and 7 stayed 17 ps late with their chains on the
+# clock port's own net).
+set balance_percentile 95
 set balance_tolerance 4.0
 set balance_master [kit_cell BUFx2 $vt_base]
 set balance_first_step 15.0
@@ -344,7 +350,9 @@ foreach corner {slow fast} {
 
 set chain_step 60.0
 set chain_stage_delay 30.0
-set chain_margin 30.0
+# The chain's start is chosen with this margin on the estimate of 30 ps a stage; at 30 ps the kernel
+# v table's pin ended 8.1 ps late, past branch_tolerance, with no delay buffer to take out (run 43)
+set chain_margin 45.0
 set chain_master [kit_cell BUFx16f $vt_base]
 set delay_master [kit_cell BUFx4f $vt_base]
 set dbu [$block getDbUnitsPerMicron]
@@ -369,9 +377,9 @@ proc pin_arrival {iterm corner} {
 }
 
 proc pin_target {iterm corner registers} {
-  global tile_master tile_clock_latency memory_clock_lead
+  global tile_master tile_clock_latency memory_clock_lead tile_route_allowance
   if {[[[$iterm getInst] getMaster] getName] eq $tile_master} {
-    return [expr {$registers - [dict get $tile_clock_latency $corner]}]
+    return [expr {$registers - [dict get $tile_clock_latency $corner] - $tile_route_allowance}]
   }
   return [expr {$registers - $memory_clock_lead}]
 }

@@ -6,12 +6,15 @@
 # so that it moves no instance and no wire; hold repair inserts buffers, whose nets and neighbours'
 # nets the stage routes again.
 #
-# The repair is off in this pass: in run 35 it changed 1,965 instances and 3,428 nets, and the
-# detailed routing of those nets grew to 38.5 GB at 10% of its first iteration, beside a sign-off
-# run, and was stopped by the kernel (runs/08_eco.rst). The top is handed off routed and filled, with
-# its misses in signoff/pending; the repair runs alone in the next pass.
-set eco_repair 0
+# Slew and load are repaired first, on the extracted wires: the route stage repairs them on the global
+# route's estimate, and run 36's routed top had 34 pins over 0.32 ns at SS (worst wire16872/A 0.65 ns).
+#
+# In run 35 the repair changed 1,965 instances and 3,428 nets, and the detailed routing of those nets grew
+# to 38.5 GB beside a sign-off run and was stopped by the kernel (runs/08_eco.rst): the stage needs the
+# machine to itself, about an hour at the top.
+set eco_repair 1
 if {$eco_repair} {
+  repair_design
   repair_timing -setup -setup_margin $setup_margin -repair_tns 100 -match_cell_footprint \
     -skip_pin_swap -skip_gate_cloning -skip_buffering -skip_buffer_removal -verbose
   repair_timing -hold -hold_margin $hold_margin -verbose

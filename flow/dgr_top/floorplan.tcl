@@ -303,12 +303,19 @@ add_pdn_connect -grid core -layers {M6 M7} -cut_pitch $via6_cut_pitch
 add_pdn_connect -grid core -layers {M7 M8} -cut_pitch $via7_cut_pitch
 add_pdn_connect -grid core -layers {M8 M9} -cut_pitch $via8_cut_pitch
 
+# The core grid's straps end at the macro grids' keep-out. With the rows' keep-out there too, the rail
+# on the edge of the last row below a macro lay on that boundary, and pdngen ended the M5 straps one
+# rail short of it: the VSS rail under each tile was joined to the grid only at the row's far ends,
+# which gave run 36's worst static drop (VSS 8.64% at a clock buffer in that row). The macro grids
+# keep half the rows' keep-out, so the straps reach every rail.
+set grid_halo_y [expr {$macro_halo_y / 2.0}]
+
 # Memories: their supply pins are M4 bars across the macro, reached by M5, M6 and M7 straps of
 # their own, so that the narrow kernel memories get both nets on M7 too
 foreach master [list $plane_memory_master $kernel_memory_master] {
   set pin_x [lindex [supply_pin_middles $master VDD x] 0]
   define_pdn_grid -name $master -voltage_domains CORE -macro -cells [list $master] \
-    -halo [list $macro_halo_x $macro_halo_y $macro_halo_x $macro_halo_y]
+    -halo [list $macro_halo_x $grid_halo_y $macro_halo_x $grid_halo_y]
   add_pdn_stripe -grid $master -layer M5 -width 0.12 -spacing 0.12 -pitch 5.4 -starts_with POWER \
     -offset [pair_offset $pin_x 0.12 0.12 5.4]
   add_pdn_stripe -grid $master -layer M6 -width 0.288 -pitch 5.4 -offset 1.5
@@ -322,7 +329,7 @@ foreach master [list $plane_memory_master $kernel_memory_master] {
 # Tiles: their own grid ends in M6 bars. M7 pairs every 5.4 um join them to M8 straps laid right
 # above the bars.
 define_pdn_grid -name tiles -voltage_domains CORE -macro -cells [list $tile_master] \
-  -halo [list $macro_halo_x $macro_halo_y $macro_halo_x $macro_halo_y]
+  -halo [list $macro_halo_x $grid_halo_y $macro_halo_x $grid_halo_y]
 add_pdn_stripe -grid tiles -layer M7 -width 0.544 -spacing 0.156 -pitch 5.4 -starts_with POWER \
   -offset [pair_offset $tile_pin_x 0.544 0.156 5.4]
 add_pdn_stripe -grid tiles -layer M8 -width 1.6 -spacing $tile_mesh_spacing \

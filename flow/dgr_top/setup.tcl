@@ -76,4 +76,10 @@ set route_slack_floor -20
 set memory_clock_lead 60
 set branch_corner fast
 set branch_tolerance 8
+# The tiles' branches are tuned on the placement's wire estimate. Extracted from the routed top
+# (run 33, routed against its own tree stage), the register tree came 32 ps sooner at FF while the
+# tiles' long branches kept their delay: each tile's clock pin lay 18.7 ps later against the
+# registers than estimated (mean of the eight, 13 ps spread), which gave the hold misses into the
+# tiles and the tile registers' +46.3 ps against the top's at SS. So the tile pins aim that much sooner.
+set tile_route_allowance 18
 set tile_clock_report build/dgr_tile/reports/abstract_clock_%s.txt
