@@ -120,7 +120,7 @@ module dgr_tile (
   // this level holds reset_n high for its first two edges, while the inputs and the lanes hold no
   // row yet.
   row_spacing : assert property (@(posedge clk)
-    (reset_n && $past(reset_n) && $past(reset_n, 2)) |-> !(row_valid_in && lane_advance));
+    !(reset_n && $past(reset_n) && $past(reset_n, 2)) || !(row_valid_in && lane_advance));
 
   // ROW HOLD
   logic                  hold_clk;
