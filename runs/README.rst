@@ -368,3 +368,83 @@ extracted parasitics of the flow. Area is the standard-cell area without macros.
      - 0
      - 16,288
      - 08_eco.rst
+   * - 37
+     - dgr_top
+     - sign-off run on run 36's hand-off, alone but for the lighter runs below; whole run, 2 h; SIGNOFF FAIL (gatesim, slack, clocks, electrical, ir)
+     - -28.5 (sign-off)
+     - -431.7 (49 endpoints)
+     - -58.5 (sign-off)
+     - 0
+     - 0 (routing check)
+     - 16,288
+     - 09_next_pass.rst
+   * - 38
+     - dgr_tile
+     - RTL with a reset_seen guard register: another netlist (19,484 cells), 184 hold buffers at the route stage by the operand pins, incremental global route stopped on congestion (GRT-0232)
+     - not read
+     - not read
+     - not read
+     - stopped
+     - not run
+     - not read
+     - 09_next_pass.rst
+   * - 39
+     - dgr_tile
+     - as run 38 with the whole tile routed again after that stop (a scratch change of the route stage, dropped): 90 overflows (GRT-0116)
+     - not read
+     - not read
+     - not read
+     - 90
+     - not run
+     - not read
+     - 09_next_pass.rst
+   * - 40
+     - dgr_tile
+     - RTL with the assertion as a concurrent property: netlist, placement, tree, routing, final database and views equal to run 31's; sign-off run
+     - +19.5 (sign-off)
+     - 0
+     - +8.3 (sign-off)
+     - 0
+     - 0
+     - 3,362
+     - 09_next_pass.rst
+   * - 41
+     - dgr_top
+     - next top: grid reaching the macro-edge rails, tile pins aiming 18 ps sooner; tree stage stopped (tiles 0 and 7 +17 ps late, FLW-0085)
+     - not read
+     - not read
+     - not read
+     - not run
+     - not run
+     - not read
+     - 09_next_pass.rst
+   * - 42
+     - dgr_top
+     - as run 41 with the register tree balanced to its 95th percentile: tree stage
+     - -46.2 (estimate)
+     - -96.8
+     - not read
+     - not run
+     - not run
+     - not read
+     - 09_next_pass.rst
+   * - 43
+     - dgr_top
+     - as run 42 with clock gate groups of at most 20 um: tree stage stopped (the kernel v table's pin +8.1 ps late, FLW-0085)
+     - not read
+     - not read
+     - not read
+     - not run
+     - not run
+     - not read
+     - 09_next_pass.rst
+   * - 44
+     - dgr_top
+     - as run 43 with a chain margin of 45 ps: tree stage, then routing
+     - -66.2 (estimate, tree stage)
+     - -349.8
+     - not read
+     - see record
+     - see record
+     - not read
+     - 09_next_pass.rst

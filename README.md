@@ -18,17 +18,19 @@ the review table in [doc/design_review.rst](doc/design_review.rst).
 
 Figures come from the runs named. The tile's sign-off figures were made at commit `9cfa982` (run 15) and made
 again, equal, at `8768d5c` (run 31); the top's placement, clock tree and global route repeat runs 21, 25 and 29
-(commits `9cfa982`, `95b4918`, `dbb4e8a`) in run 32; its routed and filled figures and its sign-off findings (runs 33 and 36)
-come from commit `591fe44`. `runs/README.rst` has the run table and a record for each run. Timing is at SS (0.63 V, 100 C)
+(commits `9cfa982`, `95b4918`, `dbb4e8a`) in run 32; its routed and filled figures and its sign-off findings (runs 33, 36
+and 37) come from commit `591fe44` (run 37 ran at `94435ea`, whose flow is that of `591fe44`). The tile's sign-off was made again
+with the guarded assertion (run 40, commit `a6c1948`'s RTL, equal figures). The tree-stage figures of the next top (runs 41 to
+44) come from the commit that adds them. `runs/README.rst` has the run table and a record for each run. Timing is at SS (0.63 V, 100 C)
 with 5% OCV and 27 ps of setup uncertainty, hold at FF, unless a row says otherwise. The tile is signed off
-(`SIGNOFF PASS`, runs 15 and 31). The top is routed with no violation that the router reports, streamed to GDS, and has been through
-all but three checks of a whole `signoff run` (run 36, stopped at landing in its routing check); it misses setup
-by 34.8 ps and hold by 62.4 ps on its extracted parasitics and is not signed off.
+(`SIGNOFF PASS`, runs 15, 31 and 40). The top is routed with no violation, streamed to GDS, and has been through a whole
+`signoff run` (run 37, SIGNOFF FAIL): it misses setup by 28.5 ps and hold by 58.5 ps, port clock skew, clock and
+signal slew, and static IR drop, and is not signed off.
 
 | target | specification | measured | from |
 |---|---|---|---|
 | clock, tile | 909 ps, setup and hold met | sign-off: setup +19.5 ps at SS, hold +8.3 ps at FF, both modes | run 15 |
-| clock, top | 909 ps | placed, ideal clocks: WNS -8.4 ps, TNS -9.3 ps; after the clock tree -62.6 ps, TNS -184 ps; after global routing and its repair -24.3 ps, hold -4.1 ps; routed and extracted: WNS -34.8 ps, TNS -714 ps, hold -62.4 ps (missed) | runs 21, 25, 29, 33 |
+| clock, top | 909 ps | placed, ideal clocks: WNS -8.4 ps, TNS -9.3 ps; after the clock tree -62.6 ps, TNS -184 ps; after global routing and its repair -24.3 ps, hold -4.1 ps; routed and extracted: WNS -34.8 ps, TNS -714 ps, hold -62.4 ps; sign-off: setup -28.5 ps, hold -58.5 ps (missed). Next top's clock tree: -46.2 ps, TNS -96.8 ps (run 42) | runs 21, 25, 29, 33, 37, 42 |
 | clock, flat across the levels | 909 ps | sta on the top's and tiles' netlists and SPEF: func SS setup -49.7 ps (160 endpoints), hold -68.1 ps at SS and -74.0 ps at FF (659 endpoints); shift setup met (missed) | run 36, `make LEVEL=dgr_top flat-timing` |
 | throughput | cycles per visibility x LANES at most 16.16 | 4.01 x 4 = 16.04 | top bench, workload run |
 | throughput, Gaussian w at uniform spacing | recorded | 5.10 cycles per visibility | top bench |
@@ -41,15 +43,18 @@ by 34.8 ps and hold by 62.4 ps on its extracted parasitics and is not signed off
 | tile utilization | 58% starting | 58.0% (core 93.9 x 56.7 um), 63.6% after routing | run 15 |
 | channels between tiles | at most 12 um | 10.26 um | `make final-targets` on the top floorplan |
 | routing layers | tile M1 to M6, top M1 to M7, M8 and M9 for power | tile routed on M2 to M6; top routed on M2 to M7, supply on M8 and M9, 0 router violations | runs 15, 33 |
-| static IR drop | 0.6% in the tile, 1.4% at the top | tile 0.47% (3.3 mV); top VSS 8.64% (60.5 mV) between the tiles, VDD within (missed) | runs 15, 36 |
+| static IR drop | 0.6% in the tile, 1.4% at the top | tile 0.47% (3.3 mV); top VSS 8.64% (60.5 mV) on a row rail that the grid's M5 straps did not reach, VDD within (missed; the grid reaches that rail from run 44's floorplan on, not yet measured) | runs 15, 37, 44 |
 | Vt mix after closure | at least 35% RVT, at most 25% SLVT, each level | tile 100% RVT; top routed 96.7% RVT, 3.2% SLVT (`make final-targets`) | runs 15, 36 |
-| DRC and LVS | the kit's decks clean | tile: 0 violations beyond the stock block's markers, LVS clean; top: drc clean on 430 sampled windows, LVS (traced to the cells' pins) clean, the routing check's first three strips 36 markers | runs 15, 36 |
+| DRC and LVS | the kit's decks clean | tile: 0 violations beyond the stock block's markers, LVS clean; top: drc clean on 430 sampled windows, LVS (traced to the cells' pins) clean, routing check clean (2 h: none of the first pass's 71 markers stood in its second pass with other windows) | runs 15, 37 |
 | tile power | recorded | 11.80 mW on the workload's activity | run 15 |
+| top power | recorded | 281.2 mW on the workload's activity, the tiles' own runs included | run 37 |
 
 ## Status
 
 RTL freeze: the RTL of both levels is frozen at commit `0c2d45a` (see the specification). A later RTL change
-needs a reason from a report, a review or a failing test.
+needs a reason from a report, a review or a failing test. One change since: the tile's `row_spacing` assertion
+starts once `reset_n` has been high for three edges (reason: the top's gate-level simulation of runs 36 and 37,
+from ones and seed 3). Synthesis reads no assertion, and the tile's netlist and layout are unchanged (run 40).
 
 Closed:
 - Specification, interface, integration notes and the review table, with the second review's four cases settled
@@ -64,8 +69,8 @@ Closed:
 - Top: synthesized, floorplanned with its power grid, and placed at 909 ps with WNS -8.4 ps (runs 16, 17 and 21,
   `runs/04_top_place.rst`); the floorplan and scan check and its self-test pass.
 - Top: clock tree, global and detailed routing with no router violations, fill and GDS (runs 32, 33 and 36), and
-  a `signoff run` that finished every check but routing, levels and record (run 36; its misses below and
-  in `signoff/pending`). On the routed top the scan
+  a whole `signoff run` (run 37, 2 h, `runs/09_next_pass.rst`; SIGNOFF FAIL, its misses below and in
+  `signoff/pending`). Its routing check is clean. On the routed top the scan
   shift simulation passes through all 24 chains and its self-test passes; the final target check (pin sides,
   channels of 10.26 um, Vt mix) and its self-test pass.
 
@@ -82,25 +87,29 @@ Open:
   setup is -34.8 ps (TNS -714 ps) on the merger's `slot_release`, `res_data` and the row registers ahead of the
   tiles, and hold -62.4 ps at FF on the descriptor bus into the tiles, whose clock pins the routed tree reaches
   later than the placement's estimate that the tile branches were tuned on.
-- The final stage fills with the base flavour's fillers only and stops at the top (DPL-0050, no SLVT fillers);
-  its fix rebuilds both levels, since the tile's stamps read the same script. The top is handed off from the ECO
-  stage (`runs/08_eco.rst`), which fills with every flavour.
-- The top's ECO repair (setup in place, hold buffers) is written but off: in run 35 it changed 1,965 cells and
-  3,428 nets, and their detailed routing was stopped by the kernel for memory beside a sign-off run. It needs
-  a run alone on the machine.
+- The final stage fills with the base flavour's fillers only and stops at the top (DPL-0050, no SLVT fillers).
+  The top is handed off from the ECO stage (`runs/08_eco.rst`), which fills with every flavour; the final
+  stage is left as it is, since the tile's signed-off layout is built by it.
+- The top's ECO repair (slew and load, setup in place, hold buffers) is on and has not run yet: in run 35 its
+  setup and hold repair changed 1,965 cells and 3,428 nets, and their detailed routing was stopped by the
+  kernel for memory beside a sign-off run. It needs the machine to itself, about an hour.
+- The next top: the grid reaches the rail that caused the IR miss, the tile clock pins aim 18 ps sooner to
+  allow for the routed tree, the register tree is balanced to its 95th percentile and clock gate groups span
+  at most 20 um (`runs/09_next_pass.rst`). Its tree stage is built (runs 42 to 44); its routing, ECO and
+  sign-off are not done.
 - Flat timing across the levels (run 36) misses: func SS setup -49.7 ps, hold -68.1 ps at SS and -74.0 ps at FF;
   the level clock check misses at SS by 0.8 ps (tile registers +46.3 ps after the top's, at most 45.5).
 - The top's hand-off views (LEF, Liberty) are not written yet.
-- The `signoff run` of the top (run 36, `build/signoff/dgr_top`, over 1 h 30 min) passes lock, size,
-  design, bench, structure, equiv, coverage, rtl, crossings, mutants, placement, lvs, grid, power, drc (sampled
-  windows), macros, parasitics and corners, and misses gatesim (the tile's `row_spacing` assertion before reset,
-  see the weaknesses), slack (setup -28.5 ps at SS, hold -58.5 ps at FF), electrical (slew over 0.32 ns on 34 pins
-  at SS), ir (VSS 8.64% between the tiles, at most 1.4%) and clocks (17 of 1,116 port registers more than 45.5 ps off the
-  mean arrival, worst 55.1 ps at SS; clock-pin slew up to 64.9 ps at TT against 60). Its routing check, a DRC of the routed nets strip by strip, had
-  found 36 markers in its first three strips (x = 0 to 128.6 um, most at the memory columns' edges) that the
-  router did not report, and 71 in its first pass across the die, and had not finished, nor had levels and record, when this pass was landed; the run
-  also still listed the rows of checks that now pass, which `signoff/pending` no longer holds.
-- `signoff/pending` lists every check of the top that run 36 failed or did not finish, with its figure.
+- The `signoff run` of the top (run 37, `build/signoff/dgr_top`, 2 h, `--record`) passes lock, size, design,
+  bench, structure, equiv, coverage, rtl, crossings, mutants, placement, macros, grid, routing, power, drc
+  (sampled windows), lvs, corners, parasitics, sdc, constrained, exceptions, levels and goals, and misses
+  gatesim (the tile's assertion before reset; with the guarded assertion all 24 runs pass on the same
+  hand-off, run 40), slack (setup -28.5 ps at SS, hold -58.5 ps at FF), electrical (slew over 0.32 ns on 34
+  pins at SS), ir (VSS 8.64%, at most 1.4%) and clocks (17 of 1,116 port registers more than 45.5 ps off the
+  mean arrival, worst 55.1 ps at SS; clock-pin slew up to 64.9 ps at TT against 60). Its record (24 figures)
+  is in `runs/signoff.csv`. It also reported the rows of routing, levels and record, which passed, as stale;
+  `signoff/pending` no longer holds them.
+- `signoff/pending` lists every check of the top that run 37 failed, with its figure.
 
 Known weaknesses:
 - Mutant survivors with no test that sees them: tile 109 (a lost reset of plane_rounded_valid, which only a reset
@@ -126,13 +135,19 @@ Known weaknesses:
 - The wirelength-driven placement gathers the spine's tile selects and row buffers at mid-height instead of level
   with their tiles (see `runs/dgr_top_3_place.png`); repair closes the resulting wires at placement, and routing
   has not yet shown the congestion.
-- RTL assertions in the merger, the dispatcher and the tile can fire before the first reset when the RTL starts
-  from random flop values. The sign-off command's RTL runs start from zeros and are not affected, but its
-  gate-level simulation of the top is: with the top's netlist started from ones or a random seed, the tile's
-  `row_spacing` assertion (`rtl/dgr_tile.sv`) fires at the first clock edge, since the tile's `reset_n` comes
-  from the top's two-flop reset synchronizer, which holds its start value until two clock edges have passed
-  (run 36). The assertion needs a guard that waits for a reset to have been seen; that RTL change, with this
-  failing test as its reason, goes with the next rebuild of both levels.
+- RTL assertions in the merger and the dispatcher can fire before the first reset when the RTL starts from
+  random flop values. The sign-off command's RTL runs start from zeros, and its gate-level runs of the top
+  simulate the top as a netlist, so neither is affected; only the tile's assertion, which the top's gate-level
+  runs simulate in RTL, fired (runs 36, 37), and it now waits for three edges of `reset_n` high.
+- The tile's route stage is fragile at its operand edge: a tile synthesized from RTL with a `reset_seen`
+  register (dropped by synthesis, but with other names and a few other cells) placed differently, its route
+  stage's hold repair put 184 buffers by the operand pins (18 in run 31), and the incremental global route
+  after the repair stopped on congestion there (GRT-0232, run 38); routing the whole tile again instead left 90
+  overflows (run 39). The tile that is signed off routes clean, but a change to its netlist may not.
+- The placement's wire estimate, on which the tree stage balances the top's clock, is 32 ps slow on average
+  against the routed tree and wrong by up to 46 ps on single long tree nets (`runs/09_next_pass.rst`); no
+  layer setting removes the per-branch error. The next top aims the tiles sooner by the measured mean; only a
+  balance on the extracted tree would remove the rest.
 - The top's detailed routing peaks at 41.3 GB of the machine's 47 GB whatever the thread count, and an ECO's
   detailed routing grew as fast (run 35): neither can share the machine with a sign-off run.
 - The flat timing self-test's own-inputs case fails with the top's real misses (its eight bad cases each fail
@@ -153,7 +168,7 @@ simulation of the placed tile, and `signoff run --early` on the placed tile and 
 |---|---|
 | `make tile-place`, `make top-place` | a level through synthesis, floorplan (macros, pins, taps, power grid) and placement with scan chains |
 | `make tile-cts`, `make tile-route`, `make tile-final` | the tile's clock tree, routing and GDS |
-| `make top-route`, `make top-eco` | the top's routing, and its ECO stage on the routed database (repair, off in this pass; fill of every flavour, netlist, GDS, SPEF), which is the top's hand-off (`make LEVEL=L handoff` builds a level's) |
+| `make top-route`, `make top-eco` | the top's routing, and its ECO stage on the routed database (slew, setup and hold repair; fill of every flavour, netlist, GDS, SPEF), which is the top's hand-off (`make LEVEL=L handoff` builds a level's) |
 | `make tile-abstract ABSTRACT_SOURCE=place` | the tile's LEF and its slow, typical and fast Liberty views for the top |
 | `make LEVEL=dgr_tile check` | the floorplan and scan target check on a placed database |
 | `make LEVEL=dgr_tile scan-sim` | the scan shift simulation through every chain |
@@ -166,7 +181,9 @@ simulation of the placed tile, and `signoff run --early` on the placed tile and 
 | `make model-test` | the reference model's unit tests |
 
 Results go to `build/LEVEL/`. A stage is redone when the content of its inputs changes (sha256 stamps in
-`build/LEVEL/.stamp`), so a fresh checkout with an existing `build/` rebuilds nothing that is up to date.
+`build/LEVEL/.stamp`), so a fresh checkout with an existing `build/` rebuilds nothing that is up to date. A
+synthesized netlist equal to the previous one keeps its date, so a change that synthesis does not see redoes no
+later stage.
 
 Tools the project needs, all used where they are installed: the machine's `signoff` command (the project's
 sign-off; only SIGNOFF PASS is signed off), OpenROAD and OpenSTA, Yosys with read_slang, ABC, Verilator, Icarus
