@@ -20,8 +20,8 @@ Figures come from the runs named. The tile's sign-off figures were made at commi
 again, equal, at `8768d5c` (run 31); the top's placement, clock tree and global route repeat runs 21, 25 and 29
 (commits `9cfa982`, `95b4918`, `dbb4e8a`) in run 32; its routed and filled figures and its sign-off findings (runs 33, 36
 and 37) come from commit `591fe44` (run 37 ran at `94435ea`, whose flow is that of `591fe44`). The tile's sign-off was made again
-with the guarded assertion (run 40, commit `a6c1948`'s RTL, equal figures). The tree-stage figures of the next top (runs 41 to
-44) come from the commit that adds them. `runs/README.rst` has the run table and a record for each run. Timing is at SS (0.63 V, 100 C)
+with the guarded assertion (run 40, at commit `2efbc26`, equal figures). The next top's figures come from the flow of commit
+`a6c1948` (run 44; runs 41 to 43 are its earlier steps, each set out in its record). `runs/README.rst` has the run table and a record for each run. Timing is at SS (0.63 V, 100 C)
 with 5% OCV and 27 ps of setup uncertainty, hold at FF, unless a row says otherwise. The tile is signed off
 (`SIGNOFF PASS`, runs 15, 31 and 40). The top is routed with no violation, streamed to GDS, and has been through a whole
 `signoff run` (run 37, SIGNOFF FAIL): it misses setup by 28.5 ps and hold by 58.5 ps, port clock skew, clock and
