@@ -128,3 +128,53 @@ its windows' edges, and ``violations.txt`` is empty. The check's only failure is
 previous pass left for it. Levels and record likewise failed only on their stale rows; the
 record wrote 24 figures to ``runs/signoff.csv``. ``signoff/pending`` now holds the five open checks (gatesim
 passes with the guarded assertion, run 40, and has no row).
+
+Run 44: routing of the next top
+-------------------------------
+
+The route stage of the next top (tree of run 44; ``make LEVEL=dgr_top build/dgr_top/5_route.odb`` on 8 threads,
+alone on the machine from its detailed routing on)::
+
+   [INFO FLW-0093] input strip: 1697 hold buffers removed, 1471 cells spread to twice the height
+   [INFO FLW-0094] 4162 hold buffers after the strip's repair
+   Total         19750726       3495120           17.70%             0 /  0 /  0      (global route, overflow)
+   setup repair:  0*  WNS -158.088  977 endpoints, worst g_tile\[0\].u_tile/op_desc_data[3]
+                  final  WNS -49.164  21 endpoints, worst slot_release\[5\]; 1,403 cells resized (1,110 to a faster flavour)
+   [INFO RSZ-0046] Found 1371 endpoints with hold violations.
+   [INFO FLW-0050] global route: overflow 0, setup -49.4 ps, hold -4.9 ps, 6276 hold buffers
+
+Global routing is clean. Against run 29/32 (setup -24.3 ps, hold -4.1 ps, 5,425 hold buffers) setup is 25 ps
+worse at this point and costs more faster-flavour cells: with the tile pins aimed 18 ps sooner, the paths from
+the top's descriptor registers into the tiles lose that time (-158 ps before repair), while the hold misses move
+from the tiles' inputs to their outputs (the merger's stored slots). The trade of the allowance between hold
+into the tiles and setup into them is judged on the extracted result below.
+
+Detailed routing (8 threads, alone, 70 minutes, peak 41.3 GB): 27,791, 5,740, 5,124, 202, 11, 1, 1 and 0
+violations. On the extracted parasitics of the flow::
+
+   [INFO FLW-0008] route: WNS -75.6 ps, TNS -1679.5 ps
+   worst slack min -38.2
+
+Against run 33 (-34.8 ps, TNS -714 ps, hold -62.4 ps) hold is 24 ps better and setup 41 ps worse. Every one
+of the ten worst setup paths starts at ``res_ready``: its input budget counts from the registers' mean
+arrival, which the stage puts at 746.9 ps at SS, while the merger's registers that it feeds, beside the
+east edge, see the clock at 543.0 ps; the path itself (about 260 ps of buffers and gates) is as before. The
+95th-percentile balance raised the mean that the port budgets count from, and the merger's registers did not
+follow.
+
+The same scratch comparison on this routed top (register arrivals; each tile's registers taken as its clock
+pin's arrival plus the tile's own mean insertion, 180.0 ps at SS and 103.6 ps at FF, from its abstract):
+
+=====================================  ==================  ==================
+registers (14,749 + tiles), ps          SS                  FF
+=====================================  ==================  ==================
+top registers: mean, p1 to p99          651.3, 605 to 699   379.1, 355 to 421
+tiles against the top's mean            -48.1 to +33.3      -26.9 to +30.4
+mean of the eight tiles                 -8.9                +2.4
+=====================================  ==================  ==================
+
+The tiles aimed 18 ps sooner at FF came out on average 2.4 ps after the registers: the routed tree moved them
+by about 20 ps again, which the allowance took up, and the tiles' mean no longer lags the top's by tens of
+picoseconds (the level clock check read +46.3 ps at SS on run 36's top). The spread between tiles, 57 ps, is
+the per-branch error that the estimate cannot see. Not run on this top yet: the ECO repair, fill and hand-off,
+the sign-off run (IR drop, clock checks), flat timing and the own scripts.

@@ -440,11 +440,11 @@ extracted parasitics of the flow. Area is the standard-cell area without macros.
      - 09_next_pass.rst
    * - 44
      - dgr_top
-     - as run 43 with a chain margin of 45 ps: tree stage, then routing
-     - -66.2 (estimate, tree stage)
-     - -349.8
-     - not read
-     - see record
-     - see record
-     - not read
+     - as run 43 with a chain margin of 45 ps: tree stage (-66.2 ps, TNS -349.8 ps), global route (-49.4 ps, hold -4.9 ps, 6,276 hold buffers), detailed routing on 8 threads alone, extracted
+     - -75.6 (extracted)
+     - -1,680
+     - -38.2 (extracted)
+     - 0
+     - 0
+     - 16,418
      - 09_next_pass.rst

@@ -21,7 +21,7 @@ again, equal, at `8768d5c` (run 31); the top's placement, clock tree and global 
 (commits `9cfa982`, `95b4918`, `dbb4e8a`) in run 32; its routed and filled figures and its sign-off findings (runs 33, 36
 and 37) come from commit `591fe44` (run 37 ran at `94435ea`, whose flow is that of `591fe44`). The tile's sign-off was made again
 with the guarded assertion (run 40, at commit `2efbc26`, equal figures). The next top's figures come from the flow of commit
-`a6c1948` (run 44; runs 41 to 43 are its earlier steps, each set out in its record). `runs/README.rst` has the run table and a record for each run. Timing is at SS (0.63 V, 100 C)
+`a6c1948` (its flow is unchanged at `2efbc26`, where run 44 was routed; runs 41 to 43 are its earlier steps, each set out in its record). `runs/README.rst` has the run table and a record for each run. Timing is at SS (0.63 V, 100 C)
 with 5% OCV and 27 ps of setup uncertainty, hold at FF, unless a row says otherwise. The tile is signed off
 (`SIGNOFF PASS`, runs 15, 31 and 40). The top is routed with no violation, streamed to GDS, and has been through a whole
 `signoff run` (run 37, SIGNOFF FAIL): it misses setup by 28.5 ps and hold by 58.5 ps, port clock skew, clock and
@@ -30,7 +30,7 @@ signal slew, and static IR drop, and is not signed off.
 | target | specification | measured | from |
 |---|---|---|---|
 | clock, tile | 909 ps, setup and hold met | sign-off: setup +19.5 ps at SS, hold +8.3 ps at FF, both modes | run 15 |
-| clock, top | 909 ps | placed, ideal clocks: WNS -8.4 ps, TNS -9.3 ps; after the clock tree -62.6 ps, TNS -184 ps; after global routing and its repair -24.3 ps, hold -4.1 ps; routed and extracted: WNS -34.8 ps, TNS -714 ps, hold -62.4 ps; sign-off: setup -28.5 ps, hold -58.5 ps (missed). Next top's clock tree: -46.2 ps, TNS -96.8 ps (run 42) | runs 21, 25, 29, 33, 37, 42 |
+| clock, top | 909 ps | placed, ideal clocks: WNS -8.4 ps, TNS -9.3 ps; after the clock tree -62.6 ps, TNS -184 ps; after global routing and its repair -24.3 ps, hold -4.1 ps; routed and extracted: WNS -34.8 ps, TNS -714 ps, hold -62.4 ps; sign-off: setup -28.5 ps, hold -58.5 ps (missed). Next top: clock tree -66.2 ps (run 44), routed and extracted -75.6 ps, TNS -1,680 ps, hold -38.2 ps (run 44) | runs 21, 25, 29, 33, 37, 44 |
 | clock, flat across the levels | 909 ps | sta on the top's and tiles' netlists and SPEF: func SS setup -49.7 ps (160 endpoints), hold -68.1 ps at SS and -74.0 ps at FF (659 endpoints); shift setup met (missed) | run 36, `make LEVEL=dgr_top flat-timing` |
 | throughput | cycles per visibility x LANES at most 16.16 | 4.01 x 4 = 16.04 | top bench, workload run |
 | throughput, Gaussian w at uniform spacing | recorded | 5.10 cycles per visibility | top bench |
@@ -95,8 +95,11 @@ Open:
   kernel for memory beside a sign-off run. It needs the machine to itself, about an hour.
 - The next top: the grid reaches the rail that caused the IR miss, the tile clock pins aim 18 ps sooner to
   allow for the routed tree, the register tree is balanced to its 95th percentile and clock gate groups span
-  at most 20 um (`runs/09_next_pass.rst`). Its tree stage is built (runs 42 to 44); its routing, ECO and
-  sign-off are not done.
+  at most 20 um (`runs/09_next_pass.rst`). It is routed with no violation (run 44, 100,293 cells, 96.4% RVT,
+  3.5% SLVT); on the flow's extraction hold is -38.2 ps (run 33: -62.4) and setup -75.6 ps, TNS -1,680 ps (run
+  33: -34.8), all on `res_ready` into the merger, whose registers see the clock about 200 ps before the mean
+  arrival that the port budget counts from. The tiles' registers now come on average 2.4 ps after the top's at
+  FF (-8.9 ps at SS), with 57 ps between tiles. Its ECO, hand-off and sign-off are not done.
 - Flat timing across the levels (run 36) misses: func SS setup -49.7 ps, hold -68.1 ps at SS and -74.0 ps at FF;
   the level clock check misses at SS by 0.8 ps (tile registers +46.3 ps after the top's, at most 45.5).
 - The top's hand-off views (LEF, Liberty) are not written yet.
