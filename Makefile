@@ -83,13 +83,14 @@ define run_openroad
 endef
 
 # A netlist equal to the previous one keeps its date, so that a change which synthesis does not see (a
-# comment, an assertion) redoes no later stage
+# comment, an assertion) redoes no later stage; the stamp then takes the netlist's date, else the next make
+# would run synthesis again
 $(BUILD)/1_synth.v: $(STAMP)/synth.sha $(KIT_COPIES)
 	@mkdir -p $(LOGS) $(BUILD)/reports
 	@echo "$(LEVEL) 1_synth"
 	@if [ -f $@ ]; then cp -p $@ $@.previous; fi
 	$(YOSYS) -l $(LOGS)/1_synth.log -c flow/synth/synth.tcl > /dev/null || { rm -f $@.previous; tail -n 40 $(LOGS)/1_synth.log; exit 1; }
-	@if [ -f $@.previous ] && cmp -s $@ $@.previous; then mv $@.previous $@; echo "$(LEVEL) 1_synth: netlist unchanged"; else rm -f $@.previous; fi
+	@if [ -f $@.previous ] && cmp -s $@ $@.previous; then mv $@.previous $@; touch -r $@ $(STAMP)/synth.sha; echo "$(LEVEL) 1_synth: netlist unchanged"; else rm -f $@.previous; fi
 
 $(BUILD)/2_floorplan.odb: $(STAMP)/floorplan.sha $(BUILD)/1_synth.v $(BLOCKS_$(LEVEL))
 	$(call run_openroad,2_floorplan)
