@@ -178,3 +178,20 @@ by about 20 ps again, which the allowance took up, and the tiles' mean no longer
 picoseconds (the level clock check read +46.3 ps at SS on run 36's top). The spread between tiles, 57 ps, is
 the per-branch error that the estimate cannot see. Not run on this top yet: the ECO repair, fill and hand-off,
 the sign-off run (IR drop, clock checks), flat timing and the own scripts.
+
+Run 45: the ECO stage on run 44, stopped at landing
+---------------------------------------------------
+
+``make LEVEL=dgr_top build/dgr_top/8_eco.odb`` with the repair on, alone on the machine from its detailed routing
+on. On the flow's extracted parasitics before the repair: setup -45.6 ps, hold -38.2 ps (``eco_before.txt``)::
+
+   repair_design:  3 slew violations, 3 buffers in 3 nets
+   setup, in place:  final  WNS -39.888  9 endpoints, worst u_merger.g_tile\[0\].g_slot\[1\].slot_full; 61 cells resized (56 to a faster flavour)
+   hold:             745 endpoints, 1,193 hold buffers, final +6.005 ps (the 6 ps margin)
+   [INFO FLW-0097] eco: 7469 hold buffers
+   [INFO FLW-0095] eco: 55 Vt swaps in place, 1694 instances added, moved or resized, 2799 nets to route again
+   detailed routing: 3,972 violations after its first iteration (20 minutes), 2,407 at half of its second, 40 GB
+
+The repair leaves setup to the ``res_ready`` paths (-39.9 ps) and meets hold on the flow's parasitics. The
+detailed routing of the 2,799 nets converged more slowly than the whole top's routing (whose second iteration
+ended at 5,740 from 27,791), and was stopped to land this pass; it left no output. It needs about an hour alone.

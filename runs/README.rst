@@ -448,3 +448,13 @@ extracted parasitics of the flow. Area is the standard-cell area without macros.
      - 0
      - 16,418
      - 09_next_pass.rst
+   * - 45
+     - dgr_top
+     - ECO stage on run 44 with the repair on: slew (3 nets), setup in place (61 cells), hold (745 endpoints, 1,193 buffers); 1,694 cells and 2,799 nets to route again; detailed routing stopped at landing (3,972 violations after its first iteration, 2,407 at half of its second)
+     - -39.9 (before routing)
+     - -174 (before routing)
+     - +6.0 (before routing)
+     - not read
+     - stopped
+     - not read
+     - 09_next_pass.rst

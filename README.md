@@ -90,16 +90,18 @@ Open:
 - The final stage fills with the base flavour's fillers only and stops at the top (DPL-0050, no SLVT fillers).
   The top is handed off from the ECO stage (`runs/08_eco.rst`), which fills with every flavour; the final
   stage is left as it is, since the tile's signed-off layout is built by it.
-- The top's ECO repair (slew and load, setup in place, hold buffers) is on and has not run yet: in run 35 its
-  setup and hold repair changed 1,965 cells and 3,428 nets, and their detailed routing was stopped by the
-  kernel for memory beside a sign-off run. It needs the machine to itself, about an hour.
+- The top's ECO repair (slew and load, setup in place, hold buffers) is on. Its detailed routing has not yet
+  finished on any top: stopped by the kernel beside a sign-off run (run 35), and stopped at landing after 35
+  minutes alone (run 45). It needs the machine to itself, about an hour.
 - The next top: the grid reaches the rail that caused the IR miss, the tile clock pins aim 18 ps sooner to
   allow for the routed tree, the register tree is balanced to its 95th percentile and clock gate groups span
   at most 20 um (`runs/09_next_pass.rst`). It is routed with no violation (run 44, 100,293 cells, 96.4% RVT,
   3.5% SLVT); on the flow's extraction hold is -38.2 ps (run 33: -62.4) and setup -75.6 ps, TNS -1,680 ps (run
   33: -34.8), all on `res_ready` into the merger, whose registers see the clock about 200 ps before the mean
   arrival that the port budget counts from. The tiles' registers now come on average 2.4 ps after the top's at
-  FF (-8.9 ps at SS), with 57 ps between tiles. Its ECO, hand-off and sign-off are not done.
+  FF (-8.9 ps at SS), with 57 ps between tiles. Its ECO repair (run 45) met hold on the flow's parasitics with
+  1,193 more buffers and left setup at -39.9 ps; the detailed routing of its 2,799 nets was stopped unfinished at
+  landing (2,407 violations in its second iteration). Its hand-off and sign-off are not done.
 - Flat timing across the levels (run 36) misses: func SS setup -49.7 ps, hold -68.1 ps at SS and -74.0 ps at FF;
   the level clock check misses at SS by 0.8 ps (tile registers +46.3 ps after the top's, at most 45.5).
 - The top's hand-off views (LEF, Liberty) are not written yet.
