@@ -72,3 +72,7 @@ load_ff = 10
 figure = "cycles_per_visibility_x_lanes"
 value = "bench_cycles_per_visibility * bench_lanes"
 max = 16.16
+
+[[goal]]
+figure = "die_area_um2"
+max = 211500
