@@ -37,56 +37,183 @@ is an estimate, and the Liberty views carry that estimate.
 Outline and pins
 ----------------
 
-The macro is planned at about 390 x 600 um and uses M1 to M7 for signals and M8 and M9 for power. The chip must not
-route over it on M1 to M7.
+The macro is 365.904 x 572.4 um (209,443 um\ :sup:`2`). Signals are routed on M2 to M7 over the whole die, and
+M8 and M9 carry the macro's supply mesh, also over the whole die. The chip therefore routes nothing over the macro.
+Every signal pin is on the west or the east edge, on the horizontal layers M4 and M6.
+
+The pin positions below are read from the routed database of run 44 (``build/dgr_top/5_route.odb``, read with odb).
+That database is not a hand-off database, since the ECO stage that follows it (run 45) did not finish. The pins are
+placed by the floorplan stage and were not moved by routing. Positions are from the south edge.
 
 .. list-table::
    :header-rows: 1
+   :widths: 10 45 12 33
 
    * - edge
-     - pins
+     - ports
+     - layers
+     - position (um)
    * - west
-     - ``clk``, ``rst_n``, ``vis_valid``, ``vis_ready``, ``vis_data``, ``load_valid``, ``load_addr``, ``load_data``,
-       ``load_credit``, ``load_ready``, ``scan_en``, ``scan_in``, ``scan_out``
+     - ``vis_valid``, ``vis_ready``, ``vis_data`` (98 pins)
+     - M4, M6
+     - 396.2 to 550.2
+   * - west
+     - ``load_valid``, ``load_addr``, ``load_data``, ``load_credit`` (268 pins)
+     - M4, M6
+     - 271.1 to 292.7
+   * - west
+     - ``load_ready``
+     - M4
+     - 386.2
+   * - west
+     - ``clk``, ``rst_n``
+     - M4
+     - 288.2, 286.2
+   * - west
+     - ``scan_en``, ``scan_in[23:16]``
+     - M4
+     - 175.4 to 176.1
    * - east
-     - ``res_valid``, ``res_ready``, ``res_data``, in the middle of the edge
+     - ``res_valid``, ``res_ready``, ``res_data`` (66 pins)
+     - M6
+     - 282.1 to 290.4
+   * - east
+     - ``scan_in[2t+1:2t]``, ``scan_out[2t+1:2t]``, tile t's chains, level with tile t
+     - M4, M6
+     - 19.3 to 558.8
+   * - east
+     - ``scan_out[23:16]``
+     - M4, M6
+     - 175.7 to 176.1
 
-Signal pins are planned on the horizontal layers M4 and M6, spread along each edge in the order of the units
-behind them.
+Note that the 268 pins of the load port sit within 22 um of the west edge, on every second track (96 nm on M4,
+128 nm on M6), so the chip's wires must reach them in a narrow window. The floorplan allows them 200 um of the edge.
+
+Inside the macro each tile (``dgr_tile``, 96.012 x 58.86 um) has its operand pins and ``clk`` on its west edge
+and its result pins on its east edge, on M4 and M6, with M1 to M6 blocked over the whole tile (the tile's LEF).
 
 Clock
 -----
 
-- One clock pin, ``clk``, 909 ps in functional mode and 10 ns in scan shift.
-- The macro was closed with 27 ps of setup and 8 ps of hold uncertainty and 5% OCV. The chip's tree must deliver
-  ``clk`` at the pin within those figures.
-- The Liberty views give the insertion delay from ``clk`` to the macro's registers. The chip's tree balances its own
-  registers against that delay.
-- The clock must run during reset, because the reset is synchronous inside.
+``clk`` enters on the west edge at mid-height (M4, 288.2 um). The period is 909 ps in functional mode and 10 ns in
+scan shift. The macro was closed with 27 ps of setup and 8 ps of hold uncertainty and 5% OCV. The clock must run
+during reset, because the reset is synchronous inside.
+
+The port budgets below count from the mean clock arrival at the macro's registers, not from the pin. The chip's tree
+must therefore deliver ``clk`` to the pin earlier than to its own registers by the macro's insertion delay, at each
+corner. The top's tree in turn reaches each tile's clock pin earlier than its own registers by the tile's insertion
+delay, which it reads from the tile's abstract.
+
+.. list-table:: Insertion delay, ``clk`` pin to the registers' mean arrival
+   :header-rows: 1
+   :widths: 30 8 16 22 24
+
+   * - level and database
+     - corner
+     - mean
+     - spread
+     - source
+   * - tile, routed (runs 31 and 40)
+     - SS
+     - 180.0 ps
+     - 157.2 to 201.7 ps
+     - the tile's abstract, without OCV
+   * - tile, routed
+     - TT
+     - 131.0 ps
+     - 114.1 to 147.0 ps
+     - the tile's abstract
+   * - tile, routed
+     - FF
+     - 103.6 ps
+     - 89.8 to 117.7 ps
+     - the tile's abstract
+   * - tile, sign-off
+     - SS
+     - 206.6 ps (latency)
+     - 26.6 ps of skew
+     - run 15
+   * - top, hand-off of run 36
+     - SS
+     - 607.5 ps
+     - port registers up to 55.1 ps off the mean
+     - sign-off clocks check, runs 36 and 37
+   * - top, hand-off of run 36
+     - FF
+     - 368.3 ps
+     - port registers up to 49.3 ps off the mean
+     - sign-off clocks check, runs 36 and 37
+   * - top, routed, run 44 (not a hand-off database)
+     - SS
+     - 651.3 ps
+     - 605 to 699 ps (p1 to p99)
+     - run 44, the flow's extraction
+   * - top, routed, run 44 (not a hand-off database)
+     - FF
+     - 379.1 ps
+     - 355 to 421 ps (p1 to p99)
+     - run 44, the flow's extraction
+
+The top's insertion delay at TT has not been recorded, and that of the next top's hand-off does not exist yet,
+since its ECO has not finished (run 45). Whatever the final top gives, the hand-off Liberty views carry it.
+
+The tiles' registers inside the top are placed in time from the tile's abstract, so these figures are estimates. On
+run 44 they came -48.1 to +33.3 ps about the top registers' mean at SS (mean of the eight tiles -8.9 ps) and -26.9 to
++30.4 ps at FF (mean +2.4 ps). On run 36's hand-off the level clock check read +46.3 ps at SS, against at most 45.5
+ps, and +27.1 ps at FF.
 
 Interface timing
 ----------------
 
-The macro's budgets assume the following delays outside it, measured from the clock edge at its pin.
+Each delay below is the time outside the macro, counted from the mean clock arrival at the macro's registers at that
+corner. The minimum delay of every port is 0 in both modes.
 
 .. list-table::
    :header-rows: 1
+   :widths: 40 15 15 30
 
    * - ports
-     - outside delay
+     - functional
+     - scan shift
      - inside the macro
-   * - ``vis_*`` inputs
+   * - ``vis_valid``, ``vis_data`` in, ``vis_ready`` out
      - 410 ps
-     - one register behind the pin
-   * - ``load_*`` inputs
+     - 4,000 ps
+     - inputs into the queue's entry registers, ``vis_ready`` from a register
+   * - ``load_valid``, ``load_addr``, ``load_data`` in, ``load_credit``, ``load_ready`` out
      - 365 ps
-     - one register behind the pin
-   * - ``res_ready`` input
+     - 4,000 ps
+     - inputs into the load input register, outputs from registers
+   * - ``res_valid``, ``res_data`` out
      - 455 ps
-     - one register behind the pin
-   * - ``vis_ready``, ``load_credit``, ``load_ready``, ``res_valid``, ``res_data``
-     - 410, 365 and 455 ps by interface
-     - straight from a register
+     - 4,000 ps
+     - from the merger's output registers
+   * - ``res_ready`` in
+     - 455 ps
+     - 4,000 ps
+     - through the merger's release logic (about 260 ps on run 44) into its ``slot_release`` registers
+   * - ``scan_en``, ``scan_in`` in, ``scan_out`` out
+     - 455 ps
+     - 4,000 ps
+     - scan flops of the chains
+   * - ``rst_n`` in
+     - at most 909 ps from the pin to the synchronizer's first stage, no hold requirement
+     - as functional
+     - two-stage synchronizer
+
+In scan shift the tester has four of the ten nanoseconds on every port. The budgets are the functional and shift
+constraints of the macro, which also take a BUFx4 driver on every input and 10 fF on every output.
+
+The macro's own timing at these ports rests on the SRAMs' typical-only view and, for paths into and out of the
+tiles, on the tile's abstract, so every slack figure of the top is an estimate. The top is not signed off, and
+these of its misses concern the ports:
+
+- On run 36's hand-off, sign-off run 37 found setup -28.5 ps at SS into the merger's ``res_data`` output register,
+  and 17 of the 1,116 port registers more than 45.5 ps off the mean clock arrival (worst 55.1 ps at SS,
+  ``load_credit``).
+- On run 44's routed top the ``res_ready`` input misses its budget by 75.6 ps at SS (TNS -1,680 ps), because the
+  merger's registers see the clock about 200 ps before the mean that the budget counts from. The ECO of run 45 left
+  -39.9 ps on these paths before its routing, which did not finish.
 
 Reset
 -----
@@ -95,40 +222,128 @@ Reset
 held for at least 8 cycles of a running ``clk``. While the macro is in reset it takes no transfer on any port, and
 ``vis_ready``, ``load_ready``, ``load_credit`` and ``res_valid`` are 0. The reset keeps the planes, the kernel tables,
 the plane positions, the inverse spacings and the patch origin, and loses every visibility and result in flight and
-every plane write not yet credited.
+every plane write not yet credited. The host waits for ``vis_ready`` and ``load_ready`` to rise after a reset rather
+than counting cycles.
 
-Host duties
------------
+Host rules
+----------
+
+Configuration
+~~~~~~~~~~~~~
 
 - Configure every register (origin, the eight plane positions with their inverse spacings, both kernel tables) and
   load every plane before the first visibility that uses it.
 - Keep the plane positions strictly increasing, and compute each inverse spacing as ceil(2\ :sup:`36` /
   (w\ :sub:`k+1` - w\ :sub:`k`)) from the raw Q16.8 positions.
-- Write each table entry as its lower half followed at once by its upper half, and keep every entry normalized
-  (magnitudes of its taps adding up to at most 1.0).
 - Rewrite a plane only when no visibility still in the macro uses it, and send the visibilities that need the new
   contents only after the last write's credit has come back.
-- Interleave visibilities from different w intervals so that no plane is read by more than half of any eight
-  consecutive visibilities. A stream sorted by w halves the rate.
 
-Plane load credits
-------------------
+Rate and w interleaving
+~~~~~~~~~~~~~~~~~~~~~~~
+
+The macro takes one visibility every max(4, 8q) cycles, where q is the largest share of any eight consecutive
+visibilities that read one plane bank. The full rate of 4 cycles needs q at most 1/2 in every such window. The host
+reaches it by placing the eight planes at equal-count positions of the batch's w and by interleaving visibilities
+from different w intervals. A stream sorted by w runs at 8 cycles.
+
+.. list-table:: Rates measured by the top testbench (run 37's record in ``runs/signoff.csv``)
+   :header-rows: 1
+
+   * - stream
+     - cycles per visibility
+   * - Gaussian w, equal-count planes, interleaved (the sustained workload)
+     - 4.01
+   * - the same w in drawn order, not interleaved
+     - 4.12
+   * - Gaussian w, planes at uniform spacing
+     - 5.10
+   * - batch crowded into one plane pair
+     - 7.72
+   * - sorted by w
+     - 8.06
+
+Plane load port
+~~~~~~~~~~~~~~~
 
 The sender holds 4 credits once ``load_ready`` is 1, spends one on each write and gets one back on each
 ``load_credit`` pulse. A credit returns only after the word is in the plane. There are no start-up credit pulses.
-When ``load_ready`` is 0 the sender sends nothing, sets its count to 4 and ignores credit pulses. Writes whose credit
-had not come back when ``load_ready`` fell must be sent again once it rises.
+
+- When ``load_ready`` is 0 the sender sends nothing, sets its count to 4 and ignores credit pulses.
+- When ``load_ready`` rises the sender may send at once with its 4 credits.
+- Writes whose credit had not come back when ``load_ready`` fell must be sent again once it rises.
+
+Kernel table writes
+~~~~~~~~~~~~~~~~~~~
+
+Write each table entry as its lower half followed by its upper half, with no other table packet between them. Other
+packets, visibilities included, may come between the halves. An upper half that does not match the pending lower
+half (same table and index) is dropped, and a reset drops a pending lower half, so the host sends the whole entry
+again after a reset. Keep every entry normalized (magnitudes of its taps adding up to at most 1.0).
 
 Power
 -----
 
-- Supply pins ``VDD`` and ``VSS`` are planned as the straps of the macro's M9 mesh. The chip connects to them from its own M9 grid
-  or higher.
-- The macro's static IR budget is 2% of the supply on each rail, measured from its supply pins. Of this 0.6% is
-  spent inside the tiles and 1.4% in the top's grid, because the two drops add at a tile's cells. The chip's own
-  grid drop up to the macro's pins comes on top of the 2%, and the chip must budget it separately.
-- The IR analysis counts 5 mW for each of the 16 plane SRAMs and 4 mW for each of the two kernel SRAMs, 88 mW in
-  all, plus the cells' power at the sustained workload's activity.
+On the sustained workload's activity the top's hand-off of run 36 draws 281.2 mW at the typical corner (sign-off run
+37), about 0.40 A at 0.7 V. That figure counts the 16 plane SRAMs at 5 mW and the two kernel SRAMs at 4 mW each
+(88 mW, fixed figures, not modelled) and each tile at its own sign-off figure of 11.80 mW (run 15), 94.4 mW for the
+eight. The top's own cells, clock tree included, take the remaining 98.8 mW. The power of the next top (run 44) has
+not been measured.
+
+Static IR drop
+--------------
+
+The static drop may reach 2% of the supply on each rail, measured from the macro's supply pins. A tile's cells see
+the drop of the top's grid down to the tile's pins plus the drop inside the tile, so the two levels share the 2%. The
+chip's own drop up to the macro's pins comes on top, and the chip must budget it separately. The sign-off's IR check
+runs at the typical corner, 0.7 V.
+
+.. list-table::
+   :header-rows: 1
+
+   * - level
+     - share
+     - at 0.7 V
+     - measured
+     - run
+   * - tile
+     - 0.6%
+     - 4.2 mV
+     - 0.47% (3.3 mV)
+     - 15
+   * - top, hand-off of run 36
+     - 1.4%
+     - 9.8 mV
+     - VSS 8.64% (60.5 mV), missed; VDD within 1.4%, figure not recorded
+     - 37
+   * - top with the grid fix (run 44's floorplan)
+     - 1.4%
+     - 9.8 mV
+     - not measured
+     -
+
+Run 37's VSS miss sits on the rail at the top edge of the last row below tile 3, which the core grid's M5 straps did
+not reach. From run 44's floorplan on the straps reach that rail, but no sign-off IR check has run on a top built
+with it, so the top's drop with the fix is not known. The grid was sized by hand for about 6 mV at a tile, 3 mV at a
+memory and 2 to 7 mV in the logic (estimates, ``flow/dgr_top/floorplan.tcl``). Added to the tile's own 3.3 mV, a
+tile cell would see about 9.3 mV against the 14 mV of the whole 2%, if the grid holds to that estimate.
+
+Supply pins and keep-outs
+-------------------------
+
+- ``VDD`` and ``VSS`` are the straps of the macro's M9 mesh: 33 pairs, each strap 1.6 um wide, VDD 1.0 um west of
+  VSS, one pair every 10.8 um from x = 6.6 to 356.4 um, each running from y = 2.15 to 570.25 um. The pitch is set
+  so that a pair stands beside the middle of the tiles' supply pins.
+- The macro's IR figures assume every strap held at the supply along its whole length, since the sign-off feeds each
+  net over its M9 pins. To keep them, the chip connects every pair along its length from the layer above (Pad).
+  Feeding the mesh at points every 50 um instead would add about 20 mV by the floorplan's hand estimate.
+- The tiles' supply pins are M6 bars (11 of each net), reached by the top's M7 pairs every 5.4 um and M8 straps laid
+  above the bars. The SRAMs' supply pins are M4 bars, reached by each memory's own M5, M6 and M7 straps.
+
+Inside the macro the floorplan keeps standard cells 2.16 um east and west and 1.08 um north and south of every SRAM and
+tile, and the macro grids keep half of that north and south (0.54 um) so that the core straps reach the rows' end
+rails. Soft placement blockages cover the eight gaps between the memory rows (x = 10.8 to 116.2 um, 13.68 um high),
+where only repair buffers may go. None of these needs anything from the chip. Outside the macro the chip keeps its
+cells off the macro's outline and its wires off every layer up to M9 over it.
 
 Scan
 ----
