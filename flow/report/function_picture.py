@@ -89,6 +89,26 @@ while queue:
 unreached = sum(1 for inst in cells if inst.getName() not in unit)
 print(f"{len(cells)} cells, {len(cells) - unreached} drawn by unit, {unreached} unreached")
 
+# COUNTS
+# Cells by unit, with the registers and the cells that placement, the trees and repair added, which
+# carry the flow's own name prefixes
+added_by_flow = re.compile(r"wire|hold|load_slew|rebuffer|clone|split|max_length|input\d|output\d|"
+                           r"clkbuf|clkload|clock_|macro_clock|scan_en_tree")
+counts = {name: [0, 0, 0] for name, _, _ in units}
+for inst in cells:
+    found = unit.get(inst.getName())
+    if not found:
+        continue
+    counts[found][0] += 1
+    if inst.getMaster().getName().startswith(("DFF", "SDF")):
+        counts[found][1] += 1
+    if added_by_flow.match(inst.getName()):
+        counts[found][2] += 1
+print(f"{'unit':28} {'cells':>8} {'registers':>10} {'added':>8}")
+for name, (total, registers, added) in counts.items():
+    if total:
+        print(f"{name:28} {total:8} {registers:10} {added:8}")
+
 # LAYOUT
 # Only the cells and macros are drawn, so the M8 and M9 mesh hides nothing
 layout = kdb.Layout()
