@@ -234,7 +234,7 @@ fills about 35% of it and leaves the rest as wiring room for the spine.
 
 The top's cell count was first estimated at 20,000. The aligners and tile selects alone come to about 20,000 cells,
 because ASAP7 has no multiplexer wider than two inputs, and the registers to about 9,000 with the bank output
-registers. We plan 35,000 cells at the top.
+registers. We plan 35,000 cells at the top. Synthesis gave 67,457, for the reasons in *Off the plan* below.
 
 Clocking
 --------
@@ -243,8 +243,9 @@ Clocking
 tiles' clock pins.
 
 - Each tile has its own tree, with an insertion delay from its clock pin to its registers (planned at about 80 ps,
-  taken from the tile's own tree once built). The top tree reaches every tile's clock pin earlier by that delay, so
-  that tile and top registers see the clock together. Flat timing across both levels checks the result.
+  taken from the tile's own tree once built, and measured at 180 ps at SS, see *Off the plan*). The top tree reaches
+  every tile's clock pin earlier by that delay, so that tile and top registers see the clock together. Flat timing
+  across both levels checks the result.
 - The SRAM clock pins get their own branch, kept off the tool's macro tree, and arrive about 60 ps ahead of the mean
   of the top's registers. The SRAMs' typical-only view asks 50 ps of hold on every input at every corner. With a
   balanced clock about 4,500 SRAM inputs would miss hold at FF by 20 to 25 ps and take about 9,000 delay cells. The
@@ -322,34 +323,91 @@ Changes since the freeze:
 Planned figures
 ---------------
 
-The figures below are planned. The run records replace them with measured ones as each stage is reached.
+The figures below were planned before the first synthesis. The measured column gives the figure of the run named,
+at LANES = 4. Timing figures at the top rest on the SRAMs' typical-only view and the tile's abstract, and are
+estimates.
 
 .. list-table::
    :header-rows: 1
+   :widths: 30 22 48
 
    * - figure
      - planned
+     - measured
    * - tile cells after synthesis
      - 25,000
+     - 19,482 (run 15)
    * - top cells after synthesis
      - 35,000
+     - 67,457, 59,619 without buffers (runs 4 and 37)
+   * - placed cells after routing, eight tiles and the top
+     - about 220,000 (requirements)
+     - 266,157 (run 44's top and run 15's tiles), 264,994 with run 36's hand-off
    * - tile outline
      - 100 x 60 um
+     - 96.012 x 58.86 um (run 15)
    * - top outline
      - 390 x 600 um
+     - 365.904 x 572.4 um (runs 4 to 44)
    * - tile latency, LANES = 4 / LANES = 2
      - 13 / 15 cycles
+     - 13 cycles at LANES = 4 (tile testbench), LANES = 2 not built
    * - tile clock insertion delay
      - about 80 ps
+     - 180.0 ps at SS, 103.6 ps at FF (the routed tile's abstract), 206.6 ps as the sign-off's latency at SS (run 15),
+       221 ps at SS in the first routed tile (run 3)
    * - SRAM clock lead over the top's registers
      - about 60 ps
+     - within -7.4 to +2.4 ps of it at FF, 34.5 to 90.8 ps more at SS (run 25)
    * - cycles per visibility, sustained workload
      - 4
+     - 4.01 (run 37's record)
    * - cycles per visibility, Gaussian at uniform spacing
      - 4.5
+     - 5.10 (run 37's record)
    * - cycles per visibility, crowded batch
      - 8
+     - 7.72 (run 37's record)
    * - static IR drop, tile / top
      - within 0.6% / 1.4%
+     - 0.47% (run 15) / VSS 8.64% (run 37), not measured since the grid fix of run 44's floorplan
    * - cells after leakage recovery, RVT / SLVT
      - at least 35% / at most 25%, at each level
+     - recovery not run; before it, tile 100% / 0% (run 15), top 96.7% / 3.2% (run 36)
+
+Off the plan
+~~~~~~~~~~~~
+
+Three figures are well off the plan. Each follows from the architecture as built.
+
+**Top cells.** Synthesis gave 67,457 cells (59,619 without buffers) against the 35,000 planned and the
+requirements' estimate of 20,000. The difference lies in the fetch path from the plane SRAMs to the tiles, which
+carries 256 bits for every bank and every tile. We counted the routed top of run 44 by unit with
+``make function-picture``, which gives each unnamed gate the unit of its nearest named cell. Of the cells that
+synthesis made, the plane banks (aligners, address and output registers) hold about 27,200 and the tile selects and
+row buffers about 16,200, together about 43,400 against the 20,000 planned for the aligners and selects. Both are
+built from two-input cells, since ASAP7 has no wider multiplexer, and an 8:1 select of 256 bits alone needs 1,792
+two-input multiplexers for each tile. The top has 14,749 registers (run 44) against the 9,000 planned. Each tile's row buffer
+and the row register ahead of its pins hold three rows of 256 bits, 6,280 flops for the eight tiles (4,232 in the
+buffers and 2,048 row registers, counted by instance name), and the banks hold 2,521.
+
+**Tile clock insertion delay.** The routed tile's registers see the clock 180.0 ps after its pin at SS on average
+(157.2 to 201.7 ps, the abstract without OCV), and 103.6 ps at FF. The sign-off run gave 206.6 ps of latency at SS
+(run 15) and the first routed tile 221 ps (run 3), against the 80 ps planned. The cause is clock gating
+throughout: 2,643 of the tile's 3,273 registers are clocked through one of its 174 clock gates, and a gated register
+sits behind three tree buffers and its gate. On one such path, timed in sta on the routed tile with its parasitics
+at SS and no derate, the three BUFx16f take 31.5, 36.4 and 62.2 ps and the ICGx4 63.4 ps, so the tree buffers alone
+take more than the planned 80 ps. The top's tree allows for it, since its clock script reaches each tile's clock
+pin earlier by the abstract's figure, tuned at FF.
+
+**Placed cells.** After routing the macro has 266,157 cells, 100,293 at the top (run 44) and 8 x 20,733 in the
+tiles (run 15), against the requirements' 220,000. Run 36's hand-off has 99,130 at the top, 264,994 in all. The
+tiles are 34,136 cells below 8 x 25,000. The top is 80,293 above the requirements' 20,000, because its synthesized
+logic is larger, as shown above, and because placement, the clock tree and repair add 38,033 cells on run 44
+(counted by instance name): 23,191 wire buffers, 6,276 hold buffers, 5,935 slew and load buffers, 1,092 in the
+scan enable tree, 944 in the clock tree and 595 others. Its units are spread over a die that is mostly wiring room
+for the spine (cells cover 16,418 of the core's 205,409 um\ :sup:`2`), so the long wires of the spine and of the
+port paths need repeaters. Placement alone buffered 10,399 nets with 29,418 buffers (run 16), splitting wires every
+150 um and giving every net of more than 48 pins a balanced tree. The hold buffers sit mostly on the load port's
+inputs, whose minimum input delay of 0 meets a clock tree of about 390 ps at FF (run 23), and on the descriptor bus
+into the tiles (run 29).
