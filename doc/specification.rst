@@ -387,9 +387,9 @@ carries 256 bits for every bank and every tile. We counted the routed top of run
 synthesis made, the plane banks (aligners, address and output registers) hold about 27,200 and the tile selects and
 row buffers about 16,200, together about 43,400 against the 20,000 planned for the aligners and selects. Both are
 built from two-input cells, since ASAP7 has no wider multiplexer, and an 8:1 select of 256 bits alone needs 1,792
-two-input multiplexers for each tile. The top has 14,749 registers (run 44) against the 9,000 planned. Each tile's row buffer
-and the row register ahead of its pins hold three rows of 256 bits, 6,280 flops for the eight tiles (4,232 in the
-buffers and 2,048 row registers, counted by instance name), and the banks hold 2,521.
+two-input multiplexers for each tile. The top has 14,749 registers (run 44) against the 9,000 planned. Each tile's
+row buffer and the row register ahead of its pins hold three rows of 256 bits, 6,280 flops for the eight tiles
+(4,232 in the buffers and 2,048 row registers, counted by instance name), and the banks hold 2,521.
 
 **Tile clock insertion delay.** The routed tile's registers see the clock 180.0 ps after its pin at SS on average
 (157.2 to 201.7 ps, the abstract without OCV), and 103.6 ps at FF. The sign-off run gave 206.6 ps of latency at SS
