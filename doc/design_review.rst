@@ -3,8 +3,9 @@ Design review
 
 The plan was reviewed before any design work against the requirements alone, by reviewers who had no part in it
 and were given only the requirements and the plan. The review worked concrete cases through the plan step by step
-and kept only faults that it could show with a failing case. Rows R1 to R13 come from that review. Rows S1 to S4 come from a second review, made in the same way, of the changes to the plan that followed.
-Each row names the bench run or flow run that covers it.
+and kept only faults that it could show with a failing case. Rows R1 to R13 come from that review. Rows S1 to S4
+come from a second review, made in the same way, of the changes to the plan that followed. Each row names the bench
+run or flow run that covers it.
 
 .. list-table::
    :header-rows: 1
