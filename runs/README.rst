@@ -458,3 +458,125 @@ extracted parasitics of the flow. Area is the standard-cell area without macros.
      - stopped
      - not read
      - 09_next_pass.rst
+
+Status and weaknesses
+---------------------
+
+The state of both levels after run 45, in full. The README keeps a short summary.
+
+RTL freeze: the RTL of both levels is frozen at commit ``0c2d45a`` (see the specification). A later RTL change
+needs a reason from a report, a review or a failing test. One change since: the tile's ``row_spacing`` assertion
+starts once ``reset_n`` has been high for three edges (reason: the top's gate-level simulation of runs 36 and 37,
+from ones and seed 3). Synthesis reads no assertion, and the tile's netlist and layout are unchanged (run 40).
+
+Closed
+~~~~~~
+
+- Specification, interface, integration notes and the review table, with the second review's four cases settled
+  (rate rule over any eight consecutive visibilities, Q8.28 inverse spacing, credit after the SRAM write, one
+  pending lower half for table writes).
+- Bit-exact Python model (55 unit tests) and the vectors that both benches replay.
+- Full RTL of both levels at LANES = 4; both benches pass every run. Mutants: tile 30 of 30 and 19 of 20 control,
+  top 30 of 30 and 17 of 20 control. Coverage 100% of lines and branches on both levels. CI runs all of these.
+- Tile: synthesized, placed, clock tree, routed, GDS and hand-off views (LEF; SS, TT and FF Liberty, each written
+  with one corner loaded), and ``signoff run`` gives SIGNOFF PASS (run 15, ``05_tile_signoff.rst``). Flat timing
+  of the routed tile alone in sta meets at both corners in both modes.
+- Top: synthesized, floorplanned with its power grid, and placed at 909 ps with WNS -8.4 ps (runs 16, 17 and 21,
+  ``04_top_place.rst``); the floorplan and scan check and its self-test pass.
+- Top: clock tree, global and detailed routing with no router violations, fill and GDS (runs 32, 33 and 36), and
+  a whole ``signoff run`` (run 37, 2 h, ``09_next_pass.rst``; SIGNOFF FAIL, its misses below and in
+  ``signoff/pending``). Its routing check is clean. On the routed top the scan
+  shift simulation passes through all 24 chains and its self-test passes; the final target check (pin sides,
+  channels of 10.26 um, Vt mix) and its self-test pass.
+
+Open
+~~~~
+
+- Top clock tree (``06_top_cts.rst``): the H-tree now goes down to the clock gates, its root buffer stands
+  by the clock pin and its last buffers are balanced by delay buffers, which took the registers' spread from
+  137 to 71 ps at FF and their mean insertion at SS from 705 to 614 ps (runs 24 and 25). After the tree and its
+  repair WNS is -62.6 ps and TNS -184 ps (run 25), on the merger's ``slot_release`` registers, fed from ``res_ready``
+  on the east edge over about 370 um and clocked 47 ps ahead of the registers' mean at SS.
+- Top routing (``07_top_route.rst``): the route stage spreads the crowded part of the west input strip and
+  repairs its hold again, and global routing is clean (runs 29 and 32). Detailed routing ends with no violations
+  after six iterations (run 33, about 72 minutes on 8 threads); it peaks at 41.3 GB, so it needs the machine to
+  itself (run 32, on 12 threads beside another session, was stopped by the kernel). On the extracted parasitics
+  setup is -34.8 ps (TNS -714 ps) on the merger's ``slot_release``, ``res_data`` and the row registers ahead of the
+  tiles, and hold -62.4 ps at FF on the descriptor bus into the tiles, whose clock pins the routed tree reaches
+  later than the placement's estimate that the tile branches were tuned on.
+- The final stage fills with the base flavour's fillers only and stops at the top (DPL-0050, no SLVT fillers).
+  The top is handed off from the ECO stage (``08_eco.rst``), which fills with every flavour; the final
+  stage is left as it is, since the tile's signed-off layout is built by it.
+- The top's ECO repair (slew and load, setup in place, hold buffers) is on. Its detailed routing has not yet
+  finished on any top: stopped by the kernel beside a sign-off run (run 35), and stopped at landing after 35
+  minutes alone (run 45). It needs the machine to itself, about an hour.
+- The next top: the grid reaches the rail that caused the IR miss, the tile clock pins aim 18 ps sooner to
+  allow for the routed tree, the register tree is balanced to its 95th percentile and clock gate groups span
+  at most 20 um (``09_next_pass.rst``). It is routed with no violation (run 44, 100,293 cells, 96.4% RVT,
+  3.5% SLVT); on the flow's extraction hold is -38.2 ps (run 33: -62.4) and setup -75.6 ps, TNS -1,680 ps (run
+  33: -34.8), all on ``res_ready`` into the merger, whose registers see the clock about 200 ps before the mean
+  arrival that the port budget counts from. The tiles' registers now come on average 2.4 ps after the top's at
+  FF (-8.9 ps at SS), with 57 ps between tiles. Its ECO repair (run 45) met hold on the flow's parasitics with
+  1,193 more buffers and left setup at -39.9 ps; the detailed routing of its 2,799 nets was stopped unfinished at
+  landing (2,407 violations in its second iteration). Its hand-off and sign-off are not done.
+- Flat timing across the levels (run 36) misses: func SS setup -49.7 ps, hold -68.1 ps at SS and -74.0 ps at FF;
+  the level clock check misses at SS by 0.8 ps (tile registers +46.3 ps after the top's, at most 45.5).
+- The top's hand-off views (LEF, Liberty) are not written yet.
+- The ``signoff run`` of the top (run 37, ``build/signoff/dgr_top``, 2 h, ``--record``) passes lock, size, design,
+  bench, structure, equiv, coverage, rtl, crossings, mutants, placement, macros, grid, routing, power, drc
+  (sampled windows), lvs, corners, parasitics, sdc, constrained, exceptions, levels and goals, and misses
+  gatesim (the tile's assertion before reset; with the guarded assertion all 24 runs pass on the same
+  hand-off, run 40), slack (setup -28.5 ps at SS, hold -58.5 ps at FF), electrical (slew over 0.32 ns on 34
+  pins at SS), ir (VSS 8.64%, at most 1.4%) and clocks (17 of 1,116 port registers more than 45.5 ps off the
+  mean arrival, worst 55.1 ps at SS; clock-pin slew up to 64.9 ps at TT against 60). Its record (24 figures)
+  is in ``runs/signoff.csv``. It also reported the rows of routing, levels and record, which passed, as stale;
+  ``signoff/pending`` no longer holds them.
+- ``signoff/pending`` lists every check of the top that run 37 failed, with its figure.
+
+Known weaknesses
+~~~~~~~~~~~~~~~~
+
+- Mutant survivors with no test that sees them: tile 109 (a lost reset of plane_rounded_valid, which only a reset
+  shorter than two cycles shows, against the 8-cycle minimum); top 94 (a credit clock gate held open) and 105 (the
+  row buffer's head reloading only when empty), where a side-by-side simulation of 2 x 20 million cycles and a
+  bounded proof of 23 and 18 cycles found no difference but no proof was finished; top 107 (the tile's row_first_in
+  without its valid), argued equivalent at LANES = 4 by one cycle of margin.
+- The top's register clock tree is deep: 614 ps of mean insertion at SS after the tree (run 25), so 5% OCV on
+  the part that two registers do not share costs tens of picoseconds on paths across the die and on every port
+  path, whose reference register shares none of it. The balance works on the placement's wire estimates; the
+  hold misses after global routing (down to -50 ps) suggest that routed clock wires, which must go round the
+  tiles, shift some branches.
+- At SS the macro branches, tuned at FF, put the SRAM clocks 35 to 91 ps further ahead and the tile clocks up to
+  26 ps behind their targets (run 25).
+- Hold repair over-fills the load port's inputs: in run 25 a sampled input path (``load_data[128]``) kept six hold
+  buffers with +51.6 ps of hold slack at FF and +173.8 ps at SS; the cause was not found. The route stage's
+  spreading of the input strip works on a window (y = 230 to 310 um) read from run 23's congestion report, not
+  on a rule, and the west strip beside 269 load pins is a floorplan weakness: spreading the pins along the edge
+  would be the lasting fix.
+- The scan stitch's synchronizer setting names the register as in the RTL, and the stitch matches it against
+  the flop's cell name, so it moves nothing at the top and does not say so. No top chain ends on the
+  synchronizer's first stage in the placement: the scan check, which now matches the RTL name, passes.
+- The wirelength-driven placement gathers the spine's tile selects and row buffers at mid-height instead of level
+  with their tiles (see ``dgr_top_3_place.png``); repair closes the resulting wires at placement, and routing
+  has not yet shown the congestion.
+- RTL assertions in the merger and the dispatcher can fire before the first reset when the RTL starts from
+  random flop values. The sign-off command's RTL runs start from zeros, and its gate-level runs of the top
+  simulate the top as a netlist, so neither is affected; only the tile's assertion, which the top's gate-level
+  runs simulate in RTL, fired (runs 36, 37), and it now waits for three edges of ``reset_n`` high.
+- The tile's route stage is fragile at its operand edge: a tile synthesized from RTL with a ``reset_seen``
+  register (dropped by synthesis, but with other names and a few other cells) placed differently, its route
+  stage's hold repair put 184 buffers by the operand pins (18 in run 31), and the incremental global route
+  after the repair stopped on congestion there (GRT-0232, run 38); routing the whole tile again instead left 90
+  overflows (run 39). The tile that is signed off routes clean, but a change to its netlist may not.
+- The placement's wire estimate, on which the tree stage balances the top's clock, is 32 ps slow on average
+  against the routed tree and wrong by up to 46 ps on single long tree nets (``09_next_pass.rst``); no
+  layer setting removes the per-branch error. The next top aims the tiles sooner by the measured mean; only a
+  balance on the extracted tree would remove the rest.
+- The top's detailed routing peaks at 41.3 GB of the machine's 47 GB whatever the thread count, and an ECO's
+  detailed routing grew as fast (run 35): neither can share the machine with a sign-off run.
+- The flat timing self-test's own-inputs case fails with the top's real misses (its eight bad cases each fail
+  for their own reason), so ``make signoff`` fails on it until the top meets timing.
+- The workload run reaches 4.01 cycles only with the host's interleaving that the rate rule asks for; the same
+  Gaussian w in drawn order gives 4.12.
+- The top four-state check runs in Icarus, which cannot take every SystemVerilog form the RTL could use; the RTL
+  avoids those forms.
