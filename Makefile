@@ -139,7 +139,7 @@ route: $(BUILD)/5_route.odb
 final: $(BUILD)/6_final.odb
 abstract: $(BUILD)/$(LEVEL).lef
 eco: $(BUILD)/8_eco.odb
-handoff: $(BUILD)/$(HANDOFF).odb
+handoff-db: $(BUILD)/$(HANDOFF).odb
 
 # NAMED TARGETS
 tile-%:
@@ -173,7 +173,7 @@ ci-place: $(BUILD)/3_place.odb
 clean-level:
 	rm -rf $(BUILD)
 
-.PHONY: kit synth floorplan place cts route final abstract eco handoff check check-selftest ci-tile ci-place clean-level FORCE
+.PHONY: kit synth floorplan place cts route final abstract eco handoff-db check check-selftest ci-tile ci-place clean-level FORCE
 
 include flow/checks.mk
 include flow/targets.mk
@@ -189,14 +189,15 @@ SIGNOFF_RECORD ?= --record
 OWN_CHECKS := xcheck tile-latency tile-latency-selftest \
   tile-scan-sim tile-scan-sim-selftest top-scan-sim top-scan-sim-selftest \
   tile-final-targets tile-final-targets-selftest top-final-targets top-final-targets-selftest \
-  top-flat-timing top-flat-timing-selftest level-clock
+  top-flat-timing top-flat-timing-selftest level-clock \
+  tile-handoff-check tile-handoff-check-selftest top-handoff-check top-handoff-check-selftest
 
 signoff-tile:
-	$(MAKE) LEVEL=dgr_tile handoff abstract
+	$(MAKE) LEVEL=dgr_tile handoff-db abstract
 	signoff run signoff/dgr_tile.toml --out $(SIGNOFF_OUT)/dgr_tile -j $(SIGNOFF_CORES) $(SIGNOFF_RECORD)
 
 signoff-top:
-	$(MAKE) LEVEL=dgr_top handoff
+	$(MAKE) LEVEL=dgr_top handoff-db
 	signoff run signoff/dgr_top.toml --out $(SIGNOFF_OUT)/dgr_top -j $(SIGNOFF_CORES) $(SIGNOFF_RECORD)
 
 signoff:
@@ -208,3 +209,5 @@ signoff:
 	echo "make signoff: every step passed"
 
 .PHONY: signoff signoff-tile signoff-top
+
+include flow/handoff.mk
