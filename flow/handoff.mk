@@ -90,11 +90,9 @@ handoff:
 
 # LIBERTY AGAINST THE ROUTED BLOCK
 # Each Liberty view is compared at its ports with the database it was written from, timed with its
-# SPEF at the same corner. The corners of the tile run side by side, the top's one at a time.
-VIEWS_CHECK_JOBS_dgr_tile := 3
-VIEWS_CHECK_JOBS_dgr_top := 1
+# SPEF at the same corner, one corner at a time
 LIBERTY_CHECK := python3 flow/handoff/liberty_check.py --level $(LEVEL) --views $(VIEWS_DIR) --db $(VIEWS_DB) \
-  --out $(VIEWS_REPORTS) --threads $(VIEWS_THREADS) --jobs $(VIEWS_CHECK_JOBS_$(LEVEL))
+  --out $(VIEWS_REPORTS) --threads $(VIEWS_THREADS)
 
 handoff-check: $(VIEWS_LIBERTY)
 	@mkdir -p $(VIEWS_REPORTS)

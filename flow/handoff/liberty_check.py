@@ -26,7 +26,8 @@ def parse_arguments():
     parser.add_argument("--views", help="folder of the Liberty views")
     parser.add_argument("--db", help="routed database without its extension, with its SPEF beside it")
     parser.add_argument("--out")
-    parser.add_argument("--tolerance", type=float, default=2.0, help="ps")
+    parser.add_argument("--tolerance-percent", type=float, default=1.0)
+    parser.add_argument("--tolerance-floor", type=float, default=0.5, help="ps")
     parser.add_argument("--threads", type=int, default=4)
     parser.add_argument("--jobs", type=int, default=1)
     parser.add_argument("--timeout", type=int, default=3600)
@@ -121,6 +122,11 @@ def write_wrapper(level, ports, clock_ports, path):
 
 
 # COMPARISON
+# The bar is the one that sign-off sets for a rebuilt Liberty view, 1% or 0.5 ps
+def tolerance(arguments, figure):
+    return max(abs(figure) * arguments.tolerance_percent / 100, arguments.tolerance_floor)
+
+
 def compare(arguments, corner, block, view, say):
     failures = list(block["failures"]) + list(view["failures"])
     if not block["complete"] or not view["complete"]:
@@ -148,16 +154,17 @@ def compare(arguments, corner, block, view, say):
             store = worst if judged(check, condition) else reported
             if (check, condition) not in store or abs(difference) > abs(store[(check, condition)][1]):
                 store[(check, condition)] = (port, difference)
-            if judged(check, condition) and abs(difference) > arguments.tolerance:
-                differences.append((abs(difference), port, check, ours, theirs))
+            allowed = tolerance(arguments, ours)
+            if judged(check, condition) and abs(difference) > allowed:
+                differences.append((abs(difference) - allowed, port, check, ours, theirs, allowed))
     if not any(judged(check, condition) for (_, check, condition) in block["figures"]):
         failures.append("the block gave no figure")
-    for _, port, check, ours, theirs in sorted(differences, reverse=True)[:10]:
-        failures.append(f"{port} {check}: view {theirs:.1f} ps, block {ours:.1f} ps, {theirs - ours:+.1f} ps beyond {arguments.tolerance} ps")
+    for _, port, check, ours, theirs, allowed in sorted(differences, reverse=True)[:10]:
+        failures.append(f"{port} {check}: view {theirs:.1f} ps, block {ours:.1f} ps, {theirs - ours:+.1f} ps, beyond {allowed:.1f} ps")
     if len(differences) > 10:
-        failures.append(f"{len(differences) - 10} more figures beyond {arguments.tolerance} ps")
+        failures.append(f"{len(differences) - 10} more figures beyond their tolerance")
     compared = sum(1 for key in block["figures"] if judged(key[1], key[2]) and key in view["figures"])
-    say(f"{corner}: {compared} judged figures on {len(block['ports'])} ports, {len(differences)} beyond {arguments.tolerance} ps")
+    say(f"{corner}: {compared} judged figures on {len(block['ports'])} ports, {len(differences)} beyond their tolerance")
     for (check, condition), (port, difference) in sorted(worst.items()):
         say(f"{corner} {check}: worst view minus block {difference:+.2f} ps at {port}")
     for (check, condition), (port, difference) in sorted(reported.items()):
@@ -191,14 +198,20 @@ def liberty_check(arguments, say=print, blocks=None, libraries=None):
         for reason in failures:
             say(f"LIBERTY CHECK FAIL {reason}")
         return False
-    say(f"tolerance {arguments.tolerance} ps on every judged figure")
+    say(f"tolerance {arguments.tolerance_percent}% of the block's figure or {arguments.tolerance_floor} ps, the larger")
     blocks = blocks or {}
     libraries = libraries or {}
+    def run(corner):
+        lines = []
+        reasons = check_corner(arguments, corner, lines.append, blocks.get(corner), libraries.get(corner))
+        return lines, reasons
+
     with concurrent.futures.ThreadPoolExecutor(max_workers=max(1, arguments.jobs)) as pool:
-        results = list(pool.map(lambda corner: check_corner(arguments, corner, say, blocks.get(corner), libraries.get(corner)),
-                                corners))
+        results = list(pool.map(run, corners))
     passed = True
-    for reasons in results:
+    for lines, reasons in results:
+        for line in lines:
+            say(line)
         for reason in reasons:
             say(f"LIBERTY CHECK FAIL {reason}")
             passed = False
