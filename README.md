@@ -173,7 +173,8 @@ simulation of the placed tile, and `signoff run --early` on the placed tile and 
 |---|---|
 | `make tile-place`, `make top-place` | a level through synthesis, floorplan (macros, pins, taps, power grid) and placement with scan chains |
 | `make tile-cts`, `make tile-route`, `make tile-final` | the tile's clock tree, routing and GDS |
-| `make top-route`, `make top-eco` | the top's routing, and its ECO stage on the routed database (slew, setup and hold repair; fill of every flavour, netlist, GDS, SPEF), which is the top's hand-off (`make LEVEL=L handoff` builds a level's) |
+| `make top-route`, `make top-eco` | the top's routing, and its ECO stage on the routed database (slew, setup and hold repair; fill of every flavour, netlist, GDS, SPEF), which is the top's hand-off (`make LEVEL=L handoff-db` builds a level's) |
+| `make handoff` | the hand-off views of both levels in `build/handoff/LEVEL` (GDS, LEF, netlist, SPEF, SS, TT and FF Liberty, SDC of each mode); `make LEVEL=L handoff-check` compares each Liberty view with the routed block, `handoff-check-selftest` |
 | `make tile-abstract ABSTRACT_SOURCE=place` | the tile's LEF and its slow, typical and fast Liberty views for the top |
 | `make LEVEL=dgr_tile check` | the floorplan and scan target check on a placed database |
 | `make LEVEL=dgr_tile scan-sim` | the scan shift simulation through every chain |
