@@ -201,6 +201,7 @@ def liberty_check(arguments, say=print, blocks=None, libraries=None):
     say(f"tolerance {arguments.tolerance_percent}% of the block's figure or {arguments.tolerance_floor} ps, the larger")
     blocks = blocks or {}
     libraries = libraries or {}
+
     def run(corner):
         lines = []
         reasons = check_corner(arguments, corner, lines.append, blocks.get(corner), libraries.get(corner))
