@@ -29,11 +29,17 @@ foreach iterm [concat $memory_pins $tile_pins] {
 # Each synthesized clock gate is copied once for every group of nearby registers, and registers
 # without a gate get a leaf buffer per group. Gates and leaf buffers then form one level right above
 # the registers, and the tree is built on the clock port's net alone, balanced at that level.
+#
+# The tree's cells are of a faster flavour than the logic. Port budgets count from the registers'
+# mean arrival, and the timer applies the 5% derates to the whole of it without crediting a common
+# path, so every port path loses about a tenth of the insertion delay (65 ps of res_ready's setup at
+# 650 ps in run 44). Buffers of the base flavour made that insertion.
+set clock_vt LVT
 set leaf_group_size 16
-set gate_master [$db findMaster [kit_cell ICGx4 $vt_base]]
-set leaf_master [$db findMaster [kit_cell BUFx6f $vt_base]]
-set tree_buffers [list [kit_cell BUFx12f $vt_base] [kit_cell BUFx16f $vt_base]]
-set root_buffer [kit_cell BUFx16f $vt_base]
+set gate_master [$db findMaster [kit_cell ICGx4 $clock_vt]]
+set leaf_master [$db findMaster [kit_cell BUFx6f $clock_vt]]
+set tree_buffers [list [kit_cell BUFx12f $clock_vt] [kit_cell BUFx16f $clock_vt]]
+set root_buffer [kit_cell BUFx16f $clock_vt]
 
 # A group also spans at most leaf_group_span um each way. Without that bound, the few registers
 # of a gate or the sparse free registers near each tile (such as the tiles' reset stages) shared one
@@ -156,6 +162,7 @@ foreach iterm [$clock_net getITerms] {
 # their registers saw the clock from 363 to 500 ps at FF (run 22). Without it the H-tree goes seven
 # levels down to the gates and leaf buffers themselves (385 to 476 ps in run 24, a scratch copy of
 # the stage).
+unset_dont_use [concat $tree_buffers $root_buffer]
 clock_tree_synthesis -clk_nets clock_root_net -root_buf $root_buffer -buf_list $tree_buffers
 
 # The tree builder moves the net's driver to the tree's centre, which left the port's modelled
@@ -181,7 +188,7 @@ $clock_root setPlacementStatus PLACED
 # clock port's own net).
 set balance_percentile 95
 set balance_tolerance 4.0
-set balance_master [kit_cell BUFx2 $vt_base]
+set balance_master [kit_cell BUFx2 $clock_vt]
 set balance_first_step 15.0
 set balance_min_step 6.0
 set balance_max_step 40.0
@@ -353,8 +360,12 @@ set chain_stage_delay 30.0
 # The chain's start is chosen with this margin on the estimate of 30 ps a stage; at 30 ps the kernel
 # v table's pin ended 8.1 ps late, past branch_tolerance, with no delay buffer to take out (run 43)
 set chain_margin 45.0
-set chain_master [kit_cell BUFx16f $vt_base]
-set delay_master [kit_cell BUFx4f $vt_base]
+set chain_master [kit_cell BUFx16f $clock_vt]
+# The tiles at the column's ends lie about 500 um of chain from the clock pin, and with the faster
+# register tree their pins could not reach their targets on chains of the tree's flavour (16.9 ps
+# late at FF, a scratch tree stage on run 44's placement). Their chains use the fastest flavour.
+set tile_chain_master [kit_cell BUFx16f SLVT]
+set delay_master [kit_cell BUFx4f $clock_vt]
 set dbu [$block getDbUnitsPerMicron]
 
 proc new_buffer {name master x y} {
@@ -388,7 +399,7 @@ proc pin_target {iterm corner registers} {
 # wire, then one every chain_step along the way, first east or west, then north or south; returns
 # the chain's first buffer
 proc hang_chain {name tap_net tap_location iterm} {
-  global block chain_step chain_master dbu
+  global block chain_step chain_master tile_chain_master tile_master dbu
   lassign $tap_location x0 y0
   lassign [pin_centre $iterm] x1 y1
   set length [expr {abs($x1 - $x0) + abs($y1 - $y0)}]
@@ -404,7 +415,11 @@ proc hang_chain {name tap_net tap_location iterm} {
       set x $x1
       set y [expr {$y0 + ($y1 > $y0 ? $rest : -$rest)}]
     }
-    set inst [new_buffer ${name}_$index $chain_master $x $y]
+    set master $chain_master
+    if {[[[$iterm getInst] getMaster] getName] eq $tile_master} {
+      set master $tile_chain_master
+    }
+    set inst [new_buffer ${name}_$index $master $x $y]
     set net [odb::dbNet_create $block ${name}_${index}_net]
     [$inst findITerm Y] connect $net
     $load connect $net

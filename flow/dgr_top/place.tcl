@@ -1,3 +1,32 @@
+# MERGER HEAD
+# res_ready reaches the merger's slot flags and the slot release registers in the same cycle. The
+# placer puts the release registers beside the dispatcher that reads them, 200 um west of the result
+# pins (run 44: res_ready to slot_release -68.6 ps). They are moved into the merger column beside the
+# pins, so that the long wire to the dispatcher starts the next cycle from a register. A placement
+# region of that size made the global placer diverge (GPL-0304), so they move after it and are
+# legalized with the rest.
+set block [ord::get_db_block]
+set dbu [$block getDbUnitsPerMicron]
+set core [$block getCoreArea]
+set tile_east [$core xMin]
+foreach inst [$block getInsts] {
+  if {[[$inst getMaster] getName] eq $tile_master} {
+    set tile_east [expr {max($tile_east, [[$inst getBBox] xMax])}]
+  }
+}
+set head_x [expr {($tile_east + round($macro_halo_x * $dbu) + [$core xMax]) / 2}]
+set head_y [expr {([$core yMin] + [$core yMax]) / 2 - round(8 * $dbu)}]
+set head_registers 0
+foreach inst [$block getInsts] {
+  if {![string match {slot_release*_SDFF_*} [$inst getName]]} continue
+  $inst setLocation [expr {$head_x - [[$inst getMaster] getWidth] / 2}] [expr {$head_y + $head_registers * round(2 * $dbu)}]
+  $inst setPlacementStatus PLACED
+  incr head_registers
+}
+if {$head_registers != 8} {
+  utl::error FLW 63 "merger head: $head_registers slot release registers, not 8"
+}
+
 # PARASITICS
 # Without the timing-driven passes nothing has estimated the placed wires yet, and repair would
 # judge slew and load on wire load models, which the kit does not have
