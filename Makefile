@@ -126,7 +126,9 @@ $(BUILD)/8_eco.odb $(BUILD)/8_eco.gds &: $(STAMP)/eco.sha $(BUILD)/5_route.odb
 	$(call run_openroad,8_eco,$(ROUTE_THREADS))
 
 # HAND-OFF STAGE
-# The database that is handed off and signed off: the top's closing ECO follows its final stage
+# The database that is handed off and signed off, which each level's final target builds. The top's
+# closing ECO takes the place of the final stage there: it fills with every flavour that repair used,
+# where the final stage's base-flavour fill stops at the top (DPL-0050).
 HANDOFF_dgr_tile := 6_final
 HANDOFF_dgr_top := 8_eco
 HANDOFF := $(HANDOFF_$(LEVEL))
@@ -136,7 +138,7 @@ floorplan: $(BUILD)/2_floorplan.odb
 place: $(BUILD)/3_place.odb
 cts: $(BUILD)/4_cts.odb
 route: $(BUILD)/5_route.odb
-final: $(BUILD)/6_final.odb
+final: $(BUILD)/$(HANDOFF).odb
 abstract: $(BUILD)/$(LEVEL).lef
 eco: $(BUILD)/8_eco.odb
 handoff-db: $(BUILD)/$(HANDOFF).odb
