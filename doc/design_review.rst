@@ -4,7 +4,9 @@ Design review
 The plan was reviewed before any design work against the requirements alone, by reviewers who had no part in it
 and were given only the requirements and the plan. The review worked concrete cases through the plan step by step
 and kept only faults that it could show with a failing case. Rows R1 to R13 come from that review. Rows S1 to S4
-come from a second review, made in the same way, of the changes to the plan that followed. Each row names the bench
+come from a second review, made in the same way, of the changes to the plan that followed. Rows C1 and C2 come
+from a review of the top's faster clock tree and the move of the merger's slot release registers (run 49), made in
+the same way on the change and its tree-stage database. Each row names the bench
 run or flow run that covers it.
 
 .. list-table::
@@ -130,3 +132,23 @@ run or flow run that covers it.
      - One pending register for the lower half with its table and index. An upper half writes only on a match,
        otherwise it is dropped, and it clears the register either way. Reset clears it too.
      - test=config_midstream, test=model_vectors
+   * - C1
+     - The scan chains are stitched right after global placement, and the eight slot release registers move into
+       the merger column afterwards. Each keeps its place in a chain among spine registers, so ``slot_release[0]``
+       at (357.3, 278.2) takes its scan input from ``u_fetch.tile[7].u_select.middle_index[2]`` at (165.1, 298.5):
+       eight shift wires of 182 to 225 um across the channel between tiles 3 and 4, with 23 repeaters.
+     - minor
+     - Open. Timing holds (shift setup +493 ps, hold +73.7 ps on the tree stage's estimate). The registers are to
+       be moved before the chains are stitched in the next pass.
+     - run 49 (tree stage)
+   * - C2
+     - The tile and memory branches are tuned and checked with their delay buffers stacked at each chain's start,
+       which is the clock pin for chains that start at the root (102 cells there in run 49, 50 in run 44). The
+       stage then legalizes them and measures nothing again. Put back where the tuning saw them, the branches read
+       as the stage reported; as written, 8 of the 26 macro clock pins lie 8.5 to 15.0 ps off their targets at FF
+       (bank 0 odd +15.0, tile 1 +13.1).
+     - minor
+     - Open. No hold fails on it (SRAM input hold at FF at least 15.9 ps), but up to 13 ps of the tiles' route
+       allowance is spent. The fix is to legalize and estimate in every tuning round and to spread the delay buffers
+       along the chain.
+     - run 49 (tree stage)

@@ -458,6 +458,46 @@ extracted parasitics of the flow. Area is the standard-cell area without macros.
      - stopped
      - not read
      - 09_next_pass.rst
+   * - 46
+     - dgr_top
+     - ``signoff run --only power,ir`` on run 44's routed top (a scratch configuration naming 5_route): power 282.0 mW, drop VSS 1.22%, VDD 1.04% (at most 1.4%)
+     - not run
+     - not run
+     - not run
+     - 0
+     - 0
+     - 16,418
+     - 11_clock_pass.rst
+   * - 47
+     - dgr_top
+     - detailed routing of 351 nets on a copy of run 44, 8 threads, with ``MALLOC_ARENA_MAX=2`` (pin access four times slower, stopped) and with jemalloc (33.4 GB at 10% of its first iteration, stopped)
+     - not run
+     - not run
+     - not run
+     - not run
+     - stopped
+     - not read
+     - 11_clock_pass.rst
+   * - 48
+     - dgr_top
+     - tree-stage trials on run 44's placement: LVT tree (stopped on the tiles' targets), SLVT tree (stopped), LVT tree with SLVT tile chains (-34.2 ps, TNS -59.6 ps, 3,496 hold buffers), one H-tree per column (stopped on the tiles' targets)
+     - -34.2 (tree stage)
+     - -59.6
+     - not run
+     - not run
+     - not run
+     - not read
+     - 11_clock_pass.rst
+   * - 49
+     - dgr_top
+     - LVT tree, SLVT tile chains, slot release registers in the merger column: placement (-0.3 ps), tree stage (-19.2 ps, TNS -83.2 ps, 4,371 hold buffers)
+     - -19.2 (tree stage)
+     - -83.2
+     - not run
+     - not run
+     - not run
+     - not read
+     - 11_clock_pass.rst
 
 Status and weaknesses
 ---------------------
