@@ -208,3 +208,4 @@ signoff:
 	echo "make signoff: every step passed"
 
 .PHONY: signoff signoff-tile signoff-top
+include flow/leakage.mk
