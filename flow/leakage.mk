@@ -26,8 +26,8 @@ vt-mix-selftest: $(VT_MIX_DB)
 	VT_MIX_DB=$(VT_MIX_DB) python3 flow/check/vt_mix_selftest.py $(LEVEL)
 
 # BEFORE AND AFTER
-# The Vt mix and the timing of each mode at SS and FF on both databases, and leakage at TT and SS from
-# sign-off's power check on each database alone
+# The Vt mix and the timing of each mode at SS and FF on both databases, one corner a session, and
+# leakage at TT and SS from sign-off's power check on each database alone
 LEAKAGE_REPORTS := $(BUILD)/reports/leakage
 LEAKAGE_STAGES := $(LEAKAGE_START) 9_leakage
 LEAKAGE_POWER_OUT := $(SIGNOFF_OUT)/$(LEVEL)_leakage_power
@@ -49,8 +49,11 @@ leakage-report: $(BUILD)/9_leakage.odb
 	  LEVEL=$(LEVEL) VT_MIX_DB=$(BUILD)/$$stage.odb openroad -exit -no_init -threads 1 flow/check/vt_mix.tcl \
 	    > $(LEAKAGE_REPORTS)/vt_mix_$$stage.txt 2>&1 || true; \
 	  for mode in func shift; do \
-	    LEVEL=$(LEVEL) MODE_TIMING_DB=$(BUILD)/$$stage.odb MODE_TIMING_MODE=$$mode \
-	      openroad -exit -no_init -threads $(LEAKAGE_THREADS) flow/check/mode_timing.tcl > $(LEAKAGE_REPORTS)/timing_$${stage}_$$mode.txt 2>&1; \
+	    rm -f $(LEAKAGE_REPORTS)/timing_$${stage}_$$mode.txt; \
+	    for corner in slow fast; do \
+	      LEVEL=$(LEVEL) MODE_TIMING_DB=$(BUILD)/$$stage.odb MODE_TIMING_MODE=$$mode MODE_TIMING_CORNER=$$corner \
+	        openroad -exit -no_init -threads $(LEAKAGE_THREADS) flow/check/mode_timing.tcl >> $(LEAKAGE_REPORTS)/timing_$${stage}_$$mode.txt 2>&1; \
+	    done; \
 	  done; \
 	done
 	python3 flow/check/leakage_report.py $(LEVEL) $(LEAKAGE_START)

@@ -67,6 +67,14 @@ proc kit_name {name} {
   return {}
 }
 
+# Drive as a number (x1p5 is 1.5, xp33 0.33), with the faster f variant just above its plain twin.
+# Leakage rises with drive in every function of the kit's Liberty, and area does not always
+# (XNOR2x2 is narrower than XNOR2x1).
+proc drive_strength {drive} {
+  regexp {^x(\d*)p?(\d*)(f?)$} $drive -> whole fraction fast
+  return [expr {double("0$whole.${fraction}0") + ($fast eq "f" ? 0.1 : 0.0)}]
+}
+
 proc usable {name} {
   foreach pattern $::kit_dont_use {
     if {[string match $pattern $name]} {
@@ -76,7 +84,6 @@ proc usable {name} {
   return [expr {[llength [get_lib_cells -quiet */$name]] == 2}]
 }
 
-set units [[ord::get_db_block] getDbUnitsPerMicron]
 set family {}
 foreach library [[ord::get_db] getLibs] {
   foreach master [$library getMasters] {
@@ -84,8 +91,7 @@ foreach library [[ord::get_db] getLibs] {
     set parts [kit_name $name]
     if {![llength $parts] || ![usable $name]} continue
     lassign $parts function drive tag
-    set area [expr {double([$master getWidth]) * [$master getHeight] / $units / $units}]
-    dict lappend family $function/$tag [list $name $area]
+    dict lappend family $function/$tag [list $name [drive_strength $drive] [$master getWidth]]
   }
 }
 
@@ -121,6 +127,50 @@ while {[llength $nets]} {
   }
 }
 utl::info FLW 111 "leakage: [dict size $clock_cells] clock tree cells are left as they are"
+
+# PORT PATHS
+# Cells from an input port to its first register and from the last register to an output port stay
+# as closed, so the level's timing views and the port budgets shared with the level above still hold.
+# Input and output paths are also where the flow's timing is furthest from sign-off's: with both
+# corners in one session the port delays count from one reference register, whose arrival at FF was
+# 3.5 ps off sign-off's own on the tile, so that a downsized input buffer cost hold there unseen.
+# The walk goes from each port through combinational cells and stops at a register, clock gate or
+# macro, which it counts too
+proc port_path_cells {direction} {
+  global block clock_cells
+  set nets {}
+  foreach bterm [$block getBTerms] {
+    set net [$bterm getNet]
+    if {$net eq "NULL" || [$net isSpecial] || [$net getSigType] ne "SIGNAL"} continue
+    if {[$bterm getIoType] eq [expr {$direction eq "forward" ? "INPUT" : "OUTPUT"}]} {
+      lappend nets $net
+    }
+  }
+  set seen {}
+  set found {}
+  while {[llength $nets]} {
+    set nets [lassign $nets net]
+    if {[dict exists $seen $net]} continue
+    dict set seen $net 1
+    foreach iterm [$net getITerms] {
+      if {$direction eq "forward" ? ![$iterm isInputSignal] : ![$iterm isOutputSignal]} continue
+      set inst [$iterm getInst]
+      set name [$inst getName]
+      if {[dict exists $found $name] || [dict exists $clock_cells $name]} continue
+      dict set found $name 1
+      set master [$inst getMaster]
+      if {[$master isBlock] || [$master isSequential]} continue
+      foreach other [$inst getITerms] {
+        if {($direction eq "forward" ? [$other isOutputSignal] : [$other isInputSignal]) && [$other getNet] ne "NULL"} {
+          lappend nets [$other getNet]
+        }
+      }
+    }
+  }
+  return $found
+}
+set port_cells [dict merge [port_path_cells forward] [port_path_cells backward]]
+utl::info FLW 122 "leakage: [dict size $port_cells] cells on port paths are left as they are"
 
 # ONE CHANGE AT A TIME
 # A change stands if every path through the cell keeps the floor and its own margin, and the whole
@@ -188,21 +238,20 @@ proc try_masters {inst candidates floor} {
   return ""
 }
 
-# Cells with a function, outside the clock tree, whose function has a usable master in the flavour
+# Cells with a function, outside the clock tree and the port paths, whose function has a usable
+# master in the flavour
 set cells {}
-foreach inst [get_cells *] {
-  set name [get_full_name $inst]
-  set parts [kit_name [get_property $inst ref_name]]
-  if {[dict exists $clock_cells $name] || ![llength $parts]} continue
-  if {![dict exists $family [lindex $parts 0]/[lindex $parts 2]]} continue
-  set db_inst [$block findInst $name]
-  if {$db_inst eq "NULL" || [$db_inst isDoNotTouch] || [[$db_inst getMaster] getType] ne "CORE"} continue
-  lappend cells $inst
-}
-
 set before {}
-foreach inst $cells {
-  dict set before [get_full_name $inst] [get_property $inst ref_name]
+foreach inst [get_cells *] {
+  set db_inst [sta::sta_to_db_inst $inst]
+  set name [$db_inst getName]
+  set master [$db_inst getMaster]
+  set parts [kit_name [$master getName]]
+  if {[dict exists $clock_cells $name] || [dict exists $port_cells $name] || ![llength $parts]} continue
+  if {![dict exists $family [lindex $parts 0]/[lindex $parts 2]]} continue
+  if {[$db_inst isDoNotTouch] || [$master getType] ne "CORE"} continue
+  lappend cells $inst
+  dict set before $name [$master getName]
 }
 
 global_route -start_incremental
@@ -230,35 +279,32 @@ foreach inst $cells {
 utl::info FLW 112 "leakage: $swaps cells swapped to a slower flavour"
 
 # DOWNSIZING
-# Each cell is tried at every smaller drive of its function and flavour, smallest first, largest
-# cells first. A resized cell keeps its origin and its nets are routed again, so its paths keep the
-# level's routing allowance above the setup margin.
+# Each cell is tried at every weaker drive of its function and flavour, weakest first, strongest
+# cells first. A resized cell keeps its origin, so only masters no wider than its own fit, and its
+# nets are routed again, so its paths keep the level's routing allowance above the setup margin.
 set downsized 0
 if {$leakage_downsize} {
   set sized {}
   foreach inst $cells {
     set master [get_property $inst ref_name]
     lassign [kit_name $master] function drive tag
-    set area 0.0
-    foreach entry [dict get $family $function/$tag] {
-      if {[lindex $entry 0] eq $master} {
-        set area [lindex $entry 1]
-      }
-    }
-    set smaller {}
+    set strength [drive_strength $drive]
+    set width [[[ord::get_db] findMaster $master] getWidth]
+    set weaker {}
     foreach entry [lsort -real -index 1 [dict get $family $function/$tag]] {
-      if {[lindex $entry 1] < $area} {
-        lappend smaller [lindex $entry 0]
+      lassign $entry name other_strength other_width
+      if {$other_strength < $strength && $other_width <= $width} {
+        lappend weaker $name
       }
     }
-    if {[llength $smaller]} {
-      lappend sized [list $inst $area $smaller]
+    if {[llength $weaker]} {
+      lappend sized [list $inst $strength $weaker]
     }
   }
   set tried 0
   foreach entry [lsort -real -decreasing -index 1 $sized] {
-    lassign $entry inst area smaller
-    if {[try_masters $inst $smaller [expr {$setup_margin + $leakage_route_allowance}]] ne ""} {
+    lassign $entry inst strength weaker
+    if {[try_masters $inst $weaker [expr {$setup_margin + $leakage_route_allowance}]] ne ""} {
       incr downsized
     }
     if {[incr tried] % 1000 == 0} {
@@ -281,7 +327,7 @@ dict for {name was} $before {
   if {$now eq $was} continue
   set change [expr {[lrange [kit_name $now] 0 1] eq [lrange [kit_name $was] 0 1] ? "swap" : "resize"}]
   dict incr counted $change
-  puts $changes "$name\t$was\t$now\t$change"
+  puts $changes "[string map {\\ {}} $name]\t$was\t$now\t$change"
   if {$change eq "swap"} continue
   foreach iterm [$db_inst getITerms] {
     set net [$iterm getNet]
