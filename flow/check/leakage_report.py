@@ -95,8 +95,11 @@ for vt in ("RVT", "LVT", "SLVT"):
 rows.append(("Vt mix targets", *(str(mixes[stage][1]) for stage in (start, eco))))
 
 for corner in ("TT", "SS"):
-    values = [leakage(stage, corner) for stage in (start, eco)]
-    rows.append((f"leakage at {corner} (mW)", *(show(value) for value, _ in values)))
+    values = [leakage(stage, corner)[0] for stage in (start, eco)]
+    cells = [show(None if value is None else f"{value * 1000:.3f}") for value in values]
+    if None not in values and values[0] > 0:
+        cells[1] += f" ({100 * (values[1] - values[0]) / values[0]:+.1f}%)"
+    rows.append((f"leakage at {corner} (uW)", *cells))
 
 for mode in ("func", "shift"):
     figures = {stage: timing(stage, mode) for stage in (start, eco)}
