@@ -30,8 +30,8 @@ ports = ["scan_in*", "scan_out*"]
 stage = "layout"
 reason = "the flow swaps in scan flops and stitches the chains after synthesis; the RTL ties scan_out low"
 
-# The ECO resizes cells in place and swaps flavours, and routes again only the nets of resized cells.
-# Fill is added in the gaps that smaller cells leave.
+# The ECO swaps flavours and resizes cells in place, routes again only the nets of resized cells, and
+# places the fill afresh
 [frozen]
 start = "build/dgr_tile/6_final.odb"
 keep = ["ports", "logic", "clock_tree", "placement", "pins", "pin_order", "outline"]
@@ -56,8 +56,8 @@ driver = "BUFx4_ASAP7_75t_R"
 load_ff = 10
 
 # ECO TARGETS
-# Leakage at or below the closed tile's (0.002848 mW at TT in its sign-off run), and no instance added
-# or moved. The Vt mix (at least 35% RVT, at most 25% SLVT) has no sign-off figure: make LEVEL=dgr_tile
+# Leakage at or below the closed tile's (0.002848 mW at TT, in its sign-off run and in make
+# LEVEL=dgr_tile leakage-power), and no instance added or moved. The Vt mix (at least 35% RVT, at most 25% SLVT) has no sign-off figure: make LEVEL=dgr_tile
 # vt-mix measures it on this database, and vt-mix-selftest shows that check failing on bad databases.
 [[goal]]
 figure = "leakage_power_mw"

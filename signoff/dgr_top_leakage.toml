@@ -55,8 +55,8 @@ what = "unread_input"
 names = ["vis_data[88]", "vis_data[89]", "vis_data[90]", "vis_data[91]"]
 reason = "vis_data[91:88] are ignored in every message type of the visibility stream (interface, visibility and table messages)"
 
-# At the top the ECO only swaps flavours in place (flow/dgr_top/leakage.tcl), so every wire, via and
-# fill shape stays as closed
+# At the top the ECO only swaps flavours in place (flow/dgr_top/leakage.tcl), so every wire and via
+# stays as closed. The fill is placed afresh, which the placement and layer items do not judge.
 [frozen]
 start = "build/dgr_top/8_eco.odb"
 keep = ["ports", "logic", "clock_tree", "placement", "pins", "pin_order", "outline"]
@@ -64,10 +64,10 @@ layers = ["M1", "M2", "M3", "M4", "M5", "M6", "M7", "M8", "M9", "V1", "V2", "V3"
 reason = "a leakage ECO changes only the flavour of cells outside the clock tree in place; registers, connections, the tree, every cell's place, the wires, the pins and the outline stay as closed"
 
 # ECO TARGETS
-# No instance added or moved. Leakage is recorded here and set against the closed top's in the
-# report of make LEVEL=dgr_top leakage-report, since no sign-off run of 8_eco has measured it yet. The Vt mix (at least 35% RVT, at
-# most 25% SLVT) has no sign-off figure: make LEVEL=dgr_top vt-mix measures it on this database, and
-# vt-mix-selftest shows that check failing on bad databases.
+# No instance added or moved. Leakage is only recorded here: no sign-off run has measured the closed
+# top's yet, and make LEVEL=dgr_top leakage-report sets the two against each other. The Vt mix (at least
+# 35% RVT, at most 25% SLVT) has no sign-off figure: make LEVEL=dgr_top vt-mix measures it on this
+# database, and vt-mix-selftest shows that check failing on bad databases.
 [[goal]]
 figure = "cells_added"
 max = 0
