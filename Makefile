@@ -213,3 +213,4 @@ signoff:
 .PHONY: signoff signoff-tile signoff-top
 include flow/pictures.mk
 include flow/handoff.mk
+include flow/leakage.mk
