@@ -34,7 +34,7 @@ Tile
 
 The tile is 100% RVT, so no swap applies and the ECO only downsizes.
 
-Run 46, the first version, downsized 673 cells (611 of them ``BUFx4`` to ``BUFx2``, most on the operand input
+Run 50, the first version, downsized 673 cells (611 of them ``BUFx4`` to ``BUFx2``, most on the operand input
 paths) and routed 1,339 nets again. Sign-off passed every check but the record, yet hold at FF fell from +8.3
 to +7.9 ps on ``op_row_data[151]``, whose input buffer ``input1542`` had been downsized::
 
@@ -50,12 +50,12 @@ closed, which also keeps the tile's abstract true. The same run skipped every re
 registers' database names carry escapes that the STA names lack. The stage now takes each instance's database
 name.
 
-Run 47 chose weaker cells by area and turned 93 ``XNOR2x1`` into ``XNOR2x2``, which is narrower in the kit
+Run 51 chose weaker cells by area and turned 93 ``XNOR2x1`` into ``XNOR2x2``, which is narrower in the kit
 but stronger and leakier. In every function of the kit's Liberty leakage rises with drive, so the stage now
-orders by drive. Run 48, ordered by drive alone, began to put the wider ``XNOR2x1`` where ``XNOR2x2`` stood
+orders by drive. Run 52, ordered by drive alone, began to put the wider ``XNOR2x1`` where ``XNOR2x2`` stood
 and was stopped. Only masters no wider than the cell are now tried.
 
-Run 49 is the stage as committed. It ran in 11.5 minutes on 4 threads and peaked at 8.3 GB::
+Run 53 is the stage as committed. It ran in 11.5 minutes on 4 threads and peaked at 8.3 GB::
 
    [INFO FLW-0122] leakage: 4630 cells on port paths are left as they are
    [INFO FLW-0112] leakage: 0 cells swapped to a slower flavour
@@ -67,7 +67,7 @@ Run 49 is the stage as committed. It ran in 11.5 minutes on 4 threads and peaked
 The changes were mainly buffers. 60 went from ``BUFx6f`` to ``BUFx2``, 57 from ``BUFx3`` to ``BUFx2`` and 34
 from ``BUFx5`` to ``BUFx2``, with 77 more among buffers, inverters and OR and AND gates.
 
-Sign-off of run 49 (``signoff run signoff/dgr_tile_leakage.toml --out build/signoff/dgr_tile_leakage -j 4``,
+Sign-off of run 53 (``signoff run signoff/dgr_tile_leakage.toml --out build/signoff/dgr_tile_leakage -j 4``,
 8.9 minutes, 4.7 GB)::
 
    PASS  frozen       7 of 7 items passed, 54 s
@@ -81,7 +81,7 @@ left to a run with ``--record``. The frozen check finds no change to ports, logi
 pins, pin order or outline (228 cells resized, 430 nets routed again by its count).
 
 =============================  ==================  ==================
-tile                           6_final (closed)    9_leakage (run 49)
+tile                           6_final (closed)    9_leakage (run 53)
 =============================  ==================  ==================
 RVT, count and area            100%, 3,361.9 um2   100%, 3,346.4 um2
 LVT, SLVT                      0, 0                0, 0
@@ -111,7 +111,7 @@ the top, which peaks at 41 GB whatever is routed again.
 
 The top's closed database (``8_eco``) was not built in this work, so the stage ran once in a scratch folder on
 a stand-in. That stand-in was the routed top of run 44 with its route stage's SPEF, which has neither the
-closing ECO's repair nor its fill. This dry run (run 50) is not the real input, and the top's sign-off was not
+closing ECO's repair nor its fill. This dry run (run 54) is not the real input, and the top's sign-off was not
 run. It took 9.8 minutes on 4 threads and peaked at 14.8 GB::
 
    [INFO FLW-0110] leakage: 8_eco, slow setup -45.6 ps, tns -836.7 ps, hold -15.0 ps; fast setup 116.1 ps, tns 0.0 ps, hold -34.2 ps
