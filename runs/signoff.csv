@@ -12,6 +12,19 @@ dgr_tile,setup_slack_ns,0.019511
 dgr_tile,synth_cells,19482
 dgr_tile,timed_endpoints,13572
 dgr_tile,wire_length_um,95336.8
+dgr_tile_leakage,bench_tile_latency_cycles,13
+dgr_tile_leakage,cell_area_um2,3346.36
+dgr_tile_leakage,core_area_um2,5321.41
+dgr_tile_leakage,die_area_um2,5651.27
+dgr_tile_leakage,excepted_endpoints,0
+dgr_tile_leakage,exceptions,2
+dgr_tile_leakage,hold_slack_ns,0.008465
+dgr_tile_leakage,period_ns,0.909
+dgr_tile_leakage,power_mw,11.7475
+dgr_tile_leakage,setup_slack_ns,0.010653
+dgr_tile_leakage,synth_cells,19482
+dgr_tile_leakage,timed_endpoints,13572
+dgr_tile_leakage,wire_length_um,95316.1
 dgr_top,bench_cycles_per_visibility,4.01
 dgr_top,bench_cycles_per_visibility_crowded,7.72
 dgr_top,bench_cycles_per_visibility_gaussian_uniform,5.1
