@@ -182,9 +182,9 @@ include flow/targets.mk
 include flow/flat.mk
 
 # SIGN-OFF
-# Every level is rebuilt to GDS, the sign-off command judges each, tile first, and the project's
-# own scripts run with their self-tests. Every step runs even after one fails, and the target
-# fails if any did.
+# Every level is rebuilt to GDS with its leakage-recovery ECO, the sign-off command judges each, tile first,
+# and the project's own scripts run with their self-tests. Every step runs even after one fails, and the
+# target fails if any did.
 SIGNOFF_CORES ?= 8
 SIGNOFF_OUT := build/signoff
 SIGNOFF_RECORD ?= --record
@@ -192,7 +192,8 @@ OWN_CHECKS := xcheck tile-latency tile-latency-selftest \
   tile-scan-sim tile-scan-sim-selftest top-scan-sim top-scan-sim-selftest \
   tile-final-targets tile-final-targets-selftest top-final-targets top-final-targets-selftest \
   top-flat-timing top-flat-timing-selftest level-clock \
-  tile-handoff-check tile-handoff-check-selftest top-handoff-check top-handoff-check-selftest
+  tile-handoff-check tile-handoff-check-selftest top-handoff-check top-handoff-check-selftest \
+  tile-vt-mix tile-vt-mix-selftest top-vt-mix top-vt-mix-selftest
 
 signoff-tile:
 	$(MAKE) LEVEL=dgr_tile handoff-db abstract
@@ -204,7 +205,7 @@ signoff-top:
 
 signoff:
 	@failed=""; \
-	for step in signoff-tile signoff-top $(OWN_CHECKS); do \
+	for step in signoff-tile signoff-tile-leakage signoff-top signoff-top-leakage $(OWN_CHECKS); do \
 	  $(MAKE) $$step || failed="$$failed $$step"; \
 	done; \
 	if [ -n "$$failed" ]; then echo "make signoff: failed:$$failed"; exit 1; fi; \
