@@ -144,3 +144,60 @@ hold buffers after routing     6,276             6,588
 
 Tile 0's descriptor inputs lead the setup misses before repair (-183.5 ps; run 44: -158.1 ps): with the faster
 tree the tiles' pins are aimed sooner at FF, and tile 0 captures about 40 ps early at SS.
+
+Detailed routing (8 threads, peak 42.9 GB): 27,918, 6,347, 5,172, 339, 126, 48, 10, 7, 7 and 0 violations. The
+last five iterations ran on one thread for six to eight minutes each, and the whole step took 2 h 40 min, 11
+minutes of it paused while a tile sign-off ran beside it (available memory fell to 1 GB). On the extracted
+parasitics of the flow::
+
+   [INFO FLW-0008] route: WNS -32.3 ps, TNS -408.6 ps
+   worst slack min -28.7
+
+=============================  ================  ================
+routed and extracted           run 44            run 49
+=============================  ================  ================
+WNS, TNS                       -75.6, -1,680     -32.3, -408.6
+hold                           -38.2             -28.7
+worst setup path               res_ready into    select_bank[1] to
+                               the merger        tile_row_data[117]
+=============================  ================  ================
+
+``res_ready`` into the merger is now -17.4 ps, fifth in the list. The worst path is a register-to-register
+path in the spine whose launch register sees the clock at 612.3 ps (late, derated) and whose capture register
+at 473.1 ps (early): 85 ps apart before derates (the common path's 46 ps of derate is credited back), which is the
+kind of spread that the H-tree's far last-level sinks make. The worst hold is ``op_desc_data`` into tile 7 at FF (-28.7 ps): the tile's pin
+sees the clock at 269.2 ps against the launching register's 292.9 ps, and the tile's own hold time on that pin
+is 88.7 ps.
+
+The same scratch comparison as in run 44 (each tile's registers taken as its clock pin's arrival plus the tile's
+own mean insertion from its abstract, 180.0 ps at SS and 103.6 ps at FF):
+
+=====================================  ==================  ==================
+registers (14,767 + tiles), ps          SS                  FF
+=====================================  ==================  ==================
+top registers: mean, p1 to p99          537.0, 499 to 575   339.0, 313 to 381
+tiles against the top's mean            -27.0 to +19.6      -29.2 to +17.0
+mean of the eight tiles                 -2.8                -1.0
+=====================================  ==================  ==================
+
+The registers see the clock 114 ps sooner at SS and 40 ps sooner at FF than in run 44, and the tiles' mean lies
+within 3 ps of the top's at both corners (run 36's level clock check read +46.3 ps at SS).
+
+Run 49 timed by sign-off before its ECO
+---------------------------------------
+
+``signoff run`` with ``--only corners,parasitics,slack,clocks,electrical`` on a scratch copy of
+``signoff/dgr_top.toml`` that names run 49's route database (the ECO stage, its fill and the hand-off were not
+run in this pass)::
+
+   FAIL  slack        31 of 36 items passed
+        fail setup/func/SS: -0.032298 ns, u_fetch.tile[0].u_select.select_bank[1] to tile_row_data[117]; 45 of 39556 endpoints miss, by 0.5864 ns in all
+        fail hold/func/TT: -0.003091 ns, u_fetch.access_row[5] to u_fetch.bank[1].u_bank.address_row[0]; 9 endpoints
+        fail hold/func/FF: -0.023835 ns, op_desc_data[185] to g_tile[7].u_tile/op_desc_data[185]; 185 of 39555 endpoints miss
+   FAIL  electrical   7 of 13 items passed
+        fail slew/func/SS: 25 pins over; worst u_fetch.tile[0].u_buffer.u_head_gate.u_icg_8/CLK 0.4223 ns (at most 0.32)
+   PASS  parasitics, corners
+
+The slack figures equal the flow's own. The slew misses are clock gates' clock pins on the longest of the
+H-tree's last-level nets (``clkbuf_7_40_0`` reached 174 um at the tree stage). The ECO stage repairs slew and
+hold on extracted wires (run 45 met hold with 1,193 buffers), but it was not run.

@@ -498,6 +498,66 @@ extracted parasitics of the flow. Area is the standard-cell area without macros.
      - not run
      - not read
      - 11_clock_pass.rst
+   * - 50
+     - dgr_tile
+     - leakage ECO, first version: 673 cells downsized, 1,339 nets routed again; hold at FF +7.9 ps on an input whose buffer was downsized
+     - not read
+     - 0
+     - +7.9 (sign-off)
+     - not run
+     - 0
+     - not read
+     - 10_leakage.rst
+   * - 51
+     - dgr_tile
+     - leakage ECO choosing weaker cells by area (93 XNOR2x1 became the stronger XNOR2x2)
+     - not read
+     - not read
+     - not read
+     - not run
+     - not read
+     - not read
+     - 10_leakage.rst
+   * - 52
+     - dgr_tile
+     - leakage ECO ordered by drive alone, stopped (wider masters put in place)
+     - stopped
+     - stopped
+     - stopped
+     - not run
+     - stopped
+     - not read
+     - 10_leakage.rst
+   * - 53
+     - dgr_tile
+     - leakage ECO as committed: 228 cells downsized, 401 nets routed again, leakage -1.3% at TT
+     - +10.7
+     - 0
+     - +8.5
+     - not run
+     - 0
+     - 3,346
+     - 10_leakage.rst
+   * - 54
+     - dgr_top
+     - leakage ECO dry run on run 44's routed top (a stand-in): 2,570 flavour swaps, stopped on a hold floor read from the stand-in's SPEF
+     - -41.6 (stand-in)
+     - -616
+     - -15.3 (SS)
+     - not run
+     - not run
+     - not read
+     - 10_leakage.rst
+   * - 55
+     - dgr_tile
+     - ``signoff run signoff/dgr_tile_leakage.toml --record`` on run 53: SIGNOFF PASS
+     - +10.7
+     - 0
+     - +8.5
+     - not run
+     - 0
+     - 3,346
+     - 10_leakage.rst
 
 Status and weaknesses
 ---------------------

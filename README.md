@@ -29,6 +29,8 @@ Figures come from the runs named, at these commits:
 | 21, 25, 29 | top placement, clock tree and global route, repeated in run 32 | `9cfa982`, `95b4918`, `dbb4e8a` |
 | 33, 36, 37 | top routed and filled, and its sign-off findings | `591fe44` (run 37 ran at `94435ea`, whose flow is that of `591fe44`) |
 | 41 to 44 | the next top, its earlier steps (41 to 43) and its routing (44) | the flow of `a6c1948`, unchanged at `2efbc26`, where run 44 was routed |
+| 46 to 49 | the drop of run 44's top, router memory probes, tree-stage trials, and the top with the LVT tree (49) | run 49's flow is that of `cbb1f53` |
+| 50 to 55 | the leakage-recovery ECO of the tile (53) and its sign-off (55); the top's dry run on a stand-in (54) | `c008085`, recorded at `13be7cf` |
 
 Timing is at SS (0.63 V, 100 C) with 5% OCV and 27 ps of setup uncertainty, hold at FF, unless a row says
 otherwise. Timing at the top rests on the SRAMs' typical-only view and the tile's abstract, so its figures are
@@ -37,7 +39,7 @@ estimates.
 | target | specification | measured | from |
 |---|---|---|---|
 | clock, tile | 909 ps, setup and hold met | sign-off: setup +19.5 ps at SS, hold +8.3 ps at FF, both modes | run 15 |
-| clock, top | 909 ps | placed, ideal clocks: WNS -8.4 ps, TNS -9.3 ps; after the clock tree -62.6 ps, TNS -184 ps; after global routing and its repair -24.3 ps, hold -4.1 ps; routed and extracted: WNS -34.8 ps, TNS -714 ps, hold -62.4 ps; sign-off: setup -28.5 ps, hold -58.5 ps (missed). Next top: clock tree -66.2 ps (run 44), routed and extracted -75.6 ps, TNS -1,680 ps, hold -38.2 ps (run 44) | runs 21, 25, 29, 33, 37, 44 |
+| clock, top | 909 ps | placed, ideal clocks: WNS -8.4 ps, TNS -9.3 ps; after the clock tree -62.6 ps, TNS -184 ps; after global routing and its repair -24.3 ps, hold -4.1 ps; routed and extracted: WNS -34.8 ps, TNS -714 ps, hold -62.4 ps; sign-off: setup -28.5 ps, hold -58.5 ps (missed). Next top: clock tree -66.2 ps (run 44), routed and extracted -75.6 ps, TNS -1,680 ps, hold -38.2 ps (run 44). With the LVT clock tree: placed -0.3 ps, clock tree -19.2 ps, global route -18.5 ps, hold -1.2 ps; routed and extracted -32.3 ps, TNS -408.6 ps, hold -28.7 ps (run 49, before its ECO) | runs 21, 25, 29, 33, 37, 44, 49 |
 | clock, flat across the levels | 909 ps | sta on the top's and tiles' netlists and SPEF: func SS setup -49.7 ps (160 endpoints), hold -68.1 ps at SS and -74.0 ps at FF (659 endpoints); shift setup met (missed) | run 36, `make LEVEL=dgr_top flat-timing` |
 | throughput | cycles per visibility x LANES at most 16.16 | 4.01 x 4 = 16.04 | top bench, workload run |
 | throughput, Gaussian w at uniform spacing | recorded | 5.10 cycles per visibility | top bench |
@@ -51,33 +53,39 @@ estimates.
 | tile utilization | 58% starting | 58.0% (core 93.9 x 56.7 um), 63.6% after routing | run 15 |
 | channels between tiles | at most 12 um | 10.26 um | `make final-targets` on the top floorplan |
 | routing layers | tile M1 to M6, top M1 to M7, M8 and M9 for power | tile routed on M2 to M6; top routed on M2 to M7, supply on M8 and M9, 0 router violations | runs 15, 33 |
-| static IR drop | 0.6% in the tile, 1.4% at the top | tile 0.47% (3.3 mV); top VSS 8.64% (60.5 mV) on a row rail that the grid's M5 straps did not reach, VDD within (missed; the grid reaches that rail from run 44's floorplan on, not yet measured) | runs 15, 37, 44 |
-| Vt mix after closure | at least 35% RVT, at most 25% SLVT, each level | tile 100% RVT; top routed 96.7% RVT, 3.2% SLVT (`make final-targets`) | runs 15, 36 |
+| static IR drop | 0.6% in the tile, 1.4% at the top | tile 0.47% (3.3 mV); top VSS 8.64% (60.5 mV) in run 37 on a row rail that the grid's M5 straps did not reach; with the grid fixed, run 44's routed top reads VSS 1.22% (8.52 mV), VDD 1.04% (7.27 mV) (`signoff run --only power,ir` on a scratch configuration naming its route database, run 46) | runs 15, 37, 46 |
+| Vt mix after closure | at least 35% RVT, at most 25% SLVT, each level | tile 100% RVT, also after its leakage ECO (`make LEVEL=dgr_tile vt-mix`); top routed 96.7% RVT, 3.2% SLVT (`make final-targets`); the top's ECO on a stand-in: 98.8% RVT, 1.0% SLVT | runs 15, 36, 53, 54 |
+| leakage-recovery ECO | Vt mix held, setup and hold met at SS and FF | tile: SIGNOFF PASS, 228 cells downsized, leakage 2.848 to 2.812 uW at TT, setup +10.7 ps, hold +8.5 ps; top: not run on its closed database | runs 53, 55 |
 | DRC and LVS | the kit's decks clean | tile: 0 violations beyond the stock block's markers, LVS clean; top: drc clean on 430 sampled windows, LVS (traced to the cells' pins) clean, routing check clean (2 h: none of the first pass's 71 markers stood in its second pass with other windows) | runs 15, 37 |
 | tile power | recorded | 11.80 mW on the workload's activity | run 15 |
 | top power | recorded | 281.2 mW on the workload's activity, the tiles' own runs included | run 37 |
 
 ## Closed and open
 
-The tile is signed off (`SIGNOFF PASS`, runs 15, 31 and 40). The top is routed with no violation, streamed to GDS,
-and has been through a whole `signoff run` (run 37, SIGNOFF FAIL): it misses setup by 28.5 ps and hold by 58.5 ps,
-port clock skew, clock and signal slew, and static IR drop, and is not signed off.
+The tile is signed off (`SIGNOFF PASS`, runs 15, 31 and 40), and so is its leakage-recovery ECO (run 55). The top
+is routed with no violation, streamed to GDS, and has been through a whole `signoff run` (run 37, SIGNOFF FAIL): it
+misses setup by 28.5 ps and hold by 58.5 ps, port clock skew and clock and signal slew, and is not signed off.
 
 Closed:
 - Specification, interface, integration notes, review table and the bit-exact Python model.
 - RTL of both levels at LANES = 4, frozen at `0c2d45a` with one assertion change since. Both benches pass, with
   mutants and 100% line and branch coverage, and CI runs them all.
-- Tile: every stage to GDS, its hand-off views and SIGNOFF PASS.
+- Tile: every stage to GDS, SIGNOFF PASS, its hand-off views (`make handoff`, each Liberty view checked against the
+  routed tile at its ports), and its leakage-recovery ECO with SIGNOFF PASS (228 cells downsized, leakage -1.3%).
 - Top: every stage to a routed, filled top with no router violation and a clean routing check (runs 33, 36 and 37).
-  The scan shift simulation through all 24 chains and the final target check pass on it.
+  The scan shift simulation through all 24 chains and the final target check pass on it. With the grid fixed, the
+  static drop is within its limit (VSS 1.22%, run 46).
 
 Open:
-- The top's sign-off misses (run 37) stand in `signoff/pending` with their figures: slack, electrical, ir and clocks,
+- The top's sign-off misses (run 37) stand in `signoff/pending` with their figures: slack, electrical and clocks,
   with flat timing across the levels and the level clock check (run 36).
-- The next top (run 44) reaches the rail of the IR miss and improves hold to -38.2 ps, but its setup is -75.6 ps on
-  `res_ready` into the merger. Its ECO repair (run 45) stopped in detailed routing, and its hand-off and sign-off are
-  not done.
-- The top's hand-off views (LEF, Liberty) are not written yet, and the leakage-recovery ECO has not been run.
+- Run 49, the top with an LVT clock tree (registers at 543 ps at SS instead of 665) and the slot release registers
+  beside the result pins, reads setup -18.5 ps and hold -1.2 ps at global routing (run 44: -49.4 ps and -4.9 ps).
+  Routed with no violation and extracted, it reads setup -32.3 ps, TNS -408.6 ps and hold -28.7 ps (run 44: -75.6 ps,
+  -1,680 ps, -38.2 ps). Its ECO stage, hand-off and whole sign-off run are not done.
+- The H-tree's last buffers reach sinks up to 174 um away, behind the late port registers and the load port's hold
+  fill (runs/11_clock_pass.rst); a tree that follows the floorplan's columns is the next step.
+- The top's leakage-recovery ECO and its hand-off views have run only on a stand-in (run 44's routed top).
 - The full lists, with the known weaknesses, are in [runs/README.rst](runs/README.rst) (*Status and weaknesses*).
 
 ## Building and testing
