@@ -80,8 +80,9 @@ Every check passes except ``record``, which needs the configuration's first row 
 same command with ``--record`` then gave SIGNOFF PASS (run 55: 28 passed, the record written; setup +10.7 ps,
 hold +8.5 ps, power 11.75 mW)::
 
-   SIGNOFF PASS dgr_tile_leakage: 28 passed; not applicable: macros, antenna, rebuilt, levels, faults, record The frozen check finds no change to ports, logic, clock tree, placement,
-pins, pin order or outline (228 cells resized, 430 nets routed again by its count).
+   SIGNOFF PASS dgr_tile_leakage: 28 passed; not applicable: macros, antenna, rebuilt, levels, faults, record
+
+The frozen check finds no change to ports, logic, clock tree, placement, pins, pin order or outline (228 cells resized, 430 nets routed again by its count).
 
 =============================  ==================  ==================
 tile                           6_final (closed)    9_leakage (run 53)
