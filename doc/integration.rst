@@ -292,6 +292,16 @@ delay, which it reads from the tile's abstract.
      - 379.1 ps
      - 355 to 421 ps (p1 to p99)
      - run 44, the flow's extraction
+   * - top, routed, run 49 with the LVT tree (not a hand-off database)
+     - SS
+     - 537.0 ps
+     - 499 to 575 ps (p1 to p99)
+     - run 49, the flow's extraction
+   * - top, routed, run 49 with the LVT tree (not a hand-off database)
+     - FF
+     - 339.0 ps
+     - 313 to 381 ps (p1 to p99)
+     - run 49, the flow's extraction
 
 The top's insertion delay at TT has not been recorded, and that of the next top's hand-off does not exist yet,
 since its ECO has not finished (run 45). Whatever the final top gives, the hand-off Liberty views carry it.

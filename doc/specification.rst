@@ -251,6 +251,13 @@ tiles' clock pins.
   balanced clock about 4,500 SRAM inputs would miss hold at FF by 20 to 25 ps and take about 9,000 delay cells. The
   early clock meets the hold requirement instead, the read path gains 60 ps, and the address path, which starts
   beside the SRAMs, keeps about 760 ps.
+- The top's tree is built from LVT cells and the tiles' branches from SLVT cells. The port budgets count from the
+  registers' mean arrival, and the 5% derates apply to all of it, so every port path loses about a tenth of the
+  insertion delay. The insertion that the top can reach is bounded by the tiles: each tile's pin must see the clock
+  a tile insertion (103.6 ps at FF) ahead of the top's registers, and the tiles at the ends of the column lie about
+  500 um of buffered wire from the clock pin. Run 49 reached 537 ps at SS and 339 ps at FF. A faster register tree
+  (SLVT, or one tree for each column) left those two tiles 26 to 30 ps late at FF, so a lower insertion needs a
+  shorter tile tree or a faster flight to the column's ends.
 - Modes are functional (909 ps, ``scan_en`` at 0) and scan shift (10 ns, ``scan_en`` at 1), both on the one clock.
 
 Reset

@@ -562,7 +562,7 @@ extracted parasitics of the flow. Area is the standard-cell area without macros.
 Status and weaknesses
 ---------------------
 
-The state of both levels after run 45, in full. The README keeps a short summary.
+The state of both levels after run 55, in full (items from run 46 on are marked). The README keeps a short summary.
 
 RTL freeze: the RTL of both levels is frozen at commit ``0c2d45a`` (see the specification). A later RTL change
 needs a reason from a report, a review or a failing test. One change since: the tile's ``row_spacing`` assertion
@@ -604,7 +604,8 @@ Open
   setup is -34.8 ps (TNS -714 ps) on the merger's ``slot_release``, ``res_data`` and the row registers ahead of the
   tiles, and hold -62.4 ps at FF on the descriptor bus into the tiles, whose clock pins the routed tree reaches
   later than the placement's estimate that the tile branches were tuned on.
-- The final stage fills with the base flavour's fillers only and stops at the top (DPL-0050, no SLVT fillers).
+- The final stage fills with the base flavour's fillers only and stops at the top (DPL-0050, no SLVT fillers). From
+  run 49 on, the top's ``final`` target builds its ECO stage, which fills with every flavour.
   The top is handed off from the ECO stage (``08_eco.rst``), which fills with every flavour; the final
   stage is left as it is, since the tile's signed-off layout is built by it.
 - The top's ECO repair (slew and load, setup in place, hold buffers) is on. Its detailed routing has not yet
@@ -621,7 +622,16 @@ Open
   landing (2,407 violations in its second iteration). Its hand-off and sign-off are not done.
 - Flat timing across the levels (run 36) misses: func SS setup -49.7 ps, hold -68.1 ps at SS and -74.0 ps at FF;
   the level clock check misses at SS by 0.8 ps (tile registers +46.3 ps after the top's, at most 45.5).
-- The top's hand-off views (LEF, Liberty) are not written yet.
+- The top's hand-off views (``make handoff``) and its leakage-recovery ECO have run only on a stand-in (run 44's
+  routed top, runs 54 and the views' trial); the tile's views pass their Liberty check and its ECO signs off (run 55).
+- Run 49 (LVT tree, slot release registers beside the result pins): routed with no violation, extracted setup
+  -32.3 ps, hold -28.7 ps; sign-off's slack and electrical checks read the same before its ECO, which was not run.
+- The H-tree's last buffers reach sinks up to 174 um away (64 of 156 beyond 40 um in run 49): late port
+  registers, 85 ps between two spine registers on the worst setup path, clock gates' pins at 0.42 ns of slew.
+- Review rows C1 (scan chains stitched before the slot release registers move) and C2 (branch tuning checked
+  before legalization) are open.
+- The top's detailed routing peaks at 42.9 GB whatever it routes (run 47); its last iterations in run 49 ran on
+  one thread for six to eight minutes each.
 - The ``signoff run`` of the top (run 37, ``build/signoff/dgr_top``, 2 h, ``--record``) passes lock, size, design,
   bench, structure, equiv, coverage, rtl, crossings, mutants, placement, macros, grid, routing, power, drc
   (sampled windows), lvs, corners, parasitics, sdc, constrained, exceptions, levels and goals, and misses
