@@ -197,7 +197,14 @@ run in this pass)::
    FAIL  electrical   7 of 13 items passed
         fail slew/func/SS: 25 pins over; worst u_fetch.tile[0].u_buffer.u_head_gate.u_icg_8/CLK 0.4223 ns (at most 0.32)
    PASS  parasitics, corners
+   PASS  clocks       10 of 10 items passed, 965 s
+        pass port_skew/func/SS/clk 0.042834 ns (at most 0.04545), u_merger.g_tile[3].g_slot[0].slot_full at 0.4943, mean 0.5372; 0 of 1116 port registers over
+        pass port_skew/func/TT/clk 0.031646 ns (at most 0.04545), plane_write_data[232] at 0.4505, mean 0.4188
+        pass port_skew/func/FF/clk 0.041919 ns (at most 0.04545), plane_write_data[232] at 0.3944, mean 0.3524
+        pass slew/func/TT 53.397 ps (at most 60), u_fetch.u_write.command_data[62]; 0 of 14749 pins over
 
-The slack figures equal the flow's own. The slew misses are clock gates' clock pins on the longest of the
+The clocks check passes, which it failed in run 37 (port skew 55.1 ps at SS, clock-pin slew 64.9 ps at TT), but
+with 2.6 ps of margin at SS and 3.6 ps at FF. Its row leaves ``signoff/pending``. The slack figures equal the
+flow's own. The slew misses are clock gates' clock pins on the longest of the
 H-tree's last-level nets (``clkbuf_7_40_0`` reached 174 um at the tree stage). The ECO stage repairs slew and
 hold on extracted wires (run 45 met hold with 1,193 buffers), but it was not run.

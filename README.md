@@ -44,7 +44,8 @@ estimates.
 | throughput | cycles per visibility x LANES at most 16.16 | 4.01 x 4 = 16.04 | top bench, workload run |
 | throughput, Gaussian w at uniform spacing | recorded | 5.10 cycles per visibility | top bench |
 | throughput, crowded batch | recorded | 7.72 (w-sorted stream 8.06) | top bench |
-| clock arrival across the levels | tile registers' mean within 45.5 ps (5%) of the top registers' | SS func +46.3 ps (missed by 0.8 ps), FF func +27.1 ps (`make level-clock`) | run 36 |
+| clock arrival across the levels | tile registers' mean within 45.5 ps (5%) of the top registers' | SS func +46.3 ps (missed by 0.8 ps), FF func +27.1 ps (`make level-clock`, run 36); run 49 estimated from its tile pins and the tile's insertion: -2.8 ps at SS, -1.0 ps at FF (the check not run) | runs 36, 49 |
+| port clock skew and clock slew | port registers within 45.5 ps of the mean at every corner; clock-pin slew at most 60 ps at TT | run 37: 55.1 ps at SS, 64.9 ps (missed); run 49 before its ECO: 42.8 ps at SS, 31.6 ps at TT, 41.9 ps at FF, slew 53.4 ps (`signoff run --only` on its route database) | runs 37, 49 |
 | tile latency | at most 16 cycles | 13 cycles, fixed (bench and `make tile-latency`) | tile bench |
 | multiply lanes | 2 to 4 | 4 | `rtl/dgr_pkg.sv` |
 | tile size | about 25,000 cells (requirements' estimate) | 19,482 synthesized, 18,495 without buffers; 20,733 placed after routing | run 15 |
@@ -64,7 +65,8 @@ estimates.
 
 The tile is signed off (`SIGNOFF PASS`, runs 15, 31 and 40), and so is its leakage-recovery ECO (run 55). The top
 is routed with no violation, streamed to GDS, and has been through a whole `signoff run` (run 37, SIGNOFF FAIL): it
-misses setup by 28.5 ps and hold by 58.5 ps, port clock skew and clock and signal slew, and is not signed off.
+misses setup by 28.5 ps and hold by 58.5 ps, port clock skew and clock and signal slew, and is not signed off. The
+latest top (run 49) passes the clocks check and misses setup by 32.3 ps and hold by 23.8 ps before its ECO.
 
 Closed:
 - Specification, interface, integration notes, review table and the bit-exact Python model.
@@ -77,12 +79,14 @@ Closed:
   static drop is within its limit (VSS 1.22%, run 46).
 
 Open:
-- The top's sign-off misses (run 37) stand in `signoff/pending` with their figures: slack, electrical and clocks,
-  with flat timing across the levels and the level clock check (run 36).
+- The top's sign-off misses stand in `signoff/pending` with their figures: slack and electrical (run 49, before its
+  ECO), flat timing across the levels and the level clock check (run 36).
 - Run 49, the top with an LVT clock tree (registers at 543 ps at SS instead of 665) and the slot release registers
   beside the result pins, reads setup -18.5 ps and hold -1.2 ps at global routing (run 44: -49.4 ps and -4.9 ps).
   Routed with no violation and extracted, it reads setup -32.3 ps, TNS -408.6 ps and hold -28.7 ps (run 44: -75.6 ps,
-  -1,680 ps, -38.2 ps). Its ECO stage, hand-off and whole sign-off run are not done.
+  -1,680 ps, -38.2 ps). Sign-off's clocks check passes on it (port skew 42.8 ps at SS against 45.5, clock-pin slew
+  53.4 ps at TT against 60), its slack and electrical checks do not. Its ECO stage, hand-off and whole sign-off run
+  are not done.
 - The H-tree's last buffers reach sinks up to 174 um away, behind the late port registers and the load port's hold
   fill (runs/11_clock_pass.rst); a tree that follows the floorplan's columns is the next step.
 - The top's leakage-recovery ECO and its hand-off views have run only on a stand-in (run 44's routed top).
