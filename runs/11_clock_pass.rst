@@ -208,3 +208,6 @@ with 2.6 ps of margin at SS and 3.6 ps at FF. Its row leaves ``signoff/pending``
 flow's own. The slew misses are clock gates' clock pins on the longest of the
 H-tree's last-level nets (``clkbuf_7_40_0`` reached 174 um at the tree stage). The ECO stage repairs slew and
 hold on extracted wires (run 45 met hold with 1,193 buffers), but it was not run.
+
+``runs/dgr_top_5_route.png`` (``make LEVEL=dgr_top picture STAGE=5_route``) and ``runs/dgr_top_function.png``
+(``make function-picture``) are drawn from run 49's route database.

@@ -10,7 +10,7 @@ plane-pair fetch crossbar and the output merger.
 
 ![cells and macros of the top coloured by unit: input strip and plane SRAM columns west, spine in the middle, tile column east, merger at the east edge](runs/dgr_top_function.png)
 
-The top of run 44 (routed, not a hand-off database), cells and macros coloured by unit and drawn without the M8 and
+The top of run 49 (routed, not a hand-off database), cells and macros coloured by unit and drawn without the M8 and
 M9 supply mesh by `flow/report/function_picture.py` (`make function-picture`). Gates and buffers without a unit in
 their name take the unit of their nearest named cell.
 
