@@ -630,6 +630,10 @@ Open
   registers, 85 ps between two spine registers on the worst setup path, clock gates' pins at 0.42 ns of slew.
 - Review rows C1 (scan chains stitched before the slot release registers move) and C2 (branch tuning checked
   before legalization) are open.
+- The top and its leakage ECO stream the tile's closed GDS (``6_final``), not the tile's leakage ECO; which tile
+  the top embeds at release is not settled. The flavour fill that the top's swaps leave was not checked by DRC.
+- ``flow/check/mode_timing.tcl`` counts shift-mode port delays from the shift mode's own reference register, where
+  sign-off takes the functional one: shift hold at FF reads 8.7 ps where sign-off reads 8.3 and 8.5 ps.
 - The top's detailed routing peaks at 42.9 GB whatever it routes (run 47); its last iterations in run 49 ran on
   one thread for six to eight minutes each.
 - The ``signoff run`` of the top (run 37, ``build/signoff/dgr_top``, 2 h, ``--record``) passes lock, size, design,
