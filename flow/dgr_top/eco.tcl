@@ -36,7 +36,11 @@ proc eco_clock_repeaters {} {
         set driver $iterm
         continue
       }
-      set slew [sta::time_sta_ui [get_property [sta::find_pin [$iterm getName]] slew_max]]
+      # The property is in the user's time unit, ps
+      set slew [get_property [sta::find_pin [$iterm getName]] slew_max]
+      if {![string is double -strict $slew] || $slew < 0 || $slew > 5000} {
+        utl::error FLW 132 "eco: slew of [$iterm getName] reads '$slew', not a time in ps"
+      }
       set worst [expr {max($worst, $slew)}]
       lappend sinks $iterm
     }
@@ -66,6 +70,10 @@ proc eco_clock_repeaters {} {
     utl::info FLW 130 [format "eco: %s, worst sink slew %.0f ps, %d of %d sinks %.0f um away on a repeater at (%.1f, %.1f)" \
       [$net getName] $worst [llength $far] [llength $sinks] [expr {double($reach) / $dbu}] $x $y]
     incr count
+    # A handful of the H-tree's longest nets are expected (run 49: one); more means the reading is wrong
+    if {$count > 40} {
+      utl::error FLW 133 "eco: over 40 clock nets above $clock_repeater_slew ps of sink slew"
+    }
   }
   return $count
 }
