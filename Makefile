@@ -52,11 +52,13 @@ INPUTS_route := flow/stages/5_route.tcl $(LIBRARY) $(SETUP) $(MODES) $(wildcard 
 INPUTS_final := flow/stages/6_final.tcl flow/stages/6_stream.py $(LIBRARY) $(SETUP) $(MODES)
 INPUTS_abstract := flow/stages/7_abstract.tcl $(LIBRARY) $(SETUP) $(MODES)
 INPUTS_eco := flow/stages/8_eco.tcl $(LIBRARY) $(SETUP) flow/$(LEVEL)/eco.tcl $(MODES)
+INPUTS_eco_round := flow/stages/8_2_eco.tcl flow/stages/6_stream.py $(LIBRARY) $(SETUP) flow/$(LEVEL)/eco_round.tcl $(MODES)
 
 SETTINGS := LEVEL=$(LEVEL) THREADS=$(THREADS) FLOW_HOME=$(FLOW_HOME)
 SETTINGS_abstract := ABSTRACT_SOURCE=$(ABSTRACT_SOURCE)
 SETTINGS_route := ROUTE_THREADS=$(ROUTE_THREADS)
 SETTINGS_eco := ROUTE_THREADS=$(ROUTE_THREADS)
+SETTINGS_eco_round := ROUTE_THREADS=$(ROUTE_THREADS)
 
 $(STAMP)/%.sha: FORCE
 	@mkdir -p $(STAMP)
@@ -125,12 +127,17 @@ $(BUILD)/$(LEVEL).lef $(BUILD)/$(LEVEL)_slow.lib $(BUILD)/$(LEVEL)_fast.lib $(BU
 $(BUILD)/8_eco.odb $(BUILD)/8_eco.gds &: $(STAMP)/eco.sha $(BUILD)/5_route.odb
 	$(call run_openroad,8_eco,$(ROUTE_THREADS))
 
+# A second round on the ECO's routed database, timed on the ECO's own extraction, in which the nets
+# that the ECO added or split have their wires
+$(BUILD)/8_2_eco.odb $(BUILD)/8_2_eco.gds &: $(STAMP)/eco_round.sha $(BUILD)/8_eco.odb
+	$(call run_openroad,8_2_eco,$(ROUTE_THREADS))
+
 # HAND-OFF STAGE
 # The database that is handed off and signed off, which each level's final target builds. The top's
-# closing ECO takes the place of the final stage there: it fills with every flavour that repair used,
-# where the final stage's base-flavour fill stops at the top (DPL-0050).
+# closing ECO and its second round take the place of the final stage there: they fill with every
+# flavour that repair used, where the final stage's base-flavour fill stops at the top (DPL-0050).
 HANDOFF_dgr_tile := 6_final
-HANDOFF_dgr_top := 8_eco
+HANDOFF_dgr_top := 8_2_eco
 HANDOFF := $(HANDOFF_$(LEVEL))
 
 synth: $(BUILD)/1_synth.v
@@ -141,6 +148,7 @@ route: $(BUILD)/5_route.odb
 final: $(BUILD)/$(HANDOFF).odb
 abstract: $(BUILD)/$(LEVEL).lef
 eco: $(BUILD)/8_eco.odb
+eco-round: $(BUILD)/8_2_eco.odb
 handoff-db: $(BUILD)/$(HANDOFF).odb
 
 # NAMED TARGETS
@@ -175,7 +183,7 @@ ci-place: $(BUILD)/3_place.odb
 clean-level:
 	rm -rf $(BUILD)
 
-.PHONY: kit synth floorplan place cts route final abstract eco handoff-db check check-selftest ci-tile ci-place clean-level FORCE
+.PHONY: kit synth floorplan place cts route final abstract eco eco-round handoff-db check check-selftest ci-tile ci-place clean-level FORCE
 
 include flow/checks.mk
 include flow/targets.mk
