@@ -52,7 +52,7 @@ INPUTS_route := flow/stages/5_route.tcl $(LIBRARY) $(SETUP) $(MODES) $(wildcard 
 INPUTS_final := flow/stages/6_final.tcl flow/stages/6_stream.py $(LIBRARY) $(SETUP) $(MODES)
 INPUTS_abstract := flow/stages/7_abstract.tcl $(LIBRARY) $(SETUP) $(MODES)
 INPUTS_eco := flow/stages/8_eco.tcl $(LIBRARY) $(SETUP) flow/$(LEVEL)/eco.tcl $(MODES)
-INPUTS_eco_round := flow/stages/8_2_eco.tcl flow/stages/6_stream.py $(LIBRARY) $(SETUP) flow/$(LEVEL)/eco_round.tcl $(MODES)
+INPUTS_eco_round := flow/stages/8_2_eco.tcl flow/stages/8_2_eco_extract.tcl flow/stages/6_stream.py $(LIBRARY) $(SETUP) flow/$(LEVEL)/eco_round.tcl $(MODES)
 
 SETTINGS := LEVEL=$(LEVEL) THREADS=$(THREADS) FLOW_HOME=$(FLOW_HOME)
 SETTINGS_abstract := ABSTRACT_SOURCE=$(ABSTRACT_SOURCE)
@@ -129,8 +129,9 @@ $(BUILD)/8_eco.odb $(BUILD)/8_eco.gds &: $(STAMP)/eco.sha $(BUILD)/5_route.odb
 
 # A second round on the ECO's routed database, timed on the ECO's own extraction, in which the nets
 # that the ECO added or split have their wires
-$(BUILD)/8_2_eco.odb $(BUILD)/8_2_eco.gds &: $(STAMP)/eco_round.sha $(BUILD)/8_eco.odb
+$(BUILD)/8_2_eco.odb $(BUILD)/8_2_eco.gds $(BUILD)/8_2_eco.spef &: $(STAMP)/eco_round.sha $(BUILD)/8_eco.odb
 	$(call run_openroad,8_2_eco,$(ROUTE_THREADS))
+	$(call run_openroad,8_2_eco_extract)
 
 # HAND-OFF STAGE
 # The database that is handed off and signed off, which each level's final target builds. The top's

@@ -174,11 +174,5 @@ exec klayout -zz -r flow/stages/6_stream.py \
   -rd out_file=$build/8_2_eco.gds >@ stdout 2>@ stderr
 
 # EXTRACTION AND TIMING
-define_process_corner -ext_model_index 0 X
-extract_parasitics -ext_model_file $kit_dir/rcx_patterns.rules
-write_spef $build/8_2_eco.spef
-read_spef $build/8_2_eco.spef
-
-report_stage
-report_stage_timing
-report_worst_slack -min -digits 1
+# In a session of its own (flow/stages/8_2_eco_extract.tcl): the router keeps its 39 GB to the end of
+# this one, and the closing ECO's extraction on top of it left 1 GB free in run 56
