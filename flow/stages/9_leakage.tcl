@@ -254,11 +254,12 @@ foreach inst [get_cells *] {
   dict set before $name [$master getName]
 }
 
-global_route -start_incremental
-
 # VT SWAPS IN PLACE
 # Each cell of a faster flavour goes to the slowest flavour that its paths allow. The swap keeps the
-# layout, so no wire moves and its paths need no more than the setup margin.
+# layout, so no wire moves and its paths need no more than the setup margin. The swaps are made before
+# the incremental global route starts: inside it, the global router took the nets of every swapped
+# cell as changed and dropped their wires at its end, and with no resized cell the detailed router
+# did not run, which left 3,426 nets of the top open (run 58).
 set order {R L SL}
 set swaps 0
 foreach inst $cells {
@@ -277,6 +278,8 @@ foreach inst $cells {
   }
 }
 utl::info FLW 112 "leakage: $swaps cells swapped to a slower flavour"
+
+global_route -start_incremental
 
 # DOWNSIZING
 # Each cell is tried at every weaker drive of its function and flavour, weakest first, strongest
@@ -346,6 +349,29 @@ foreach {name net} $touched {
 utl::info FLW 114 "leakage: [dict get $counted swap] Vt swaps, [dict get $counted resize] resized cells, [dict size $touched] nets to route again"
 global_route -end_incremental -congestion_report_file $reports/leakage_congestion.rpt
 
+# Signal nets with two pins or more and no wire
+proc unrouted_nets {} {
+  set nets {}
+  foreach net [[ord::get_db_block] getNets] {
+    if {[$net isSpecial] || [llength [$net getITerms]] + [llength [$net getBTerms]] < 2} continue
+    if {[$net getWire] eq "NULL"} {
+      lappend nets $net
+    }
+  }
+  return $nets
+}
+# Any net that lost its wires beyond those destroyed above is routed too, and named in the log
+set lost 0
+foreach net [unrouted_nets] {
+  if {![dict exists $touched [$net getName]]} {
+    dict set touched [$net getName] $net
+    incr lost
+  }
+}
+if {$lost} {
+  utl::warn FLW 124 "leakage: $lost nets without wires that no resize touched are routed again"
+}
+
 # DETAILED ROUTE
 # The router can stop on a pin without an access point (DRT-1231) on a net that no change touched;
 # that instance's nets lose their wires too and the router runs again
@@ -386,6 +412,10 @@ if {[dict size $touched]} {
 } else {
   file delete $reports/leakage_drc.rpt
   utl::info FLW 117 "leakage: no net lost its wires, detailed routing is not run"
+}
+set open [llength [unrouted_nets]]
+if {$open} {
+  utl::error FLW 125 "leakage: $open signal nets have no wires after routing"
 }
 if {[check_antennas -report_file $reports/leakage_antennas.txt]} {
   utl::error FLW 118 "antenna violations after the leakage ECO's detailed route"
