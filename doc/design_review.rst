@@ -6,8 +6,10 @@ and were given only the requirements and the plan. The review worked concrete ca
 and kept only faults that it could show with a failing case. Rows R1 to R13 come from that review. Rows S1 to S4
 come from a second review, made in the same way, of the changes to the plan that followed. Rows C1 and C2 come
 from a review of the top's faster clock tree and the move of the merger's slot release registers (run 49), made in
-the same way on the change and its tree-stage database. Each row names the bench
-run or flow run that covers it.
+the same way on the change and its tree-stage database. Rows D1 to D5 come from a review, made in the same way,
+of the clock repeaters that the top's closing ECO puts on its longest clock nets (run 56), on the change, the
+routed database it started from and the ECO's log while it routed. Each row names the bench run or flow run that
+covers it.
 
 .. list-table::
    :header-rows: 1
@@ -152,3 +154,44 @@ run or flow run that covers it.
        allowance is spent. The fix is to legalize and estimate in every tuning round and to spread the delay buffers
        along the chain.
      - run 49 (tree stage)
+   * - D1
+     - The ECO splits two clock nets with repeaters and then repairs setup and hold at once, but the split nets
+       have no parasitics until they are routed (EST-0027 in the log). On run 49's extraction their wires carry
+       56 to 123 ps of Elmore delay, so about 270 registers below them saw their clock tens of ps early in the
+       repair: the ECO's setup read -77.4 ps before repair (sign-off on the same database, -31.1 ps at that
+       endpoint), and its sizing and 903 hold buffers were chosen against that clock.
+     - major
+     - Fixed: a second ECO round (``flow/stages/8_2_eco.tcl``) repairs on the first round's own extraction, in which
+       every net has its wires, and the top is handed off from it. After the first round the extraction read
+       setup -3.3 ps on one endpoint and hold -2.9 ps; after the second, sign-off reads setup +9.0 ps and hold
+       +1.8 ps at FF.
+     - run 56 (first round), run 57 (second round)
+   * - D2
+     - The repeater trigger of 280 ps also takes ``clknet_7_43_0`` (290 ps, under the 0.32 ns limit), which clocks
+       200 registers, six of them merger port registers, and gives them a new stage with no balancing.
+     - minor
+     - Open. The ``clocks`` check passes on the result (port skew 42.1 ps at SS, 43.9 ps at FF, at most 45.5),
+       and those merger registers are the worst at no corner. The trigger is to sit at the limit less a margin
+       with the next change of ``flow/dgr_top/eco.tcl``, which redoes the ECO stage.
+     - run 57 (sign-off ``clocks``)
+   * - D3
+     - The repeater of ``clknet_7_43_0`` is placed at (319.0, 176.4), inside tile 2; the ECO's legalization moves it
+       22 um to the row below the tile, within its 27 um window. A centre 5 um higher would stop the stage, and the
+       log gives a place the cell never has.
+     - minor
+     - Open. The place is to be moved to the nearest free row outside the macros' keep-outs before insertion, with
+       the next change of ``flow/dgr_top/eco.tcl``.
+     - run 56 (log)
+   * - D4
+     - The range check on the slew that the repeaters read catches a reading too large (seconds read as ps, as in
+       the stopped first attempt) but not one too small: a reading in ns would pass under 280 and insert nothing.
+     - minor
+     - Open in the closing ECO; the second round's check also stops on a worst clock slew under 1 ps
+       (``flow/dgr_top/eco_round.tcl``, FLW-0141).
+     - run 57 (log)
+   * - D5
+     - The closing ECO's comments still say that setup repair moves no instance, and that run 49 has one net over
+       the trigger (it has two). Its buffering setup pass inserted nothing (RSZ-0075 on every try).
+     - minor
+     - Open: to be corrected with the next change of ``flow/dgr_top/eco.tcl``, which redoes the ECO stage.
+     - run 56 (log)

@@ -10,16 +10,15 @@ Views
 -----
 
 We hand over the views of ``dgr_top`` below, and those of ``dgr_tile``, which the top's netlist, SPEF and GDS contain.
-``make handoff`` writes both levels' views, each level into ``build/handoff/LEVEL``: the top's from its ECO database
-(``8_eco``) and the tile's from its final database (``6_final``). ``make LEVEL=L handoff-views`` writes
-one level, and ``VIEWS_SOURCE`` names a later stage of it instead (``9_leakage``, for example). The rules are in
-``flow/handoff.mk``, and every script runs in an OpenROAD session of its own. None of the views is kept in the
+``make handoff`` writes both levels' views, each level into ``build/handoff/LEVEL``: the top's from the second
+round of its ECO (``8_2_eco``) and the tile's from its final database (``6_final``). ``make LEVEL=L handoff-views``
+writes one level, and ``VIEWS_SOURCE`` names a later stage of it instead (``9_leakage``, for example). The rules are
+in ``flow/handoff.mk``, and every script runs in an OpenROAD session of its own. None of the views is kept in the
 repository.
 
-The top is not signed off, and its ECO database does not exist yet, because the ECO's detailed routing has not
-finished. So the top's views have not been written from ``8_eco``. We ran the top's scripts and the Liberty
-comparison on a copy of run 44's routed database (``5_route.odb`` and ``5_route.spef``), named through ``VIEWS_DB``,
-and every top figure below comes from that stand-in.
+The top's views below were written from run 57's hand-off database. Sign-off's timing, slew and clock checks pass on
+that database, but the top has not had a whole sign-off run, and flat timing across the levels still misses
+(``runs/12_eco_rounds.rst``), so it is not signed off and its views are not a release.
 
 .. list-table::
    :header-rows: 1
@@ -140,38 +139,39 @@ the SDC's driver (``BUFx4_ASAP7_75t_R``) on every input. Those are what the view
    * - top, SS (estimate)
      - 865 on 483 ports
      - within 0.001 ps
-     - -2.7 ps (``load_credit``)
-     - +52.6 ps (``scan_out[21]``)
-     - -8.3 ps, +7.1 ps
+     - -4.4 ps (``load_credit``)
+     - +40.7 ps (``scan_out[16]``)
+     - -8.9 ps, +7.6 ps
    * - top, TT (estimate)
      - 865
      - within 0.001 ps
-     - -2.2 ps
-     - +42.0 ps
-     - -5.1 ps, +4.5 ps
+     - -4.5 ps
+     - +32.1 ps
+     - -5.4 ps, +4.8 ps
    * - top, FF (estimate)
      - 865
      - within 0.001 ps
-     - -2.4 ps
-     - +35.9 ps
-     - -3.1 ps, +2.9 ps
+     - -5.1 ps, beyond its bound of 4.2 ps (the check fails)
+     - +27.8 ps
+     - -3.3 ps, +3.2 ps
 
-Each figure is the worst over the ports of the view's figure minus the block's, and every judged figure is within
-its bound. The tile's come from ``make LEVEL=dgr_tile handoff-check`` on ``build/dgr_tile/6_final.odb`` (the routed
-tile signed off in run 15), the top's from ``make LEVEL=dgr_top VIEWS_DB=build/dgr_top/scratch/5_route
-VIEWS_DIR=build/dgr_top/scratch/handoff handoff-check`` on run 44's routed top, both at commit ``27d18b8``.
+Each figure is the worst over the ports of the view's figure minus the block's. Every judged figure is within its
+bound but the top's ``load_credit`` at FF. The tile's figures come from ``make LEVEL=dgr_tile handoff-check`` on
+``build/dgr_tile/6_final.odb`` (the routed tile signed off in run 15), at commit ``27d18b8``; the top's from
+``make LEVEL=dgr_top handoff-check`` on run 57's hand-off database (``build/dgr_top/8_2_eco.odb``).
 
 Note what the figures mean for the chip:
 
 - Setup and hold agree to the last digit because both sides find them in the same way on the same database. This
   shows that each view was written from the routed database and its SPEF at its own corner, without a driver, and
   reads back as written. It does not test ``write_timing_model``'s method.
-- The late clock to output is within 2.7 ps. The largest gap is on the top's ``load_credit``, whose output buffer
-  reaches the pin over about 36 um of wire (5.5 fF and 10.4 ps at SS), which the view lumps into one load.
+- The late clock to output is within 5.1 ps. The largest gap is on the top's ``load_credit``. On run 44's routed
+  top, where its gap was 2.7 ps at SS, its output buffer reached the pin over about 36 um of wire (5.5 fF and
+  10.4 ps at SS), which the view lumps into one load; run 57's wire was not measured.
 - The view's clock to output is also the only early figure. A hold check at the chip on the macro's outputs is
-  optimistic by up to 30.7 ps (tile) and 52.6 ps (top, estimate) at SS, and 14.3 ps and 35.9 ps at FF.
-- With the SDC's driver, a real input edge makes the block need up to 11.3 ps more setup than the view at SS, and
-  up to 9.7 ps less hold. The views are optimistic for setup and pessimistic for hold by that much.
+  optimistic by up to 30.7 ps (tile) and 40.7 ps (top, estimate) at SS, and 14.3 ps and 27.8 ps at FF.
+- With the SDC's driver, a real input edge makes the block need up to 11.3 ps (tile) and 8.9 ps (top) more setup
+  than the view at SS, and up to 9.7 ps and 7.6 ps less hold. The views are optimistic for setup and pessimistic for hold by that much.
 
 Outline and pins
 ----------------
@@ -302,12 +302,22 @@ delay, which it reads from the tile's abstract.
      - 339.0 ps
      - 313 to 381 ps (p1 to p99)
      - run 49, the flow's extraction
+   * - top, hand-off of run 57 (run 49 after its two ECO rounds)
+     - SS
+     - 536.7 ps
+     - 484.0 to 582.7 ps (all 14,749 registers); the tiles' 26,184 registers 509.8 to 601.3 ps, mean 554.9 ps
+     - flat timing of run 57 (``make LEVEL=dgr_top flat-timing``)
+   * - top, hand-off of run 57 (run 49 after its two ECO rounds)
+     - FF
+     - 352.0 ps
+     - 316.5 to 406.0 ps; the tiles' registers 314.3 to 386.6 ps, mean 356.1 ps
+     - flat timing of run 57
 
-The top's insertion delay at TT has not been recorded, and that of the next top's hand-off does not exist yet,
-since its ECO has not finished (run 45). Whatever the final top gives, the hand-off Liberty views carry it.
+The top's insertion delay at TT has not been recorded. The hand-off Liberty views carry each corner's.
 
-The tiles' registers inside the top are placed in time from the tile's abstract, so these figures are estimates. On
-run 44 they came -48.1 to +33.3 ps about the top registers' mean at SS (mean of the eight tiles -8.9 ps) and -26.9 to
+The tiles' registers inside the top are placed in time from the tile's abstract, so the figures of runs 36 to 49
+are estimates; run 57's come from flat timing with the routed tile. On run 57 the tiles' mean is +18.2 ps after the
+top registers' at SS and +4.1 ps at FF (the level clock check passes, at most 45.5 ps). On run 44 they came -48.1 to +33.3 ps about the top registers' mean at SS (mean of the eight tiles -8.9 ps) and -26.9 to
 +30.4 ps at FF (mean +2.4 ps). On run 36's hand-off the level clock check read +46.3 ps at SS, against at most 45.5
 ps, and +27.1 ps at FF.
 

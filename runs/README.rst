@@ -558,11 +558,72 @@ extracted parasitics of the flow. Area is the standard-cell area without macros.
      - 0
      - 3,346
      - 10_leakage.rst
+   * - 56
+     - dgr_top
+     - ECO on run 49's routed top: 2 clock repeaters, 90 cells resized, 903 hold buffers, 3,097 nets routed again (0 violations, 1 h 43 min)
+     - -3.3
+     - -3.3
+     - -2.9
+     - not run
+     - 0
+     - 16,534
+     - 12_eco_rounds.rst
+   * - 57
+     - dgr_top
+     - second ECO round on run 56: 5 swaps, 32 hold buffers, 190 nets routed again (0 violations, 1 h 13 min); hand-off, views, flat timing; sign-off slack, electrical and clocks groups
+     - +9.0
+     - 0
+     - +5.4 (flow), +1.8 (sign-off)
+     - not run
+     - 0
+     - 16,536
+     - 12_eco_rounds.rst
+   * - 58
+     - dgr_top
+     - leakage ECO on run 57: 1,242 swaps, left 3,426 nets without wires (stage fixed)
+     - not valid
+     - not valid
+     - not valid
+     - not run
+     - not run
+     - 16,536
+     - 12_eco_rounds.rst
+   * - 59
+     - dgr_top
+     - LEAKROW
 
 Status and weaknesses
 ---------------------
 
-The state of both levels after run 55, in full (items from run 46 on are marked). The README keeps a short summary.
+The state of both levels after run 59, in full (the first list below is runs 56 to 59; older items follow). The
+README keeps a short summary.
+
+Runs 56 to 59 (``12_eco_rounds.rst``):
+
+- Run 49's routed top closed by two ECO rounds. The first (run 56) put repeaters on the two clock nets over 280 ps
+  of sink slew and repaired slew, setup in place and hold; it timed the split nets without wires (review row D1),
+  so a second round (run 57, ``8_2_eco``) repairs on the first round's own extraction and is the top's hand-off.
+- On run 57 sign-off's slack, electrical, clocks, parasitics, corners, power, placement, structure, size, crossings,
+  equiv and rtl checks pass (``--only``, three runs; antenna N/A). Setup +9.0 ps, hold +1.8 ps at FF, port skew
+  42.1 ps at SS and 43.9 ps at FF (1.6 ps from the bound), clock slew 52.4 ps at TT. Not run on it: routing, drc,
+  lvs (a run of drc and lvs was stopped by the kernel for memory beside the others), gatesim, ir, macros, grid,
+  sdc, constrained, exceptions, levels, goals and the project checks of the whole run. SIGNOLAYOUT
+- Flat timing across the levels misses on run 57 (setup -25.9 ps into tile 0, hold -7.2 ps at FF into tile 5);
+  the tile's timing views leave out the tile's own OCV, by our reading of one path (about 8.7 ps of hold there).
+  The level clock check passes (+18.2 ps at SS, +4.1 ps at FF).
+- The top's Liberty views: ``load_credit``'s clock to output at FF is 5.1 ps early, beyond its 4.2 ps bound.
+- The top's leakage ECO: run 58 swapped 1,242 cells inside the incremental global route, which dropped their nets'
+  wires, and, with no resized cell, did not route them: 3,426 nets were left open and the stage only warned. The
+  swaps now come before the incremental route, lost nets are routed and the stage stops on an open net. LEAKSTATUS
+- The ECO stages (``8_eco``, ``8_2_eco``) swap flavours inside the incremental global route too. Their detailed
+  routing ran in both rounds and routed every net without wires (run 57's database: 0 such nets, counted by a
+  scratch script), but a round that swaps cells and moves none would leave the same opens; the stages have no
+  open-net check of their own.
+- The top's detailed routing peaks at 43 to 44 GB and its extraction beside it at 44.8 GB; a scratch memory guard
+  paused run 56 for 33 minutes. Two sign-off runs beside other jobs were stopped by the kernel for memory (a drc and
+  lvs run at 29 GB, and one leakage stage).
+
+Older items:
 
 RTL freeze: the RTL of both levels is frozen at commit ``0c2d45a`` (see the specification). A later RTL change
 needs a reason from a report, a review or a failing test. One change since: the tile's ``row_spacing`` assertion

@@ -31,6 +31,7 @@ Figures come from the runs named, at these commits:
 | 41 to 44 | the next top, its earlier steps (41 to 43) and its routing (44) | the flow of `a6c1948`, unchanged at `2efbc26`, where run 44 was routed |
 | 46 to 49 | the drop of run 44's top, router memory probes, tree-stage trials, and the top with the LVT tree (49) | run 49's flow is that of `cbb1f53` |
 | 50 to 55 | the leakage-recovery ECO of the tile (53) and its sign-off (55); the top's dry run on a stand-in (54) | `c008085`, recorded at `13be7cf` |
+| 56 to 59 | run 49's two ECO rounds (56, 57), the hand-off of run 57, its sign-off groups, flat timing, level clock and Liberty check; the top's leakage ECO (58 left 3,426 nets open, 59 with the fix) | 56 at `883b8e0`, 57 at `6c1e960`, 59 with the leakage stage of `7899075` |
 
 Timing is at SS (0.63 V, 100 C) with 5% OCV and 27 ps of setup uncertainty, hold at FF, unless a row says
 otherwise. Timing at the top rests on the SRAMs' typical-only view and the tile's abstract, so its figures are
@@ -39,13 +40,13 @@ estimates.
 | target | specification | measured | from |
 |---|---|---|---|
 | clock, tile | 909 ps, setup and hold met | sign-off: setup +19.5 ps at SS, hold +8.3 ps at FF, both modes | run 15 |
-| clock, top | 909 ps | placed, ideal clocks: WNS -8.4 ps, TNS -9.3 ps; after the clock tree -62.6 ps, TNS -184 ps; after global routing and its repair -24.3 ps, hold -4.1 ps; routed and extracted: WNS -34.8 ps, TNS -714 ps, hold -62.4 ps; sign-off: setup -28.5 ps, hold -58.5 ps (missed). Next top: clock tree -66.2 ps (run 44), routed and extracted -75.6 ps, TNS -1,680 ps, hold -38.2 ps (run 44). With the LVT clock tree: placed -0.3 ps, clock tree -19.2 ps, global route -18.5 ps, hold -1.2 ps; routed and extracted -32.3 ps, TNS -408.6 ps, hold -28.7 ps (run 49, before its ECO) | runs 21, 25, 29, 33, 37, 44, 49 |
-| clock, flat across the levels | 909 ps | sta on the top's and tiles' netlists and SPEF: func SS setup -49.7 ps (160 endpoints), hold -68.1 ps at SS and -74.0 ps at FF (659 endpoints); shift setup met (missed) | run 36, `make LEVEL=dgr_top flat-timing` |
+| clock, top | 909 ps | placed, ideal clocks: WNS -8.4 ps, TNS -9.3 ps; after the clock tree -62.6 ps, TNS -184 ps; after global routing and its repair -24.3 ps, hold -4.1 ps; routed and extracted: WNS -34.8 ps, TNS -714 ps, hold -62.4 ps; sign-off: setup -28.5 ps, hold -58.5 ps (missed). Next top: clock tree -66.2 ps (run 44), routed and extracted -75.6 ps, TNS -1,680 ps, hold -38.2 ps (run 44). With the LVT clock tree: placed -0.3 ps, clock tree -19.2 ps, global route -18.5 ps, hold -1.2 ps; routed and extracted -32.3 ps, TNS -408.6 ps, hold -28.7 ps (run 49, before its ECO). After two ECO rounds: setup +9.0 ps, hold +1.8 ps at FF; sign-off's slack, electrical, clocks, parasitics and corners checks pass on it (`signoff run --only`, run 57); not a whole sign-off run | runs 21, 25, 29, 33, 37, 44, 49, 57 |
+| clock, flat across the levels | 909 ps | sta on the top's and tiles' netlists and SPEF: func SS setup -25.9 ps (8 endpoints into tile 0), hold -7.2 ps at FF (81 endpoints into tile 5), both modes; SS hold and shift setup met (missed; run 36: -49.7 ps, -74.0 ps). The tile's timing views leave out the 5% OCV inside the tile | run 57, `make LEVEL=dgr_top flat-timing` |
 | throughput | cycles per visibility x LANES at most 16.16 | 4.01 x 4 = 16.04 | top bench, workload run |
 | throughput, Gaussian w at uniform spacing | recorded | 5.10 cycles per visibility | top bench |
 | throughput, crowded batch | recorded | 7.72 (w-sorted stream 8.06) | top bench |
-| clock arrival across the levels | tile registers' mean within 45.5 ps (5%) of the top registers' | SS func +46.3 ps (missed by 0.8 ps), FF func +27.1 ps (`make level-clock`, run 36); run 49 estimated from its tile pins and the tile's insertion: -2.8 ps at SS, -1.0 ps at FF (the check not run) | runs 36, 49 |
-| port clock skew and clock slew | port registers within 45.5 ps of the mean at every corner; clock-pin slew at most 60 ps at TT | run 37: 55.1 ps at SS, 64.9 ps (missed); run 49 before its ECO: 42.8 ps at SS, 31.6 ps at TT, 41.9 ps at FF, slew 53.4 ps (`signoff run --only` on its route database) | runs 37, 49 |
+| clock arrival across the levels | tile registers' mean within 45.5 ps (5%) of the top registers' | +18.2 ps at SS, +4.1 ps at FF (`make level-clock`, run 57; run 36: +46.3 ps at SS, missed) | run 57 |
+| port clock skew and clock slew | port registers within 45.5 ps of the mean at every corner; clock-pin slew at most 60 ps at TT | run 57 (hand-off): 42.1 ps at SS, 33.5 ps at TT, 43.9 ps at FF, slew 52.4 ps (sign-off clocks check, `--only`); run 37: 55.1 ps at SS, 64.9 ps (missed) | runs 37, 57 |
 | tile latency | at most 16 cycles | 13 cycles, fixed (bench and `make tile-latency`) | tile bench |
 | multiply lanes | 2 to 4 | 4 | `rtl/dgr_pkg.sv` |
 | tile size | about 25,000 cells (requirements' estimate) | 19,482 synthesized, 18,495 without buffers; 20,733 placed after routing | run 15 |
@@ -55,7 +56,7 @@ estimates.
 | channels between tiles | at most 12 um | 10.26 um | `make final-targets` on the top floorplan |
 | routing layers | tile M1 to M6, top M1 to M7, M8 and M9 for power | tile routed on M2 to M6; top routed on M2 to M7, supply on M8 and M9, 0 router violations | runs 15, 33 |
 | static IR drop | 0.6% in the tile, 1.4% at the top | tile 0.47% (3.3 mV); top VSS 8.64% (60.5 mV) in run 37 on a row rail that the grid's M5 straps did not reach; with the grid fixed, run 44's routed top reads VSS 1.22% (8.52 mV), VDD 1.04% (7.27 mV) (`signoff run --only power,ir` on a scratch configuration naming its route database, run 46) | runs 15, 37, 46 |
-| Vt mix after closure | at least 35% RVT, at most 25% SLVT, each level | tile 100% RVT, also after its leakage ECO (`make LEVEL=dgr_tile vt-mix`); top routed 96.7% RVT, 3.2% SLVT (`make final-targets`); the top's ECO on a stand-in: 98.8% RVT, 1.0% SLVT | runs 15, 36, 53, 54 |
+| Vt mix after closure | at least 35% RVT, at most 25% SLVT, each level | tile 100% RVT, also after its leakage ECO (`make LEVEL=dgr_tile vt-mix`); top hand-off (run 57) 95.7% RVT, 2.2% SLVT by the flow's count; LEAK59 | runs 15, 53, 57, 59 |
 | leakage-recovery ECO | Vt mix held, setup and hold met at SS and FF | tile: SIGNOFF PASS, 228 cells downsized, leakage 2.848 to 2.812 uW at TT, setup +10.7 ps, hold +8.5 ps; top: not run on its closed database | runs 53, 55 |
 | DRC and LVS | the kit's decks clean | tile: 0 violations beyond the stock block's markers, LVS clean; top: drc clean on 430 sampled windows, LVS (traced to the cells' pins) clean, routing check clean (2 h: none of the first pass's 71 markers stood in its second pass with other windows) | runs 15, 37 |
 | tile power | recorded | 11.80 mW on the workload's activity | run 15 |
@@ -64,9 +65,12 @@ estimates.
 ## Closed and open
 
 The tile is signed off (`SIGNOFF PASS`, runs 15, 31 and 40), and so is its leakage-recovery ECO (run 55). The top
-is routed with no violation, streamed to GDS, and has been through a whole `signoff run` (run 37, SIGNOFF FAIL): it
-misses setup by 28.5 ps and hold by 58.5 ps, port clock skew and clock and signal slew, and is not signed off. The
-latest top (run 49) passes the clocks check and misses setup by 32.3 ps and hold by 23.8 ps before its ECO.
+is not signed off. Its latest hand-off (run 57: run 49's routed top after two ECO rounds) passes sign-off's slack,
+electrical, parasitics, corners, clocks, power, placement, structure, size and crossings checks, and equiv and rtl
+(`signoff run --only` in three parts, whose only other failures were the stale pending rows of slack and
+electrical, since removed). It has not had a whole `signoff run`: routing (2 h in run 37), drc, lvs, gatesim, ir
+and the project checks did not run or did not finish on it, and the project's own flat timing across the levels
+misses (setup -25.9 ps, hold -7.2 ps at FF, into tiles 0 and 5).
 
 Closed:
 - Specification, interface, integration notes, review table and the bit-exact Python model.
@@ -74,22 +78,24 @@ Closed:
   mutants and 100% line and branch coverage, and CI runs them all.
 - Tile: every stage to GDS, SIGNOFF PASS, its hand-off views (`make handoff`, each Liberty view checked against the
   routed tile at its ports), and its leakage-recovery ECO with SIGNOFF PASS (228 cells downsized, leakage -1.3%).
-- Top: every stage to a routed, filled top with no router violation and a clean routing check (runs 33, 36 and 37).
-  The scan shift simulation through all 24 chains and the final target check pass on it. With the grid fixed, the
-  static drop is within its limit (VSS 1.22%, run 46).
+- Top: routed and filled with no router violation, closed by two ECO rounds on the routed database (runs 56 and 57:
+  clock repeaters on the two longest H-tree nets, 90 cells resized, 935 hold buffers): setup +9.0 ps at SS, hold
+  +1.8 ps at FF and every slew under 0.32 ns by sign-off, against -32.3 ps, -23.8 ps and 25 slew misses before.
+  The level clock check passes (+18.2 ps at SS). Its hand-off views are written (`make handoff`). With the grid
+  fixed, the static drop is within its limit (VSS 1.22% on run 44, run 46).
 
 Open:
-- The top's sign-off misses stand in `signoff/pending` with their figures: slack and electrical (run 49, before its
-  ECO), flat timing across the levels and the level clock check (run 36).
-- Run 49, the top with an LVT clock tree (registers at 543 ps at SS instead of 665) and the slot release registers
-  beside the result pins, reads setup -18.5 ps and hold -1.2 ps at global routing (run 44: -49.4 ps and -4.9 ps).
-  Routed with no violation and extracted, it reads setup -32.3 ps, TNS -408.6 ps and hold -28.7 ps (run 44: -75.6 ps,
-  -1,680 ps, -38.2 ps). Sign-off's clocks check passes on it (port skew 42.8 ps at SS against 45.5, clock-pin slew
-  53.4 ps at TT against 60), its slack and electrical checks do not. Its ECO stage, hand-off and whole sign-off run
-  are not done.
-- The H-tree's last buffers reach sinks up to 174 um away, behind the late port registers and the load port's hold
-  fill (runs/11_clock_pass.rst); a tree that follows the floorplan's columns is the next step.
-- The top's leakage-recovery ECO and its hand-off views have run only on a stand-in (run 44's routed top).
+- Flat timing across the levels misses on run 57: the tile's timing views leave out the 5% OCV on the tile's own
+  clock and data paths, which the top's sign-off and repair read through them (`runs/12_eco_rounds.rst`). The views
+  are to be written with the derates and the top closed on them.
+- The top's fast Liberty view gives `load_credit` a clock to output 5.1 ps early against the routed block (bound
+  4.2 ps; `make LEVEL=dgr_top handoff-check`).
+- A whole `signoff run --record` of the top on run 57, and release 1.0, are not done.
+  A drc and lvs run on run 57 was stopped by the kernel for memory beside the other runs.
+- LEAKOPEN
+- The H-tree's last buffers reach sinks up to 174 um away; the ECO's repeaters mend two nets, and a tree that
+  follows the floorplan's columns is the next step (`runs/11_clock_pass.rst`). Review rows C1, C2 and D2 to D5 are
+  open.
 - The full lists, with the known weaknesses, are in [runs/README.rst](runs/README.rst) (*Status and weaknesses*).
 
 ## Building and testing
