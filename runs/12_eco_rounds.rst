@@ -136,3 +136,60 @@ corner). ``make LEVEL=dgr_top handoff-check`` compared the three Liberty views w
 ports: setup and hold agree within 0.001 ps at every corner; the late clock to output of ``load_credit`` is 4.4 ps
 (SS) and 4.5 ps (TT) early, inside its bound, and 5.1 ps early at FF, beyond its bound of 4.2 ps
 (``handoff_check`` in ``signoff/pending``).
+
+Runs 58 and 59: the top's leakage-recovery ECO
+----------------------------------------------
+
+``make LEVEL=dgr_top leakage`` (``flow/stages/9_leakage.tcl``, 4 threads) on run 57's hand-off: flavour swaps in
+place only (``flow/dgr_top/leakage.tcl``), each kept if its paths keep the floors, with the clock tree's 2,258 cells
+and 18,991 cells on port paths left alone.
+
+Run 58 swapped 1,242 cells and reported no net to route again, yet its extraction read below the floors (setup
+5.7 ps, hold -0.7 ps at FF) and its SPEF held 103,543 nets against the start's 106,969. A scratch count on its
+database found 3,426 signal nets without wires, every net of a swapped cell among them: the swaps were made inside
+the incremental global route, whose end dropped those nets' wires, and with no resized cell the detailed router did
+not run. The stage only warned (``FLW-0123``, whose reason named the wrong cause). The same count on run 57's
+database finds no such net. The stage now swaps before the incremental route starts, routes any net that lost its
+wires (``FLW-0124``) and stops on an open net after routing (``FLW-0125``).
+
+Run 59, the fixed stage (its first two attempts were stopped by the kernel for memory beside the sign-off runs;
+the third finished)::
+
+   [INFO FLW-0112] leakage: 1242 cells swapped to a slower flavour
+   [INFO FLW-0114] leakage: 1242 Vt swaps, 0 resized cells, 0 nets to route again
+   [INFO FLW-0117] leakage: no net lost its wires, detailed routing is not run
+   [INFO FLW-0119] leakage: 9_leakage, slow setup 9.0 ps, tns 0.0 ps, hold 20.9 ps; fast setup 164.0 ps, tns 0.0 ps, hold 1.5 ps
+
+``make LEVEL=dgr_top vt-mix``::
+
+   MIX RVT   98432 cells  96.7%    15706.8 um2  95.0%
+   MIX LVT    2337 cells   2.3%      552.9 um2   3.3%
+   MIX SLVT   1019 cells   1.0%      276.1 um2   1.7%
+   VT MIX PASS
+
+(run 57: RVT 95.7%, LVT 2.2%, SLVT 2.2% by the flow's count). Its extraction has every net (304 MB, as run 57's).
+Leakage power before and after (``make LEVEL=dgr_top leakage-report``, sign-off's power check on each database) and
+``signoff run signoff/dgr_top_leakage.toml`` were not run.
+
+Sign-off's other groups on run 57
+---------------------------------
+
+Two more ``--only`` runs on run 57's hand-off database, beside the timing run and the runs above (4 jobs each)::
+
+   PASS  size         2 of 2 items passed, 65 s
+   PASS  structure    7 of 7 items passed, 86 s
+   N/A   antenna      the kit has no antenna rules
+   PASS  crossings    3 of 3 items passed, 341 s
+   PASS  placement    4 of 4 items passed, 354 s
+   PASS  power        3 of 3 items passed, 1539 s
+   PASS  grid         7 of 7 items passed, 3155 s
+   PASS  ir           2 of 2 items passed, 3990 s
+   PASS  equiv        6 of 6 items passed, 102 s
+   PASS  rtl          6 of 6 items passed, 201 s
+
+The static drop, from the check's logs: VSS 1.35% (9.44 mV), VDD 1.05% (7.36 mV), against 1.4%, at 283 mW (run 46
+on run 44's top: 1.22% and 1.04%); VSS has 0.05 points to spare. The same run's macros, sdc, constrained, exceptions and goals checks had not finished when the pass ended (in run 37 sdc finished 98 minutes into the whole run) and were stopped with it. The run with drc and lvs (and frozen,
+rebuilt and levels; frozen and rebuilt have nothing to judge here) passed equiv and rtl and was then stopped by the
+kernel for memory at 29 GB, so drc, lvs and levels were not judged. Routing, gatesim and the project checks of a
+whole run (lock, design, bench, coverage, mutants, faults, record) were not run on run 57; the function checks do
+not read the layout and pass in CI.

@@ -590,7 +590,14 @@ extracted parasitics of the flow. Area is the standard-cell area without macros.
      - 12_eco_rounds.rst
    * - 59
      - dgr_top
-     - LEAKROW
+     - leakage ECO on run 57 with the fixed stage: 1,242 swaps, no net lost its wires; SLVT 2.2% to 1.0%
+     - +9.0
+     - 0
+     - +1.5
+     - not run
+     - not run
+     - 16,536
+     - 12_eco_rounds.rst
 
 Status and weaknesses
 ---------------------
@@ -604,17 +611,20 @@ Runs 56 to 59 (``12_eco_rounds.rst``):
   of sink slew and repaired slew, setup in place and hold; it timed the split nets without wires (review row D1),
   so a second round (run 57, ``8_2_eco``) repairs on the first round's own extraction and is the top's hand-off.
 - On run 57 sign-off's slack, electrical, clocks, parasitics, corners, power, placement, structure, size, crossings,
-  equiv and rtl checks pass (``--only``, three runs; antenna N/A). Setup +9.0 ps, hold +1.8 ps at FF, port skew
-  42.1 ps at SS and 43.9 ps at FF (1.6 ps from the bound), clock slew 52.4 ps at TT. Not run on it: routing, drc,
-  lvs (a run of drc and lvs was stopped by the kernel for memory beside the others), gatesim, ir, macros, grid,
-  sdc, constrained, exceptions, levels, goals and the project checks of the whole run. SIGNOLAYOUT
+  equiv, rtl, grid and ir checks pass (``--only``, three runs; antenna N/A). Setup +9.0 ps, hold +1.8 ps at FF, port
+  skew 42.1 ps at SS and 43.9 ps at FF (1.6 ps from the bound), clock slew 52.4 ps at TT, VSS drop 1.35% (0.05
+  points from the bound). Not judged on it: routing, drc, lvs and levels (a run of drc and lvs was stopped by the
+  kernel for memory beside the others), gatesim and the project checks of a whole run. Macros, sdc, constrained, exceptions and goals were still
+  running at the end of the pass and were stopped unjudged.
 - Flat timing across the levels misses on run 57 (setup -25.9 ps into tile 0, hold -7.2 ps at FF into tile 5);
   the tile's timing views leave out the tile's own OCV, by our reading of one path (about 8.7 ps of hold there).
   The level clock check passes (+18.2 ps at SS, +4.1 ps at FF).
 - The top's Liberty views: ``load_credit``'s clock to output at FF is 5.1 ps early, beyond its 4.2 ps bound.
 - The top's leakage ECO: run 58 swapped 1,242 cells inside the incremental global route, which dropped their nets'
   wires, and, with no resized cell, did not route them: 3,426 nets were left open and the stage only warned. The
-  swaps now come before the incremental route, lost nets are routed and the stage stops on an open net. LEAKSTATUS
+  swaps now come before the incremental route, lost nets are routed and the stage stops on an open net. Run 59, with the fix: 1,242 swaps, every wire kept, SLVT 2.2% to 1.0%
+  (``make LEVEL=dgr_top vt-mix`` passes), setup +9.0 ps and hold +1.5 ps at FF on its own extraction, as before. It
+  has had no sign-off run and no leakage power report (``make LEVEL=dgr_top leakage-report``).
 - The ECO stages (``8_eco``, ``8_2_eco``) swap flavours inside the incremental global route too. Their detailed
   routing ran in both rounds and routed every net without wires (run 57's database: 0 such nets, counted by a
   scratch script), but a round that swaps cells and moves none would leave the same opens; the stages have no

@@ -10,7 +10,7 @@ plane-pair fetch crossbar and the output merger.
 
 ![cells and macros of the top coloured by unit: input strip and plane SRAM columns west, spine in the middle, tile column east, merger at the east edge](runs/dgr_top_function.png)
 
-The top of run 49 (routed, not a hand-off database), cells and macros coloured by unit and drawn without the M8 and
+The top of run 49 (routed, before the two ECO rounds that made run 57's hand-off), cells and macros coloured by unit and drawn without the M8 and
 M9 supply mesh by `flow/report/function_picture.py` (`make function-picture`). Gates and buffers without a unit in
 their name take the unit of their nearest named cell.
 
@@ -41,7 +41,7 @@ estimates.
 |---|---|---|---|
 | clock, tile | 909 ps, setup and hold met | sign-off: setup +19.5 ps at SS, hold +8.3 ps at FF, both modes | run 15 |
 | clock, top | 909 ps | placed, ideal clocks: WNS -8.4 ps, TNS -9.3 ps; after the clock tree -62.6 ps, TNS -184 ps; after global routing and its repair -24.3 ps, hold -4.1 ps; routed and extracted: WNS -34.8 ps, TNS -714 ps, hold -62.4 ps; sign-off: setup -28.5 ps, hold -58.5 ps (missed). Next top: clock tree -66.2 ps (run 44), routed and extracted -75.6 ps, TNS -1,680 ps, hold -38.2 ps (run 44). With the LVT clock tree: placed -0.3 ps, clock tree -19.2 ps, global route -18.5 ps, hold -1.2 ps; routed and extracted -32.3 ps, TNS -408.6 ps, hold -28.7 ps (run 49, before its ECO). After two ECO rounds: setup +9.0 ps, hold +1.8 ps at FF; sign-off's slack, electrical, clocks, parasitics and corners checks pass on it (`signoff run --only`, run 57); not a whole sign-off run | runs 21, 25, 29, 33, 37, 44, 49, 57 |
-| clock, flat across the levels | 909 ps | sta on the top's and tiles' netlists and SPEF: func SS setup -25.9 ps (8 endpoints into tile 0), hold -7.2 ps at FF (81 endpoints into tile 5), both modes; SS hold and shift setup met (missed; run 36: -49.7 ps, -74.0 ps). The tile's timing views leave out the 5% OCV inside the tile | run 57, `make LEVEL=dgr_top flat-timing` |
+| clock, flat across the levels | 909 ps | sta on the top's and tiles' netlists and SPEF: func SS setup -25.9 ps (8 endpoints into tile 0), hold -7.2 ps at FF (81 endpoints into tile 5), both modes; SS hold and shift setup met (missed; run 36: -49.7 ps, -74.0 ps). By our reading of the worst path, the tile's timing views leave out the 5% OCV inside the tile (not tested) | run 57, `make LEVEL=dgr_top flat-timing` |
 | throughput | cycles per visibility x LANES at most 16.16 | 4.01 x 4 = 16.04 | top bench, workload run |
 | throughput, Gaussian w at uniform spacing | recorded | 5.10 cycles per visibility | top bench |
 | throughput, crowded batch | recorded | 7.72 (w-sorted stream 8.06) | top bench |
@@ -55,9 +55,9 @@ estimates.
 | tile utilization | 58% starting | 58.0% (core 93.9 x 56.7 um), 63.6% after routing | run 15 |
 | channels between tiles | at most 12 um | 10.26 um | `make final-targets` on the top floorplan |
 | routing layers | tile M1 to M6, top M1 to M7, M8 and M9 for power | tile routed on M2 to M6; top routed on M2 to M7, supply on M8 and M9, 0 router violations | runs 15, 33 |
-| static IR drop | 0.6% in the tile, 1.4% at the top | tile 0.47% (3.3 mV); top VSS 8.64% (60.5 mV) in run 37 on a row rail that the grid's M5 straps did not reach; with the grid fixed, run 44's routed top reads VSS 1.22% (8.52 mV), VDD 1.04% (7.27 mV) (`signoff run --only power,ir` on a scratch configuration naming its route database, run 46) | runs 15, 37, 46 |
-| Vt mix after closure | at least 35% RVT, at most 25% SLVT, each level | tile 100% RVT, also after its leakage ECO (`make LEVEL=dgr_tile vt-mix`); top hand-off (run 57) 95.7% RVT, 2.2% SLVT by the flow's count; LEAK59 | runs 15, 53, 57, 59 |
-| leakage-recovery ECO | Vt mix held, setup and hold met at SS and FF | tile: SIGNOFF PASS, 228 cells downsized, leakage 2.848 to 2.812 uW at TT, setup +10.7 ps, hold +8.5 ps; top: not run on its closed database | runs 53, 55 |
+| static IR drop | 0.6% in the tile, 1.4% at the top | tile 0.47% (3.3 mV); top hand-off of run 57: VSS 1.35% (9.44 mV), VDD 1.05% (7.36 mV), sign-off ir check passes (`--only`); run 37: VSS 8.64% on a row rail that the grid's M5 straps did not reach | runs 15, 37, 57 |
+| Vt mix after closure | at least 35% RVT, at most 25% SLVT, each level | tile 100% RVT, also after its leakage ECO (`make LEVEL=dgr_tile vt-mix`); top hand-off (run 57) 95.7% RVT, 2.2% SLVT by the flow's count; after the top's leakage ECO (run 59) 96.7% RVT, 1.0% SLVT (`make LEVEL=dgr_top vt-mix`) | runs 15, 53, 57, 59 |
+| leakage-recovery ECO | Vt mix held, setup and hold met at SS and FF | tile: SIGNOFF PASS, 228 cells downsized, leakage 2.848 to 2.812 uW at TT, setup +10.7 ps, hold +8.5 ps; top (on run 57, not signed off): 1,242 swaps, setup +9.0 ps, hold +1.5 ps at FF by the flow; no sign-off run, leakage not measured | runs 53, 55, 59 |
 | DRC and LVS | the kit's decks clean | tile: 0 violations beyond the stock block's markers, LVS clean; top: drc clean on 430 sampled windows, LVS (traced to the cells' pins) clean, routing check clean (2 h: none of the first pass's 71 markers stood in its second pass with other windows) | runs 15, 37 |
 | tile power | recorded | 11.80 mW on the workload's activity | run 15 |
 | top power | recorded | 281.2 mW on the workload's activity, the tiles' own runs included | run 37 |
@@ -66,10 +66,10 @@ estimates.
 
 The tile is signed off (`SIGNOFF PASS`, runs 15, 31 and 40), and so is its leakage-recovery ECO (run 55). The top
 is not signed off. Its latest hand-off (run 57: run 49's routed top after two ECO rounds) passes sign-off's slack,
-electrical, parasitics, corners, clocks, power, placement, structure, size and crossings checks, and equiv and rtl
-(`signoff run --only` in three parts, whose only other failures were the stale pending rows of slack and
-electrical, since removed). It has not had a whole `signoff run`: routing (2 h in run 37), drc, lvs, gatesim, ir
-and the project checks did not run or did not finish on it, and the project's own flat timing across the levels
+electrical, parasitics, corners, clocks, power, ir, grid, placement, structure, size, crossings, equiv and rtl
+checks (`signoff run --only` in three parts, whose only other failures were the stale pending rows of slack and
+electrical, since removed). It has not had a whole `signoff run`: routing (2 h in run 37), drc, lvs, levels,
+macros, sdc, constrained, exceptions, goals, gatesim and the project checks did not run or did not finish on it, and the project's own flat timing across the levels
 misses (setup -25.9 ps, hold -7.2 ps at FF, into tiles 0 and 5).
 
 Closed:
@@ -81,18 +81,21 @@ Closed:
 - Top: routed and filled with no router violation, closed by two ECO rounds on the routed database (runs 56 and 57:
   clock repeaters on the two longest H-tree nets, 90 cells resized, 935 hold buffers): setup +9.0 ps at SS, hold
   +1.8 ps at FF and every slew under 0.32 ns by sign-off, against -32.3 ps, -23.8 ps and 25 slew misses before.
-  The level clock check passes (+18.2 ps at SS). Its hand-off views are written (`make handoff`). With the grid
-  fixed, the static drop is within its limit (VSS 1.22% on run 44, run 46).
+  The level clock check passes (+18.2 ps at SS). Its hand-off views are written (`make handoff`). The static drop
+  is within its limit (VSS 1.35% against 1.4%).
 
 Open:
-- Flat timing across the levels misses on run 57: the tile's timing views leave out the 5% OCV on the tile's own
-  clock and data paths, which the top's sign-off and repair read through them (`runs/12_eco_rounds.rst`). The views
-  are to be written with the derates and the top closed on them.
+- Flat timing across the levels misses on run 57. By our reading of the worst path (not yet tested by a run), the
+  tile's timing views leave out the 5% OCV on the tile's own clock and data paths, which the top's sign-off and
+  repair read through them (`runs/12_eco_rounds.rst`). The views are to be written with the derates and the top
+  closed on them.
 - The top's fast Liberty view gives `load_credit` a clock to output 5.1 ps early against the routed block (bound
   4.2 ps; `make LEVEL=dgr_top handoff-check`).
 - A whole `signoff run --record` of the top on run 57, and release 1.0, are not done.
   A drc and lvs run on run 57 was stopped by the kernel for memory beside the other runs.
-- LEAKOPEN
+- The top's leakage-recovery ECO (run 59: 1,242 flavour swaps in place, SLVT 2.2% to 1.0%, setup +9.0 ps and hold
+  +1.5 ps at FF on its own extraction, as before) has had no sign-off run and no leakage power report. Its first
+  run (58) left 3,426 nets open; the stage is fixed and now stops on an open net.
 - The H-tree's last buffers reach sinks up to 174 um away; the ECO's repeaters mend two nets, and a tree that
   follows the floorplan's columns is the next step (`runs/11_clock_pass.rst`). Review rows C1, C2 and D2 to D5 are
   open.
@@ -109,7 +112,7 @@ simulation of the placed tile, and `signoff run --early` on the placed tile and 
 |---|---|
 | `make tile-place`, `make top-place` | a level through synthesis, floorplan (macros, pins, taps, power grid) and placement with scan chains |
 | `make tile-cts`, `make tile-route`, `make tile-final` | the tile's clock tree, routing and GDS |
-| `make top-route`, `make top-eco` | the top's routing, and its ECO stage on the routed database (slew, setup and hold repair; fill of every flavour, netlist, GDS, SPEF), which is the top's hand-off (`make LEVEL=L handoff-db` builds a level's) |
+| `make top-route`, `make top-eco`, `make top-eco-round` | the top's routing; its ECO stage on the routed database (clock repeaters on clock nets over 280 ps of sink slew, slew, setup and hold repair; fill of every flavour, netlist, GDS, SPEF); and a second ECO round timed on the first's extraction, which is the top's hand-off (`make LEVEL=L handoff-db` builds a level's) |
 | `make handoff` | the hand-off views of both levels in `build/handoff/LEVEL` (GDS, LEF, netlist, SPEF, SS, TT and FF Liberty, SDC of each mode); `make LEVEL=L handoff-check` compares each Liberty view with the routed block, `handoff-check-selftest` |
 | `make tile-abstract ABSTRACT_SOURCE=place` | the tile's LEF and its slow, typical and fast Liberty views for the top |
 | `make LEVEL=dgr_tile check` | the floorplan and scan target check on a placed database |
