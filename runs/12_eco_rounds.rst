@@ -46,7 +46,7 @@ Two lessons for the flow:
   round, timed on this round's own extraction, takes what is left (run 57).
 - The scratch guard that pauses the router when memory runs short (not part of the flow) paused the stage at its
   extraction, which runs beside the router's 39 GB; it waited 33 minutes for 5 GB that could not come free and was
-  resumed by hand. The extraction peaked at 44.8 GB of 47. The second round extracts in a session of its own
+  then resumed. The extraction peaked at 44.8 GB of 47. The second round extracts in a session of its own
   (``flow/stages/8_2_eco_extract.tcl``).
 
 Run 57: the second round

@@ -617,7 +617,7 @@ Runs 56 to 59 (``12_eco_rounds.rst``):
   kernel for memory beside the others), gatesim and the project checks of a whole run. Macros, sdc, constrained, exceptions and goals were still
   running at the end of the pass and were stopped unjudged.
 - Flat timing across the levels misses on run 57 (setup -25.9 ps into tile 0, hold -7.2 ps at FF into tile 5);
-  the tile's timing views leave out the tile's own OCV, by our reading of one path (about 8.7 ps of hold there).
+  the tile's timing views leave out the tile's own OCV, as read from one path (about 8.7 ps of hold there).
   The level clock check passes (+18.2 ps at SS, +4.1 ps at FF).
 - The top's Liberty views: ``load_credit``'s clock to output at FF is 5.1 ps early, beyond its 4.2 ps bound.
 - The top's leakage ECO: run 58 swapped 1,242 cells inside the incremental global route, which dropped their nets'

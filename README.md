@@ -41,7 +41,7 @@ estimates.
 |---|---|---|---|
 | clock, tile | 909 ps, setup and hold met | sign-off: setup +19.5 ps at SS, hold +8.3 ps at FF, both modes | run 15 |
 | clock, top | 909 ps | placed, ideal clocks: WNS -8.4 ps, TNS -9.3 ps; after the clock tree -62.6 ps, TNS -184 ps; after global routing and its repair -24.3 ps, hold -4.1 ps; routed and extracted: WNS -34.8 ps, TNS -714 ps, hold -62.4 ps; sign-off: setup -28.5 ps, hold -58.5 ps (missed). Next top: clock tree -66.2 ps (run 44), routed and extracted -75.6 ps, TNS -1,680 ps, hold -38.2 ps (run 44). With the LVT clock tree: placed -0.3 ps, clock tree -19.2 ps, global route -18.5 ps, hold -1.2 ps; routed and extracted -32.3 ps, TNS -408.6 ps, hold -28.7 ps (run 49, before its ECO). After two ECO rounds: setup +9.0 ps, hold +1.8 ps at FF; sign-off's slack, electrical, clocks, parasitics and corners checks pass on it (`signoff run --only`, run 57); not a whole sign-off run | runs 21, 25, 29, 33, 37, 44, 49, 57 |
-| clock, flat across the levels | 909 ps | sta on the top's and tiles' netlists and SPEF: func SS setup -25.9 ps (8 endpoints into tile 0), hold -7.2 ps at FF (81 endpoints into tile 5), both modes; SS hold and shift setup met (missed; run 36: -49.7 ps, -74.0 ps). By our reading of the worst path, the tile's timing views leave out the 5% OCV inside the tile (not tested) | run 57, `make LEVEL=dgr_top flat-timing` |
+| clock, flat across the levels | 909 ps | sta on the top's and tiles' netlists and SPEF: func SS setup -25.9 ps (8 endpoints into tile 0), hold -7.2 ps at FF (81 endpoints into tile 5), both modes; SS hold and shift setup met (missed; run 36: -49.7 ps, -74.0 ps). Read from the worst path, the tile's timing views leave out the 5% OCV inside the tile (not tested) | run 57, `make LEVEL=dgr_top flat-timing` |
 | throughput | cycles per visibility x LANES at most 16.16 | 4.01 x 4 = 16.04 | top bench, workload run |
 | throughput, Gaussian w at uniform spacing | recorded | 5.10 cycles per visibility | top bench |
 | throughput, crowded batch | recorded | 7.72 (w-sorted stream 8.06) | top bench |
@@ -85,7 +85,7 @@ Closed:
   is within its limit (VSS 1.35% against 1.4%).
 
 Open:
-- Flat timing across the levels misses on run 57. By our reading of the worst path (not yet tested by a run), the
+- Flat timing across the levels misses on run 57. Read from the worst path (not yet tested by a run), the
   tile's timing views leave out the 5% OCV on the tile's own clock and data paths, which the top's sign-off and
   repair read through them (`runs/12_eco_rounds.rst`). The views are to be written with the derates and the top
   closed on them.
