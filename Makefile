@@ -50,9 +50,9 @@ INPUTS_place := flow/stages/3_place.tcl $(LIBRARY) $(SETUP) $(MODES) $(SCAN) $(s
 INPUTS_cts := flow/stages/4_cts.tcl $(LIBRARY) $(SETUP) flow/$(LEVEL)/clock.tcl $(MODES)
 INPUTS_route := flow/stages/5_route.tcl $(LIBRARY) $(SETUP) $(MODES) $(wildcard flow/$(LEVEL)/route.tcl)
 INPUTS_final := flow/stages/6_final.tcl flow/stages/6_stream.py $(LIBRARY) $(SETUP) $(MODES)
-INPUTS_abstract := flow/stages/7_abstract.tcl $(LIBRARY) $(SETUP) $(MODES)
+INPUTS_abstract := flow/stages/7_abstract.tcl flow/stages/7_check_tables.tcl flow/stages/7_check_tables.py $(LIBRARY) $(SETUP) $(MODES)
 INPUTS_eco := flow/stages/8_eco.tcl $(LIBRARY) $(SETUP) flow/$(LEVEL)/eco.tcl $(MODES)
-INPUTS_eco_round := flow/stages/8_2_eco.tcl flow/stages/8_2_eco_extract.tcl flow/stages/6_stream.py $(LIBRARY) $(SETUP) flow/$(LEVEL)/eco_round.tcl $(MODES)
+INPUTS_eco_round := flow/stages/8_2_eco.tcl flow/stages/8_2_eco_drc.tcl flow/stages/8_2_eco_extract.tcl flow/stages/6_stream.py $(LIBRARY) $(SETUP) flow/$(LEVEL)/eco_round.tcl $(MODES)
 
 SETTINGS := LEVEL=$(LEVEL) THREADS=$(THREADS) FLOW_HOME=$(FLOW_HOME)
 SETTINGS_abstract := ABSTRACT_SOURCE=$(ABSTRACT_SOURCE)
@@ -128,9 +128,11 @@ $(BUILD)/8_eco.odb $(BUILD)/8_eco.gds &: $(STAMP)/eco.sha $(BUILD)/5_route.odb
 	$(call run_openroad,8_eco,$(ROUTE_THREADS))
 
 # A second round on the ECO's routed database, timed on the ECO's own extraction, in which the nets
-# that the ECO added or split have their wires
+# that the ECO added or split have their wires. Violations that its router leaves are routed again at
+# their markers.
 $(BUILD)/8_2_eco.odb $(BUILD)/8_2_eco.gds $(BUILD)/8_2_eco.spef &: $(STAMP)/eco_round.sha $(BUILD)/8_eco.odb
 	$(call run_openroad,8_2_eco,$(ROUTE_THREADS))
+	$(call run_openroad,8_2_eco_drc,$(ROUTE_THREADS))
 	$(call run_openroad,8_2_eco_extract)
 
 # HAND-OFF STAGE

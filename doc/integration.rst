@@ -56,9 +56,17 @@ Each Liberty view is written by ``write_timing_model`` in a session that loads o
 several corners loaded the fast view gets the slow corner's clock to output. The session reads the database with its
 own SPEF and the functional constraints with ``scan_en`` free, as the flow reads them, so ``scan_en`` and ``scan_in``
 keep their arcs for scan shift. The constraints are read without input drivers (the SDC's ``::flow_no_drivers``),
-because ``write_timing_model`` counts a driver into every arc. Derates, uncertainty and clock source latency are left
-out too, since the chip applies its own to the macro as to any cell. The tile's abstract is written in just this way
-from the routed tile, so its LEF and Liberty views are copies of it.
+because ``write_timing_model`` counts a driver into every arc, and without uncertainty or clock source latency.
+
+``write_timing_model`` gives each input one scalar setup and hold, found with ideal edges at the data and clock pins,
+and it ignores derates. We therefore measure every input's setup and hold again in the same session, with the mode's
+5% derates, on a grid of clock pin slews (0 to 220 ps) and data pin slews (0 to 300 ps), and write each as a table
+over both slews (``flow/stages/7_check_tables.tcl`` and ``.py``). Every data input gets a ``max_transition`` of
+300 ps and the clock pin one of 220 ps. The chip derates the view's delay arcs as it derates any cell's, and must not
+derate its setup and hold again (no ``set_timing_derate -cell_check``). On run 57's top the scalar views put a tile
+input's setup up to 98 ps and its hold up to 9 ps off flat timing; with the tables the two agree within about 3 ps
+(``runs/13_check_tables.rst``). The tile's abstract is written in just this way from the routed tile, so its LEF and
+Liberty views are copies of it.
 
 The LEF comes from ``write_abstract_lef -bloat_occupied_layers``. It has every signal pin, the supply straps (M6 on the
 tile, the M8 and M9 mesh's M9 straps on the top) and every layer that the layout uses blocked whole. Each SDC is the
@@ -83,8 +91,9 @@ What each view was checked against, and what it leaves out:
   the SRAMs are instances without a module (their behavioural models are in ``tb/sram``).
 - SPEF: read by the Liberty comparison below. One set of extraction rules serves every corner, since the kit ships
   one. Sign-off extracts its own and does not read this file.
-- Liberty: compared with the routed block at its ports (below). The constraints are scalars at an ideal input edge,
-  and each output has a single clock-to-output arc, the late one. There is no hold arc on the top's ``rst_n`` (a
+- Liberty: compared with the routed block at its ports (below). The setup and hold tables carry the block's own
+  derates, and each output has a single clock-to-output arc, the late one, which follows the load but not the clock
+  pin's slew. There is no hold arc on the top's ``rst_n`` (a
   false path), and its bound to the synchronizer appears as a setup arc against ``clk``. The views have no power or
   leakage. The top's views rest on the tile's abstract and on the SRAMs' typical-only views, and they leave out the
   SRAMs' extra 5% derate, so every top figure is an estimate.
@@ -97,17 +106,21 @@ Liberty against the routed block
 
 ``make LEVEL=L handoff-check`` (``flow/handoff/liberty_check.py``, sessions in ``flow/handoff/port_timing.tcl``)
 times the database with its SPEF at a view's corner and then, in a separate session, the view alone in a wrapper
-with the block's ports. Both read the mode that the view is written in, without drivers, derates, uncertainty or
-source latency, and time every port from the clock edge at the pin, with 10 fF on each output. For each input it
-takes the setup and hold constraint of the worst path from the port, and for each output the latest arrival after
-the clock edge. It fails where the view differs from the block by more than 1% of the block's figure or 0.5 ps,
+with the block's ports. Both read the mode that the view is written in, with its derates and without drivers,
+uncertainty or source latency, and time every port from the clock edge at the pin, with 10 fF on each output. For
+each input it takes the setup and hold constraint of the worst path from the port, with ideal edges and again with
+100 ps at the clock pin and 25 ps at the data pins (a point of the tables' grid), and for each output the latest
+arrival after the clock edge. It fails where the view differs from the block by more than 1% of the block's figure or 0.5 ps,
 whichever is larger (the bar that sign-off sets for a rebuilt Liberty view), where either side lacks a figure, or
 where a session does not finish. ``make LEVEL=L handoff-check-selftest`` writes bad views from the slow one and
-sees each fail: a setup arc 20 ps later, one clock-to-output table 20 ps later, a hold arc removed, the fast view
-against the slow block, a missing view and a time-out.
+sees each fail: a setup table 20 ps later, one clock-to-output table 20 ps later, a hold arc removed, a setup table
+transposed, the fast view against the slow block, a missing view and a time-out.
 
 The check also reports, without judging them, the earliest arrival at each output and the inputs' constraints with
-the SDC's driver (``BUFx4_ASAP7_75t_R``) on every input. Those are what the views leave out.
+the SDC's driver (``BUFx4_ASAP7_75t_R``) on every input. Those are what the views leave out. The driven figures
+follow the pin's capacitance: ``write_timing_model`` lumps the wire behind a pin into it, so the driver's delay sees
+it whole. On the tile the 483 inputs under 3 fF are within 1.0 ps, and the seven over 8 fF reach 8.3 ps of
+optimistic hold at SS (``op_desc_data[155]``, 13.6 fF).
 
 .. list-table::
    :header-rows: 1
@@ -119,23 +132,23 @@ the SDC's driver (``BUFx4_ASAP7_75t_R``) on every input. Those are what the view
      - earliest arrival at an output (not in the view)
      - setup, hold with the SDC's driver
    * - tile, SS
-     - 1,159 on 613 ports
+     - 2,251 on 613 ports
      - within 0.001 ps
-     - -0.95 ps (``res_data[19]``)
-     - +30.7 ps (``res_data[60]``)
-     - -11.3 ps, +9.7 ps
+     - -1.00 ps (``res_data[19]``)
+     - +29.2 ps (``res_data[60]``)
+     - +10.0 ps, -8.3 ps
    * - tile, TT
-     - 1,159
+     - 2,251
      - within 0.001 ps
-     - -0.93 ps
-     - +19.5 ps
-     - -5.7 ps, +5.6 ps
+     - -0.98 ps
+     - +18.5 ps
+     - +7.6 ps, -7.2 ps
    * - tile, FF
-     - 1,159
+     - 2,251
      - within 0.001 ps
-     - -0.93 ps
-     - +14.3 ps
-     - -3.3 ps, +3.3 ps
+     - -0.97 ps
+     - +13.6 ps
+     - +5.8 ps, -5.6 ps
    * - top, SS (estimate)
      - 865 on 483 ports
      - within 0.001 ps
@@ -157,21 +170,25 @@ the SDC's driver (``BUFx4_ASAP7_75t_R``) on every input. Those are what the view
 
 Each figure is the worst over the ports of the view's figure minus the block's. Every judged figure is within its
 bound but the top's ``load_credit`` at FF. The tile's figures come from ``make LEVEL=dgr_tile handoff-check`` on
-``build/dgr_tile/6_final.odb`` (the routed tile signed off in run 15), at commit ``27d18b8``; the top's from
-``make LEVEL=dgr_top handoff-check`` on run 57's hand-off database (``build/dgr_top/8_2_eco.odb``).
+``build/dgr_tile/6_final.odb`` (the routed tile signed off in run 15) with the check tables (``runs/13_check_tables.rst``,
+both sides with the mode's derates). The top's come from ``make LEVEL=dgr_top handoff-check`` on run 57's hand-off
+database, with views written before the tables and compared without derates; the top's views have not been written
+with the tables yet.
 
 Note what the figures mean for the chip:
 
 - Setup and hold agree to the last digit because both sides find them in the same way on the same database. This
   shows that each view was written from the routed database and its SPEF at its own corner, without a driver, and
-  reads back as written. It does not test ``write_timing_model``'s method.
+  reads back as written, at the tables' first point and at one point inside them. It does not test the method
+  itself; flat timing across the levels does (``make LEVEL=dgr_top flat-timing``).
 - The late clock to output is within 5.1 ps. The largest gap is on the top's ``load_credit``. On run 44's routed
   top, where its gap was 2.7 ps at SS, its output buffer reached the pin over about 36 um of wire (5.5 fF and
   10.4 ps at SS), which the view lumps into one load; run 57's wire was not measured.
 - The view's clock to output is also the only early figure. A hold check at the chip on the macro's outputs is
-  optimistic by up to 30.7 ps (tile) and 40.7 ps (top, estimate) at SS, and 14.3 ps and 27.8 ps at FF.
-- With the SDC's driver, a real input edge makes the block need up to 11.3 ps (tile) and 8.9 ps (top) more setup
-  than the view at SS, and up to 9.7 ps and 7.6 ps less hold. The views are optimistic for setup and pessimistic for hold by that much.
+  optimistic by up to 29.2 ps (tile) and 40.7 ps (top, estimate) at SS, and 13.6 ps and 27.8 ps at FF.
+- With the SDC's driver on the tile's inputs, the view asks up to 10.0 ps more setup than the block at SS and up to
+  8.3 ps less hold, on the inputs with long wires behind the pin (above). The tile's view is pessimistic for setup
+  and optimistic for hold there by that much. The top's figures in the table predate the tables.
 
 Outline and pins
 ----------------

@@ -72,7 +72,7 @@ else
 $(VIEWS_DIR)/$(LEVEL).lef: $(VIEWS_DB).odb flow/handoff/lef.tcl
 	$(call run_view,$(VIEWS_SCRIPT) flow/handoff/lef.tcl,handoff_lef)
 
-$(VIEWS_DIR)/$(LEVEL)_%.lib: $(VIEWS_DB).odb flow/handoff/liberty.tcl flow/handoff/corner.tcl $(MODES) $(BLOCKS_$(LEVEL))
+$(VIEWS_DIR)/$(LEVEL)_%.lib: $(VIEWS_DB).odb flow/handoff/liberty.tcl flow/handoff/corner.tcl flow/stages/7_check_tables.tcl flow/stages/7_check_tables.py $(MODES) $(BLOCKS_$(LEVEL))
 	$(call run_view,HANDOFF_CORNER=$* $(VIEWS_SCRIPT) flow/handoff/liberty.tcl,handoff_$*)
 endif
 

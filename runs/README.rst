@@ -598,12 +598,57 @@ extracted parasitics of the flow. Area is the standard-cell area without macros.
      - not run
      - 16,536
      - 12_eco_rounds.rst
+   * - 60
+     - dgr_tile
+     - timing views with setup and hold tables over clock and data slew, with the mode's derates; run 57's top timed on them against flat timing, pin by pin
+     - not a layout run
+     - not a layout run
+     - not a layout run
+     - not run
+     - not run
+     - 3,362 (view)
+     - 13_check_tables.rst
+   * - 61
+     - dgr_top
+     - second ECO round again on run 56, with run 60's views: 11 slew buffers, 11 resized, 727 hold buffers, 1,824 nets routed again (194 router violations left); flat timing
+     - -1.2 (flow), -3.0 (flat)
+     - -1.2 (flow)
+     - +0.1 (flow), +1.2 (flat)
+     - not run
+     - 194
+     - 16,588
+     - 13_check_tables.rst
 
 Status and weaknesses
 ---------------------
 
-The state of both levels after run 59, in full (the first list below is runs 56 to 59; older items follow). The
-README keeps a short summary.
+The state of both levels after run 61, in full (the first list below is runs 60 and 61, then runs 56 to 59; older
+items follow). The README keeps a short summary.
+
+Runs 60 and 61 (``13_check_tables.rst``):
+
+- The tile's timing views had scalar setup and hold at ideal edges and no derates (``write_timing_model`` ignores
+  them), and no ``max_transition`` on their inputs. At run 57's top the tile inputs saw up to 1,204 ps of slew (24
+  over 320 ps, unflagged by sign-off's electrical check, which reads the view's limits) and the clock pins up to
+  122 ps, so the views put setup up to 98 ps and hold up to 9 ps off flat timing. The views now carry tables over
+  both slews with the mode's derates, measured in the block's own session, and a 300 ps limit on each data input; on
+  the same top they agree with flat timing within about 3 ps (``scan_in`` 15 ps, with 41.5 ps of slack).
+- The Liberty comparison (``handoff-check``) times both sides with the derates and judges a point inside the tables;
+  its self-test now includes a transposed table. The tile passes both.
+- Run 61 (the second ECO round again, on the new views): flat timing's hold is met (+1.24 ps at FF) and its setup
+  misses by 3.03 ps on three endpoints (``res_ready`` into the merger's ``read_slot`` of tile 4, ``op_desc_data[96]``
+  into tile 0); the flow reads setup -1.2 ps and hold +0.1 ps. 727 hold buffers went in, nearly all at tile inputs.
+  Detailed routing left 194 violations, 116 of them on the clock delay cells at the west edge's clock pin, where
+  run 57's identical placement had routed clean, and most others beside the tile column's west pins among the new
+  hold buffers. A stage that routes the nets at the markers again (``flow/stages/8_2_eco_drc.tcl``) follows the
+  round.
+- Not run on run 61: sign-off, the top's hand-off views with the tables (``flow/handoff/liberty.tcl`` now writes
+  them; that path has not run) and their Liberty check, the top's leakage ECO.
+- Flat timing counts the top's port budgets from the register nearest the mean arrival of all registers, the
+  tiles' included, so its port paths are not timed from sign-off's reference.
+- The tile's inputs with long wires behind the pin (seven over 8 fF) read up to 8.3 ps optimistic hold at SS with a
+  driver, because ``write_timing_model`` lumps that wire into the pin's capacitance; the views' clock to output
+  follows the load but not the clock pin's slew.
 
 Runs 56 to 59 (``12_eco_rounds.rst``):
 

@@ -12,8 +12,8 @@ read_db $source.odb
 # CONSTRAINTS
 # The functional mode with scan_en free, as the tile's abstract is written, so that scan_en and
 # scan_in keep their arcs for the shift mode. Input drivers are left out, since write_timing_model
-# counts a driver into every arc, and so are derates and uncertainty, which the chip applies to the
-# macro as to any cell.
+# counts a driver into every arc, and so is uncertainty, which the chip applies. The chip derates the
+# view's delay arcs as any cell's, and the check tables below carry the macro's own derates.
 set ::flow_no_drivers 1
 set ::clock_tree_built 1
 read_flow_constraints
@@ -26,3 +26,9 @@ set_clock_latency -source 0 [all_clocks]
 
 write_timing_model -scene $corner -library_name ${level}_$corner -cell_name $level $views/${level}_$corner.lib
 report_clock_latency -scenes $corner
+
+# CHECK TABLES
+# Each input's setup and hold as tables over the clock pin's and the data pin's slew, with the mode's
+# derates, as in the tile's views (flow/stages/7_check_tables.tcl)
+source flow/stages/7_check_tables.tcl
+write_check_tables $views/${level}_$corner.lib $build/reports/handoff_${corner}_checks.tsv 1

@@ -8,15 +8,16 @@ import time
 
 SCRIPT = "flow/handoff/port_timing.tcl"
 CORNERS = ("slow", "typical", "fast")
-# The view has one clock-to-output arc, the late one, as write_timing_model writes it, so the early
-# arrival at an output is reported beside it but not judged. So are the figures with the SDC's
-# driver, whose slew the view's scalar constraints leave out.
-JUDGED_CONDITION = "ideal"
-JUDGED_CHECKS = ("setup", "hold", "clock_to_output_max", "setup_through")
+# Both sides are timed with the mode's derates, with ideal edges at the ports and, for the inputs'
+# setup and hold, at one point of the check tables' grid. The view has one clock-to-output arc, the
+# late one, as write_timing_model writes it, so the early arrival at an output is reported beside it
+# but not judged. So are the figures with the SDC's driver, since the view lumps the wire behind each
+# input into its capacitance.
+JUDGED = {"ideal": ("setup", "hold", "clock_to_output_max", "setup_through"), "slewed": ("setup", "hold")}
 
 
 def judged(check, condition):
-    return condition == JUDGED_CONDITION and check in JUDGED_CHECKS
+    return check in JUDGED.get(condition, ())
 
 
 def parse_arguments():
@@ -166,7 +167,7 @@ def compare(arguments, corner, block, view, say):
     compared = sum(1 for key in block["figures"] if judged(key[1], key[2]) and key in view["figures"])
     say(f"{corner}: {compared} judged figures on {len(block['ports'])} ports, {len(differences)} beyond their tolerance")
     for (check, condition), (port, difference) in sorted(worst.items()):
-        say(f"{corner} {check}: worst view minus block {difference:+.2f} ps at {port}")
+        say(f"{corner} {check} {condition}: worst view minus block {difference:+.2f} ps at {port}")
     for (check, condition), (port, difference) in sorted(reported.items()):
         say(f"{corner} {check} {condition} (not judged): worst view minus block {difference:+.2f} ps at {port}")
     return failures, worst
@@ -225,14 +226,30 @@ def liberty_check(arguments, say=print, blocks=None, libraries=None):
 # Bad views are written under the self-test's folder from the level's own slow view, and each must
 # fail for its own reason against the block's figures of the real run (or of a fresh block session).
 def shift_first_value(text, timing_type, table, delta):
+    """Every value of the first such table, scalar or over slews, moved by delta."""
     position = text.index(f"timing_type : {timing_type};")
     start = text.index(f"{table}", position)
-    opening = text.index('values("', start) + len('values("')
-    closing = text.index('")', opening)
-    values = [float(value) for value in text[opening:closing].split(",")]
-    shifted = ",".join(f"{value + delta:.5f}" for value in values)
+    opening = text.index('values(', start) + len('values(')
+    closing = text.index(');', opening)
+    shifted = re.sub(r"-?\d+(?:\.\d+)?(?:[eE][-+]?\d+)?", lambda number: f"{float(number.group(0)) + delta:.5f}",
+                     text[opening:closing])
     pin = re.findall(r'pin\("([^"]+)"\)', text[:position])[-1]
     return text[:opening] + shifted + text[closing:], pin
+
+
+def transpose_first_table(text, timing_type, table):
+    """The first such table with its rows and columns swapped; None where it is not square."""
+    position = text.index(f"timing_type : {timing_type};")
+    start = text.index(f"{table}", position)
+    opening = text.index('values(', start) + len('values(')
+    closing = text.index(');', opening)
+    rows = [[value.strip() for value in row.split(",")] for row in re.findall(r'"([^"]+)"', text[opening:closing])]
+    if len(rows) < 2 or any(len(row) != len(rows) for row in rows):
+        return None, None
+    columns = [", ".join(row[index] for row in rows) for index in range(len(rows))]
+    swapped = ", \\\n".join(f'"{column}"' for column in columns)
+    pin = re.findall(r'pin\("([^"]+)"\)', text[:position])[-1]
+    return text[:opening] + swapped + text[closing:], pin
 
 
 def drop_group(text, timing_type):
@@ -267,7 +284,10 @@ def self_test(arguments):
     setup_text, setup_pin = shift_first_value(text, "setup_rising", "rise_constraint", 20.0)
     output_text, output_pin = shift_first_value(text, "rising_edge", "cell_rise", 20.0)
     hold_text, hold_pin = drop_group(text, "hold_rising")
+    transposed_text, transposed_pin = transpose_first_table(text, "setup_rising", "rise_constraint")
     bad = {"setup": (setup_text, setup_pin), "output": (output_text, output_pin), "hold": (hold_text, hold_pin)}
+    if transposed_text is not None:
+        bad["transposed"] = (transposed_text, transposed_pin)
     for name, (content, _) in bad.items():
         with open(f"{work}/{arguments.level}_{name}.lib", "w") as file:
             file.write(content)
@@ -278,6 +298,11 @@ def self_test(arguments):
         (f"clock to {output_pin} 20 ps later", f"{output_pin} clock_to_output_max: view", f"{work}/{arguments.level}_output.lib", {}),
         (f"hold arc of {hold_pin} removed", f"{hold_pin} hold: no figure from the view", f"{work}/{arguments.level}_hold.lib", {}),
         ("fast view against the slow block", "beyond", fast, {}),
+    ]
+    if "transposed" in bad:
+        cases.append((f"setup table of {transposed_pin} transposed", f"{transposed_pin} setup: view",
+                      f"{work}/{arguments.level}_transposed.lib", {}))
+    cases += [
         ("missing view", "missing input", f"{work}/absent.lib", {}),
         ("time-out", "timed out", own, {"timeout": 2}),
     ]

@@ -94,8 +94,9 @@ progress "design read"
 # CONSTRAINTS
 # The mode that the views are written in, with the clock ideal while the SDC is read, so that the
 # port budgets count from the clock pin. Then every port is timed from the clock edge at the pin,
-# without derates, uncertainty or source latency, as write_timing_model sees it. The SPEF is read
-# after the SDC's loads, which are timed wrongly until it is read again.
+# without uncertainty or source latency, with the mode's derates: the views' check tables carry
+# them (flow/stages/7_check_tables.tcl), and the view's delay arcs get them here as any cell's do.
+# The SPEF is read after the SDC's loads, which are timed wrongly until it is read again.
 set ::flow_scan_free 1
 set ::flow_no_drivers 1
 set constraints [captured {read_sdc constraints/${level}_func.sdc}]
@@ -104,7 +105,6 @@ foreach line [split $constraints "\n"] {
     stop "the SDC names something that does not exist: [string trim $line]"
   }
 }
-unset_timing_derate
 set_clock_uncertainty 0 [all_clocks]
 set_clock_latency -source 0 [all_clocks]
 set_propagated_clock [all_clocks]
@@ -193,9 +193,22 @@ foreach port [all_inputs] {
   }
 }
 
-# Ports without drivers are what the views are written for. With the SDC's driver the block's inputs
-# see the driver's slew, which the view's scalar constraints leave out; those figures are only reported.
+# Ports without drivers are what the views are written for. The inputs are timed again at one point
+# of the check tables' grid (100 ps at the clock pin, 25 ps at the data pins), where the view reads its
+# table without interpolation. With the SDC's driver the figures are only reported: the view lumps the
+# wire behind each pin into the pin's capacitance, which the driver's delay then sees whole.
 all_figures ideal [concat $inputs $outputs]
+set clock_ports {}
+foreach port [all_inputs] {
+  if {[lsearch -exact $inputs $port] < 0} {
+    lappend clock_ports $port
+  }
+}
+set_input_transition 100 $clock_ports
+set_input_transition 25 $inputs
+all_figures slewed $inputs
+set_input_transition 0 $clock_ports
+set_input_transition 0 $inputs
 if {$driver ne ""} {
   set_driving_cell -lib_cell $driver $inputs
   all_figures driven $inputs

@@ -22,7 +22,8 @@ if {$view eq "lef"} {
 # TIMING VIEW
 # One corner a session: with several loaded, the fast view gets the slow corner's clock to output.
 # The constraints are read without input drivers, which write_timing_model would count into every
-# arc, and without derates and uncertainty, which the top applies to the tile as to any cell.
+# arc, and without uncertainty, which the top applies. The top derates the view's delay arcs as any
+# cell's, and the check tables below carry the tile's own derates.
 set corner $view
 define_corners $corner
 foreach vt $vt_repair {
@@ -58,3 +59,10 @@ report_clock_latency -scenes $corner
 set file [open $reports/abstract_clock_$corner.txt w]
 puts $file [format "%s: mean register arrival %.1f ps" $corner [mean_clock_arrival clk $corner]]
 close $file
+
+# CHECK TABLES
+# Each input's setup and hold as tables over the clock pin's and the data pin's slew, with the mode's
+# derates (flow/stages/7_check_tables.tcl)
+source flow/stages/7_check_tables.tcl
+write_check_tables $build/${level}_$corner.lib $build/${level}_${corner}_checks.tsv \
+  [expr {$source ne "place"}]

@@ -32,6 +32,7 @@ Figures come from the runs named, at these commits:
 | 46 to 49 | the drop of run 44's top, router memory probes, tree-stage trials, and the top with the LVT tree (49) | run 49's flow is that of `cbb1f53` |
 | 50 to 55 | the leakage-recovery ECO of the tile (53) and its sign-off (55); the top's dry run on a stand-in (54) | `c008085`, recorded at `13be7cf` |
 | 56 to 59 | run 49's two ECO rounds (56, 57), the hand-off of run 57, its sign-off groups, flat timing, level clock and Liberty check; the top's leakage ECO (58 left 3,426 nets open, 59 with the fix) | 56 at `883b8e0`, 57 at `6c1e960`, 59 with the leakage stage of `7899075` |
+| 60, 61 | the tile's timing views with setup and hold tables (60); the second ECO round again on them, and flat timing (61) | the views' stage and round of `RUN61COMMIT` |
 
 Timing is at SS (0.63 V, 100 C) with 5% OCV and 27 ps of setup uncertainty, hold at FF, unless a row says
 otherwise. Timing at the top rests on the SRAMs' typical-only view and the tile's abstract, so its figures are
@@ -41,7 +42,7 @@ estimates.
 |---|---|---|---|
 | clock, tile | 909 ps, setup and hold met | sign-off: setup +19.5 ps at SS, hold +8.3 ps at FF, both modes | run 15 |
 | clock, top | 909 ps | placed, ideal clocks: WNS -8.4 ps, TNS -9.3 ps; after the clock tree -62.6 ps, TNS -184 ps; after global routing and its repair -24.3 ps, hold -4.1 ps; routed and extracted: WNS -34.8 ps, TNS -714 ps, hold -62.4 ps; sign-off: setup -28.5 ps, hold -58.5 ps (missed). Next top: clock tree -66.2 ps (run 44), routed and extracted -75.6 ps, TNS -1,680 ps, hold -38.2 ps (run 44). With the LVT clock tree: placed -0.3 ps, clock tree -19.2 ps, global route -18.5 ps, hold -1.2 ps; routed and extracted -32.3 ps, TNS -408.6 ps, hold -28.7 ps (run 49, before its ECO). After two ECO rounds: setup +9.0 ps, hold +1.8 ps at FF; sign-off's slack, electrical, clocks, parasitics and corners checks pass on it (`signoff run --only`, run 57); not a whole sign-off run | runs 21, 25, 29, 33, 37, 44, 49, 57 |
-| clock, flat across the levels | 909 ps | sta on the top's and tiles' netlists and SPEF: func SS setup -25.9 ps (8 endpoints into tile 0), hold -7.2 ps at FF (81 endpoints into tile 5), both modes; SS hold and shift setup met (missed; run 36: -49.7 ps, -74.0 ps). Read from the worst path, the tile's timing views leave out the 5% OCV inside the tile (not tested) | run 57, `make LEVEL=dgr_top flat-timing` |
+| clock, flat across the levels | 909 ps | sta on the top's and tiles' netlists and SPEF: on run 61, func SS setup -3.0 ps (3 endpoints: `res_ready` into the merger, `op_desc_data` into tile 0), hold +1.2 ps at FF, both modes (missed by 3.0 ps); run 57, before the tile's views had setup and hold tables: setup -25.9 ps, hold -7.2 ps | runs 57, 61, `make LEVEL=dgr_top flat-timing` |
 | throughput | cycles per visibility x LANES at most 16.16 | 4.01 x 4 = 16.04 | top bench, workload run |
 | throughput, Gaussian w at uniform spacing | recorded | 5.10 cycles per visibility | top bench |
 | throughput, crowded batch | recorded | 7.72 (w-sorted stream 8.06) | top bench |
