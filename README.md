@@ -32,7 +32,7 @@ Figures come from the runs named, at these commits:
 | 46 to 49 | the drop of run 44's top, router memory probes, tree-stage trials, and the top with the LVT tree (49) | run 49's flow is that of `cbb1f53` |
 | 50 to 55 | the leakage-recovery ECO of the tile (53) and its sign-off (55); the top's dry run on a stand-in (54) | `c008085`, recorded at `13be7cf` |
 | 56 to 59 | run 49's two ECO rounds (56, 57), the hand-off of run 57, its sign-off groups, flat timing, level clock and Liberty check; the top's leakage ECO (58 left 3,426 nets open, 59 with the fix) | 56 at `883b8e0`, 57 at `6c1e960`, 59 with the leakage stage of `7899075` |
-| 60, 61 | the tile's timing views with setup and hold tables (60); the second ECO round again on them, and flat timing (61) | the views' stage and round of `RUN61COMMIT` |
+| 60, 61 | the tile's timing views with setup and hold tables (60); the second ECO round again on them, and flat timing (61) | the views' stage of `f3d831c` (run 61 read the first form of its tables, equal at the printed shifts); the round of `6c1e960` |
 
 Timing is at SS (0.63 V, 100 C) with 5% OCV and 27 ps of setup uncertainty, hold at FF, unless a row says
 otherwise. Timing at the top rests on the SRAMs' typical-only view and the tile's abstract, so its figures are
@@ -41,7 +41,7 @@ estimates.
 | target | specification | measured | from |
 |---|---|---|---|
 | clock, tile | 909 ps, setup and hold met | sign-off: setup +19.5 ps at SS, hold +8.3 ps at FF, both modes | run 15 |
-| clock, top | 909 ps | placed, ideal clocks: WNS -8.4 ps, TNS -9.3 ps; after the clock tree -62.6 ps, TNS -184 ps; after global routing and its repair -24.3 ps, hold -4.1 ps; routed and extracted: WNS -34.8 ps, TNS -714 ps, hold -62.4 ps; sign-off: setup -28.5 ps, hold -58.5 ps (missed). Next top: clock tree -66.2 ps (run 44), routed and extracted -75.6 ps, TNS -1,680 ps, hold -38.2 ps (run 44). With the LVT clock tree: placed -0.3 ps, clock tree -19.2 ps, global route -18.5 ps, hold -1.2 ps; routed and extracted -32.3 ps, TNS -408.6 ps, hold -28.7 ps (run 49, before its ECO). After two ECO rounds: setup +9.0 ps, hold +1.8 ps at FF; sign-off's slack, electrical, clocks, parasitics and corners checks pass on it (`signoff run --only`, run 57); not a whole sign-off run | runs 21, 25, 29, 33, 37, 44, 49, 57 |
+| clock, top | 909 ps | placed, ideal clocks: WNS -8.4 ps, TNS -9.3 ps; after the clock tree -62.6 ps, TNS -184 ps; after global routing and its repair -24.3 ps, hold -4.1 ps; routed and extracted: WNS -34.8 ps, TNS -714 ps, hold -62.4 ps; sign-off: setup -28.5 ps, hold -58.5 ps (missed). Next top: clock tree -66.2 ps (run 44), routed and extracted -75.6 ps, TNS -1,680 ps, hold -38.2 ps (run 44). With the LVT clock tree: placed -0.3 ps, clock tree -19.2 ps, global route -18.5 ps, hold -1.2 ps; routed and extracted -32.3 ps, TNS -408.6 ps, hold -28.7 ps (run 49, before its ECO). After two ECO rounds: setup +9.0 ps, hold +1.8 ps at FF; sign-off's slack, electrical, clocks, parasitics and corners checks pass on it (`signoff run --only`, run 57), on the tile's scalar views; not a whole sign-off run. The second round again on the tile's views with tables (run 61): flow setup -1.2 ps, hold +0.1 ps, 194 router violations left by its router | runs 21, 25, 29, 33, 37, 44, 49, 57, 61 |
 | clock, flat across the levels | 909 ps | sta on the top's and tiles' netlists and SPEF: on run 61, func SS setup -3.0 ps (3 endpoints: `res_ready` into the merger, `op_desc_data` into tile 0), hold +1.2 ps at FF, both modes (missed by 3.0 ps); run 57, before the tile's views had setup and hold tables: setup -25.9 ps, hold -7.2 ps | runs 57, 61, `make LEVEL=dgr_top flat-timing` |
 | throughput | cycles per visibility x LANES at most 16.16 | 4.01 x 4 = 16.04 | top bench, workload run |
 | throughput, Gaussian w at uniform spacing | recorded | 5.10 cycles per visibility | top bench |
@@ -66,37 +66,30 @@ estimates.
 ## Closed and open
 
 The tile is signed off (`SIGNOFF PASS`, runs 15, 31 and 40), and so is its leakage-recovery ECO (run 55). The top
-is not signed off. Its latest hand-off (run 57: run 49's routed top after two ECO rounds) passes sign-off's slack,
-electrical, parasitics, corners, clocks, power, ir, grid, placement, structure, size, crossings, equiv and rtl
-checks (`signoff run --only` in three parts, whose only other failures were the stale pending rows of slack and
-electrical, since removed). It has not had a whole `signoff run`: routing (2 h in run 37), drc, lvs, levels,
-macros, sdc, constrained, exceptions, goals, gatesim and the project checks did not run or did not finish on it, and the project's own flat timing across the levels
-misses (setup -25.9 ps, hold -7.2 ps at FF, into tiles 0 and 5).
+is not signed off. Its hand-off database is now run 61: run 56's routed top after the second ECO round, repeated on
+the tile's timing views with setup and hold tables (run 60). Run 57, the previous hand-off, passed sign-off's slack,
+electrical, clocks, parasitics, corners, power, ir, grid, placement, structure, size, crossings, equiv and rtl checks
+(`signoff run --only`), but missed flat timing across the levels by 25.9 ps of setup and 7.2 ps of hold, because the
+tile's scalar views hid the slew at the tiles' pins and the tile's own derates. No whole `signoff run` has been made
+of either.
 
 Closed:
 - Specification, interface, integration notes, review table and the bit-exact Python model.
 - RTL of both levels at LANES = 4, frozen at `0c2d45a` with one assertion change since. Both benches pass, with
   mutants and 100% line and branch coverage, and CI runs them all.
-- Tile: every stage to GDS, SIGNOFF PASS, its hand-off views (`make handoff`, each Liberty view checked against the
-  routed tile at its ports), and its leakage-recovery ECO with SIGNOFF PASS (228 cells downsized, leakage -1.3%).
-- Top: routed and filled with no router violation, closed by two ECO rounds on the routed database (runs 56 and 57:
-  clock repeaters on the two longest H-tree nets, 90 cells resized, 935 hold buffers): setup +9.0 ps at SS, hold
-  +1.8 ps at FF and every slew under 0.32 ns by sign-off, against -32.3 ps, -23.8 ps and 25 slew misses before.
-  The level clock check passes (+18.2 ps at SS). Its hand-off views are written (`make handoff`). The static drop
-  is within its limit (VSS 1.35% against 1.4%).
+- Tile: every stage to GDS, SIGNOFF PASS, its hand-off views (`make handoff`; the Liberty views now with setup and
+  hold tables over clock and data slew, each checked against the routed tile at its ports), and its leakage-recovery
+  ECO with SIGNOFF PASS (228 cells downsized, leakage -1.3%).
+- Top: routed and filled, closed by ECO rounds on the routed database. On run 61 flat timing's hold across the
+  levels is met (+1.2 ps at FF), and the level clock check passed on run 57 (+18.2 ps at SS). The static drop was
+  within its limit on run 57 (VSS 1.35% against 1.4%).
 
 Open:
-- Flat timing across the levels misses on run 57. Read from the worst path (not yet tested by a run), the
-  tile's timing views leave out the 5% OCV on the tile's own clock and data paths, which the top's sign-off and
-  repair read through them (`runs/12_eco_rounds.rst`). The views are to be written with the derates and the top
-  closed on them.
-- The top's fast Liberty view gives `load_credit` a clock to output 5.1 ps early against the routed block (bound
-  4.2 ps; `make LEVEL=dgr_top handoff-check`).
-- A whole `signoff run --record` of the top on run 57, and release 1.0, are not done.
-  A drc and lvs run on run 57 was stopped by the kernel for memory beside the other runs.
-- The top's leakage-recovery ECO (run 59: 1,242 flavour swaps in place, SLVT 2.2% to 1.0%, setup +9.0 ps and hold
-  +1.5 ps at FF on its own extraction, as before) has had no sign-off run and no leakage power report. Its first
-  run (58) left 3,426 nets open; the stage is fixed and now stops on an open net.
+- Run 61 misses setup by 1.2 ps in the flow and 3.0 ps in flat timing (three endpoints), and its detailed routing
+  left 194 violations, most of them on the clock delay cells at the west edge's clock pin; a stage that routes the
+  nets at the markers again was run on it (`runs/13_check_tables.rst`).
+- Run 61 has had no sign-off run; its hand-off views with the tables, their Liberty check (run 57's fast view missed
+  the bound on `load_credit` by 0.9 ps), the top's leakage ECO on it and release 1.0 are not done.
 - The H-tree's last buffers reach sinks up to 174 um away; the ECO's repeaters mend two nets, and a tree that
   follows the floorplan's columns is the next step (`runs/11_clock_pass.rst`). Review rows C1, C2 and D2 to D5 are
   open.
@@ -113,9 +106,9 @@ simulation of the placed tile, and `signoff run --early` on the placed tile and 
 |---|---|
 | `make tile-place`, `make top-place` | a level through synthesis, floorplan (macros, pins, taps, power grid) and placement with scan chains |
 | `make tile-cts`, `make tile-route`, `make tile-final` | the tile's clock tree, routing and GDS |
-| `make top-route`, `make top-eco`, `make top-eco-round` | the top's routing; its ECO stage on the routed database (clock repeaters on clock nets over 280 ps of sink slew, slew, setup and hold repair; fill of every flavour, netlist, GDS, SPEF); and a second ECO round timed on the first's extraction, which is the top's hand-off (`make LEVEL=L handoff-db` builds a level's) |
+| `make top-route`, `make top-eco`, `make top-eco-round` | the top's routing; its ECO stage on the routed database (clock repeaters on clock nets over 280 ps of sink slew, slew, setup and hold repair; fill of every flavour, netlist, GDS, SPEF); and a second ECO round timed on the first's extraction, whose router violations are routed again at their markers, which is the top's hand-off (`make LEVEL=L handoff-db` builds a level's) |
 | `make handoff` | the hand-off views of both levels in `build/handoff/LEVEL` (GDS, LEF, netlist, SPEF, SS, TT and FF Liberty, SDC of each mode); `make LEVEL=L handoff-check` compares each Liberty view with the routed block, `handoff-check-selftest` |
-| `make tile-abstract ABSTRACT_SOURCE=place` | the tile's LEF and its slow, typical and fast Liberty views for the top |
+| `make tile-abstract ABSTRACT_SOURCE=place` | the tile's LEF and its slow, typical and fast Liberty views for the top, each input's setup and hold as a table over clock and data slew with the mode's derates |
 | `make LEVEL=dgr_tile check` | the floorplan and scan target check on a placed database |
 | `make LEVEL=dgr_tile scan-sim` | the scan shift simulation through every chain |
 | `make xcheck` | the four-state reset check in Icarus, with its self-test |
