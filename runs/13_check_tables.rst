@@ -192,3 +192,36 @@ merger's ``read_slot`` for tile 4 (three hold buffers from the earlier rounds ar
 ``op_desc_data[96]`` into tile 0 (-2.63 ps). Flat timing counts the port budgets from the register nearest the
 mean arrival of all registers, the tiles' included, so its port paths are not timed from the same reference as
 sign-off's.
+
+Run 62: the round's router violations routed again
+--------------------------------------------------
+
+``flow/stages/8_2_eco_drc.tcl``, which the ECO round's make target now runs between the round and its extraction,
+reads the round's database and marker file, takes the wires off every signal net that a marker names and every net
+of an instance within half a micron of a marker, makes new guides for them by an incremental global route and runs
+the detailed router again (up to three tries; a pin without an access point sends its instance's nets to the next
+try). On run 61, alone on the machine at 8 threads::
+
+   [INFO FLW-0152] eco round drc: try 1, 194 markers, 1649 nets routed again
+   violations by iteration: 5036, 638, 436, 315, 228, 128, 108, 108, 72, 33, 10, 1, 1, 0
+   [INFO DRT-0267] ... elapsed time = 02:15:50, memory = 38843.54 (MB), peak = 42239.90 (MB)
+   [INFO FLW-0154] eco round drc: no routing violation is left
+   [INFO ANT-0002] Found 0 net violations.
+
+Its extraction and flat timing::
+
+   [INFO FLW-0008] eco_round: WNS -3.2 ps, TNS -3.2 ps        (g_tile[0].u_tile/op_desc_data[96])
+   worst slack min -2.1
+
+   func slow:  setup -4.64 ps (TNS -8.87, 3 endpoints), hold 20.90 ps
+   shift slow: setup 224.26 ps, hold 20.90 ps
+   func fast:  setup 178.01 ps, hold 0.32 ps
+   shift fast: setup 483.07 ps, hold 0.32 ps
+
+The three setup misses are ``op_desc_data[96]`` into tile 0 and ``res_ready`` into the merger's ``read_slot`` of
+tiles 4 and 5. Routing the 1,649 nets again cost 1.6 ps of flat setup and 0.9 ps of flat hold against run 61. The flow's own
+hold reading (-2.1 ps, both corners in one session) is 2.4 ps below flat timing's at FF, which reads each corner's
+extraction alone. Run 62 is the top's hand-off in ``build/``; sign-off was not run on it.
+
+The stage writes the database only after its last try, so a stop during a second try would lose the first. The
+stage was seen to run only on this one case; its parser's failure on a marker file it cannot read was not exercised.

@@ -618,14 +618,24 @@ extracted parasitics of the flow. Area is the standard-cell area without macros.
      - 194
      - 16,588
      - 13_check_tables.rst
+   * - 62
+     - dgr_top
+     - run 61's 194 router violations routed again (1,649 nets, 0 violations, 2 h 16 min); flat timing
+     - -3.2 (flow), -4.6 (flat)
+     - -3.2 (flow)
+     - -2.1 (flow), +0.3 (flat)
+     - not run
+     - 0
+     - 16,588
+     - 13_check_tables.rst
 
 Status and weaknesses
 ---------------------
 
-The state of both levels after run 61, in full (the first list below is runs 60 and 61, then runs 56 to 59; older
+The state of both levels after run 62, in full (the first list below is runs 60 to 62, then runs 56 to 59; older
 items follow). The README keeps a short summary.
 
-Runs 60 and 61 (``13_check_tables.rst``):
+Runs 60 to 62 (``13_check_tables.rst``):
 
 - The tile's timing views had scalar setup and hold at ideal edges and no derates (``write_timing_model`` ignores
   them), and no ``max_transition`` on their inputs. At run 57's top the tile inputs saw up to 1,204 ps of slew (24
@@ -640,9 +650,11 @@ Runs 60 and 61 (``13_check_tables.rst``):
   into tile 0); the flow reads setup -1.2 ps and hold +0.1 ps. 727 hold buffers went in, nearly all at tile inputs.
   Detailed routing left 194 violations, 116 of them on the clock delay cells at the west edge's clock pin, where
   run 57's identical placement had routed clean, and most others beside the tile column's west pins among the new
-  hold buffers. A stage that routes the nets at the markers again (``flow/stages/8_2_eco_drc.tcl``) follows the
-  round.
-- Not run on run 61: sign-off, the top's hand-off views with the tables (``flow/handoff/liberty.tcl`` now writes
+  hold buffers. A stage that routes the nets at the markers again (``flow/stages/8_2_eco_drc.tcl``) now follows the
+  round: on run 61 it routed 1,649 nets again to 0 violations in 2 h 16 min (run 62, the hand-off), after which
+  flat timing misses setup by 4.64 ps on three endpoints and meets hold by 0.32 ps at FF. The stage writes its
+  database only after its last try.
+- Not run on runs 61 and 62: sign-off, the top's hand-off views with the tables (``flow/handoff/liberty.tcl`` now writes
   them; that path has not run) and their Liberty check, the top's leakage ECO.
 - Flat timing counts the top's port budgets from the register nearest the mean arrival of all registers, the
   tiles' included, so its port paths are not timed from sign-off's reference.

@@ -32,7 +32,7 @@ Figures come from the runs named, at these commits:
 | 46 to 49 | the drop of run 44's top, router memory probes, tree-stage trials, and the top with the LVT tree (49) | run 49's flow is that of `cbb1f53` |
 | 50 to 55 | the leakage-recovery ECO of the tile (53) and its sign-off (55); the top's dry run on a stand-in (54) | `c008085`, recorded at `13be7cf` |
 | 56 to 59 | run 49's two ECO rounds (56, 57), the hand-off of run 57, its sign-off groups, flat timing, level clock and Liberty check; the top's leakage ECO (58 left 3,426 nets open, 59 with the fix) | 56 at `883b8e0`, 57 at `6c1e960`, 59 with the leakage stage of `7899075` |
-| 60, 61 | the tile's timing views with setup and hold tables (60); the second ECO round again on them, and flat timing (61) | the views' stage of `f3d831c` (run 61 read the first form of its tables, equal at the printed shifts); the round of `6c1e960` |
+| 60 to 62 | the tile's timing views with setup and hold tables (60); the second ECO round again on them, and flat timing (61); its router violations routed again (62) | the views' stage of `f3d831c` (run 61 read the first form of its tables, equal at the printed shifts); the round of `6c1e960`; the routing stage of `f3d831c` |
 
 Timing is at SS (0.63 V, 100 C) with 5% OCV and 27 ps of setup uncertainty, hold at FF, unless a row says
 otherwise. Timing at the top rests on the SRAMs' typical-only view and the tile's abstract, so its figures are
@@ -41,8 +41,8 @@ estimates.
 | target | specification | measured | from |
 |---|---|---|---|
 | clock, tile | 909 ps, setup and hold met | sign-off: setup +19.5 ps at SS, hold +8.3 ps at FF, both modes | run 15 |
-| clock, top | 909 ps | placed, ideal clocks: WNS -8.4 ps, TNS -9.3 ps; after the clock tree -62.6 ps, TNS -184 ps; after global routing and its repair -24.3 ps, hold -4.1 ps; routed and extracted: WNS -34.8 ps, TNS -714 ps, hold -62.4 ps; sign-off: setup -28.5 ps, hold -58.5 ps (missed). Next top: clock tree -66.2 ps (run 44), routed and extracted -75.6 ps, TNS -1,680 ps, hold -38.2 ps (run 44). With the LVT clock tree: placed -0.3 ps, clock tree -19.2 ps, global route -18.5 ps, hold -1.2 ps; routed and extracted -32.3 ps, TNS -408.6 ps, hold -28.7 ps (run 49, before its ECO). After two ECO rounds: setup +9.0 ps, hold +1.8 ps at FF; sign-off's slack, electrical, clocks, parasitics and corners checks pass on it (`signoff run --only`, run 57), on the tile's scalar views; not a whole sign-off run. The second round again on the tile's views with tables (run 61): flow setup -1.2 ps, hold +0.1 ps, 194 router violations left by its router | runs 21, 25, 29, 33, 37, 44, 49, 57, 61 |
-| clock, flat across the levels | 909 ps | sta on the top's and tiles' netlists and SPEF: on run 61, func SS setup -3.0 ps (3 endpoints: `res_ready` into the merger, `op_desc_data` into tile 0), hold +1.2 ps at FF, both modes (missed by 3.0 ps); run 57, before the tile's views had setup and hold tables: setup -25.9 ps, hold -7.2 ps | runs 57, 61, `make LEVEL=dgr_top flat-timing` |
+| clock, top | 909 ps | placed, ideal clocks: WNS -8.4 ps, TNS -9.3 ps; after the clock tree -62.6 ps, TNS -184 ps; after global routing and its repair -24.3 ps, hold -4.1 ps; routed and extracted: WNS -34.8 ps, TNS -714 ps, hold -62.4 ps; sign-off: setup -28.5 ps, hold -58.5 ps (missed). Next top: clock tree -66.2 ps (run 44), routed and extracted -75.6 ps, TNS -1,680 ps, hold -38.2 ps (run 44). With the LVT clock tree: placed -0.3 ps, clock tree -19.2 ps, global route -18.5 ps, hold -1.2 ps; routed and extracted -32.3 ps, TNS -408.6 ps, hold -28.7 ps (run 49, before its ECO). After two ECO rounds: setup +9.0 ps, hold +1.8 ps at FF; sign-off's slack, electrical, clocks, parasitics and corners checks pass on it (`signoff run --only`, run 57), on the tile's scalar views; not a whole sign-off run. The second round again on the tile's views with tables (run 61): flow setup -1.2 ps, hold +0.1 ps, 194 router violations left by its router; those routed again (run 62): 0 violations, flow setup -3.2 ps, hold -2.1 ps (both corners in one session) | runs 21, 25, 29, 33, 37, 44, 49, 57, 61, 62 |
+| clock, flat across the levels | 909 ps | sta on the top's and tiles' netlists and SPEF: on run 62 (the hand-off), func SS setup -4.6 ps (3 endpoints: `op_desc_data[96]` into tile 0, `res_ready` into the merger's `read_slot` of tiles 4 and 5), hold +0.3 ps at FF, both modes (missed by 4.6 ps; run 61, before its router violations were routed again: -3.0 ps, +1.2 ps); run 57, before the tile's views had setup and hold tables: setup -25.9 ps, hold -7.2 ps | runs 57, 61, 62, `make LEVEL=dgr_top flat-timing` |
 | throughput | cycles per visibility x LANES at most 16.16 | 4.01 x 4 = 16.04 | top bench, workload run |
 | throughput, Gaussian w at uniform spacing | recorded | 5.10 cycles per visibility | top bench |
 | throughput, crowded batch | recorded | 7.72 (w-sorted stream 8.06) | top bench |
@@ -66,8 +66,9 @@ estimates.
 ## Closed and open
 
 The tile is signed off (`SIGNOFF PASS`, runs 15, 31 and 40), and so is its leakage-recovery ECO (run 55). The top
-is not signed off. Its hand-off database is now run 61: run 56's routed top after the second ECO round, repeated on
-the tile's timing views with setup and hold tables (run 60). Run 57, the previous hand-off, passed sign-off's slack,
+is not signed off. Its hand-off database is now run 62: run 56's routed top after the second ECO round, repeated on
+the tile's timing views with setup and hold tables (run 60, run 61), with the round's router violations routed
+again (run 62). Run 57, the previous hand-off, passed sign-off's slack,
 electrical, clocks, parasitics, corners, power, ir, grid, placement, structure, size, crossings, equiv and rtl checks
 (`signoff run --only`), but missed flat timing across the levels by 25.9 ps of setup and 7.2 ps of hold, because the
 tile's scalar views hid the slew at the tiles' pins and the tile's own derates. No whole `signoff run` has been made
@@ -80,15 +81,14 @@ Closed:
 - Tile: every stage to GDS, SIGNOFF PASS, its hand-off views (`make handoff`; the Liberty views now with setup and
   hold tables over clock and data slew, each checked against the routed tile at its ports), and its leakage-recovery
   ECO with SIGNOFF PASS (228 cells downsized, leakage -1.3%).
-- Top: routed and filled, closed by ECO rounds on the routed database. On run 61 flat timing's hold across the
-  levels is met (+1.2 ps at FF), and the level clock check passed on run 57 (+18.2 ps at SS). The static drop was
+- Top: routed and filled with no router violation, closed by ECO rounds on the routed database. On run 62 flat
+  timing's hold across the levels is met (+0.3 ps at FF), and the level clock check passed on run 57 (+18.2 ps at SS). The static drop was
   within its limit on run 57 (VSS 1.35% against 1.4%).
 
 Open:
-- Run 61 misses setup by 1.2 ps in the flow and 3.0 ps in flat timing (three endpoints), and its detailed routing
-  left 194 violations, most of them on the clock delay cells at the west edge's clock pin; a stage that routes the
-  nets at the markers again was run on it (`runs/13_check_tables.rst`).
-- Run 61 has had no sign-off run; its hand-off views with the tables, their Liberty check (run 57's fast view missed
+- Run 62 misses setup by 3.2 ps in the flow and 4.6 ps in flat timing (three endpoints), and the flow reads hold
+  at -2.1 ps (flat timing +0.3 ps) (`runs/13_check_tables.rst`).
+- Run 62 has had no sign-off run; its hand-off views with the tables, their Liberty check (run 57's fast view missed
   the bound on `load_credit` by 0.9 ps), the top's leakage ECO on it and release 1.0 are not done.
 - The H-tree's last buffers reach sinks up to 174 um away; the ECO's repeaters mend two nets, and a tree that
   follows the floorplan's columns is the next step (`runs/11_clock_pass.rst`). Review rows C1, C2 and D2 to D5 are
