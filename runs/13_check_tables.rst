@@ -223,5 +223,11 @@ tiles 4 and 5. Routing the 1,649 nets again cost 1.6 ps of flat setup and 0.9 ps
 hold reading (-2.1 ps, both corners in one session) is 2.4 ps below flat timing's at FF, which reads each corner's
 extraction alone. Run 62 is the top's hand-off in ``build/``; sign-off was not run on it.
 
+Runs 61 and 62 were started by hand from run 56's database: run 61 by ``make LEVEL=dgr_top -o build/dgr_top/8_eco.odb
+-W build/dgr_top/8_eco.odb build/dgr_top/8_2_eco.odb`` (the recipe then had no routing stage), run 62 by the
+recipe's two later commands (``openroad -exit -no_init -threads 8 flow/stages/8_2_eco_drc.tcl``, then
+``flow/stages/8_2_eco_extract.tcl``). The tile's views are prerequisites of the top's floorplan by date, so the
+next make of the top rebuilds it from its floorplan on the new views; that was not run.
+
 The stage writes the database only after its last try, so a stop during a second try would lose the first. The
 stage was seen to run only on this one case; its parser's failure on a marker file it cannot read was not exercised.
