@@ -53,6 +53,7 @@ INPUTS_final := flow/stages/6_final.tcl flow/stages/6_stream.py $(LIBRARY) $(SET
 INPUTS_abstract := flow/stages/7_abstract.tcl flow/stages/7_check_tables.tcl flow/stages/7_check_tables.py $(LIBRARY) $(SETUP) $(MODES)
 INPUTS_eco := flow/stages/8_eco.tcl $(LIBRARY) $(SETUP) flow/$(LEVEL)/eco.tcl $(MODES)
 INPUTS_eco_round := flow/stages/8_2_eco.tcl flow/stages/8_2_eco_drc.tcl flow/stages/8_2_eco_extract.tcl flow/stages/6_stream.py $(LIBRARY) $(SETUP) flow/$(LEVEL)/eco_round.tcl $(MODES)
+INPUTS_swap := flow/stages/8_3_swap.tcl flow/stages/6_stream.py $(LIBRARY) $(SETUP) flow/$(LEVEL)/swap.tcl $(MODES)
 
 SETTINGS := LEVEL=$(LEVEL) THREADS=$(THREADS) FLOW_HOME=$(FLOW_HOME)
 SETTINGS_abstract := ABSTRACT_SOURCE=$(ABSTRACT_SOURCE)
@@ -135,12 +136,17 @@ $(BUILD)/8_2_eco.odb $(BUILD)/8_2_eco.gds $(BUILD)/8_2_eco.spef &: $(STAMP)/eco_
 	$(call run_openroad,8_2_eco_drc,$(ROUTE_THREADS))
 	$(call run_openroad,8_2_eco_extract)
 
+# Vt swaps in place on the second round's extraction, which keep every wire: faster flavours on the
+# paths below the setup target, slower ones on those below zero hold
+$(BUILD)/8_3_swap.odb $(BUILD)/8_3_swap.gds $(BUILD)/8_3_swap.spef &: $(STAMP)/swap.sha $(BUILD)/8_2_eco.odb
+	$(call run_openroad,8_3_swap)
+
 # HAND-OFF STAGE
 # The database that is handed off and signed off, which each level's final target builds. The top's
 # closing ECO and its second round take the place of the final stage there: they fill with every
 # flavour that repair used, where the final stage's base-flavour fill stops at the top (DPL-0050).
 HANDOFF_dgr_tile := 6_final
-HANDOFF_dgr_top := 8_2_eco
+HANDOFF_dgr_top := 8_3_swap
 HANDOFF := $(HANDOFF_$(LEVEL))
 
 synth: $(BUILD)/1_synth.v
@@ -152,6 +158,7 @@ final: $(BUILD)/$(HANDOFF).odb
 abstract: $(BUILD)/$(LEVEL).lef
 eco: $(BUILD)/8_eco.odb
 eco-round: $(BUILD)/8_2_eco.odb
+swap: $(BUILD)/8_3_swap.odb
 handoff-db: $(BUILD)/$(HANDOFF).odb
 
 # NAMED TARGETS
@@ -186,7 +193,7 @@ ci-place: $(BUILD)/3_place.odb
 clean-level:
 	rm -rf $(BUILD)
 
-.PHONY: kit synth floorplan place cts route final abstract eco eco-round handoff-db check check-selftest ci-tile ci-place clean-level FORCE
+.PHONY: kit synth floorplan place cts route final abstract eco eco-round swap handoff-db check check-selftest ci-tile ci-place clean-level FORCE
 
 include flow/checks.mk
 include flow/targets.mk

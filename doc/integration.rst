@@ -11,7 +11,7 @@ Views
 
 We hand over the views of ``dgr_top`` below, and those of ``dgr_tile``, which the top's netlist, SPEF and GDS contain.
 ``make handoff`` writes both levels' views, each level into ``build/handoff/LEVEL``: the top's from the second
-round of its ECO (``8_2_eco``) and the tile's from its final database (``6_final``). ``make LEVEL=L handoff-views``
+round of its ECO with the Vt swaps that follow it (``8_3_swap``) and the tile's from its final database (``6_final``). ``make LEVEL=L handoff-views``
 writes one level, and ``VIEWS_SOURCE`` names a later stage of it instead (``9_leakage``, for example). The rules are
 in ``flow/handoff.mk``, and every script runs in an OpenROAD session of its own. None of the views is kept in the
 repository.

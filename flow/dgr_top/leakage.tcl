@@ -1,6 +1,6 @@
 # START
-# The closing ECO's second round is the top's hand-off
-set leakage_start 8_2_eco
+# The closing ECO's Vt swaps are the top's hand-off
+set leakage_start 8_3_swap
 
 # SWAPS AND DOWNSIZING
 # Only swaps between flavours, which keep every wire. A downsized cell needs a detailed route of the

@@ -1,0 +1,122 @@
+Vt swaps in place on the second ECO round, and the top's first whole sign-off run on them
+=========================================================================================
+
+Run 62 left the top 3.2 ps short of setup by the flow (two corners, its own extraction) and 4.6 ps short by flat
+timing across the levels, on three endpoints (``runs/13_check_tables.rst``). Any further sizing or buffering at the
+top costs a detailed route of the whole top, which takes one to two hours and peaks at 42 GB. A swap between the
+kit's Vt flavours of a cell keeps its layout, so it needs no routing at all.
+
+The stage
+---------
+
+``flow/stages/8_3_swap.tcl`` reads run 62's database (``8_2_eco``) with its extraction at SS and FF and swaps cells one
+flavour at a time:
+
+- Setup: every endpoint below its target at SS gets the combinational cells of its worst path one flavour faster
+  (RVT to LVT to SLVT), slowest cell first, until it meets the target. A swap stands only if the endpoint gains,
+  setup elsewhere stays at or above the smaller of its start and the target, hold keeps its floors at SS and FF
+  (the start or the 6 ps margin, whichever is lower) and the cell's nets keep their slew and load limits.
+- Hold: every endpoint below zero hold gets the cells of its earliest path one flavour slower, while every path
+  through the cell keeps the setup target.
+- Fill is placed afresh, since the filler beside a cell follows its flavour, and the stage writes the database,
+  DEF, netlist, GDS and a fresh extraction as ``8_3_swap``, which is now the top's hand-off.
+
+The target is the flow's 10 ps setup margin. Paths from an input port get 15 ps more (``flow/dgr_top/swap.tcl``),
+because flat timing places the port budgets' reference among all registers, the tiles' included: in run 62 the
+tiles' 26,184 registers had a mean clock arrival of 556.1 ps at SS against 538.0 ps for the top's 14,749
+(``flat_clock.txt``), which starts an input path about 12 ps later in flat timing than in the top's own session.
+That is why flat timing found ``res_ready`` into the merger's ``read_slot`` registers short where the flow did not.
+
+Two forms of the stage failed on the top before this one. The first walked each path with ``start_path`` and never
+ended (stopped after 27 minutes with no swap). The second read a pin's arrival between two reads of path objects, and
+OpenSTA crashed::
+
+   Signal 11 received
+    2# sta::Path::vertex(sta::StaState const*) const in /usr/local/bin/openroad.bin
+
+A timing query can rebuild the paths that the objects point to, so the stage now copies each path's endpoint,
+slack and pins before any query. A probe session on the same database showed the cost: 105 endpoints within 25 ps,
+found in 0.5 s; one swap (``wire15675``, BUFx10 RVT to SLVT) moved ``op_desc_data[96]`` from -3.2 to +19.1 ps.
+
+Run 63
+------
+
+8 threads, 8 minutes from start to extraction::
+
+   [INFO FLW-0160] swap: 8_2_eco, slow setup -3.2 ps, tns -3.2 ps, hold 20.9 ps; fast setup 171.3 ps, tns 0.0 ps, hold -1.1 ps
+   [INFO FLW-0165] swap: round 1, 24 endpoints below their setup target
+   [INFO FLW-0161] swap: round 1, 20 cells one flavour faster, 0 endpoints below target
+   [INFO FLW-0163] swap: 20 swaps to a faster flavour, 0 to a slower one
+   [INFO FLW-0164] swap: 8_3_swap, slow setup 10.4 ps, tns 0.0 ps, hold 20.9 ps; fast setup 171.3 ps, tns 0.0 ps, hold -1.1 ps
+
+All 20 swaps went from RVT to LVT (``build/dgr_top/reports/swap_changes.tsv``): three wire buffers on the long
+descriptor and row wires, the XNOR and OA21 gates of the merger's slot logic behind ``res_ready``, two input buffers
+and four hold buffers of the plane load port, and two NOR gates before the visibility queue's clock gates. The hold
+pass found no swap: the FF endpoint at -1.1 ps has only RVT cells on its earliest path.
+
+.. list-table::
+   :header-rows: 1
+
+   * - figure
+     - run 62 (8_2_eco)
+     - run 63 (8_3_swap)
+   * - flow setup at SS
+     - -3.2 ps
+     - +10.4 ps
+   * - flow hold at FF (one SPEF read for each corner)
+     - -1.1 ps
+     - -1.1 ps
+   * - cells swapped
+     - 
+     - 20, RVT to LVT
+
+Flat timing on run 63 (``make LEVEL=dgr_top flat-timing``, 2.4 to 2.8 minutes a session) passes, and so does its
+self-test, whose own-inputs case had failed on the real misses since run 36::
+
+   func slow: setup 8.42 ps (TNS 0.00, 0 endpoints), hold 20.90 ps (TNS 0.00, 0 endpoints), 0 unconstrained, 268376 cells, 8 block instances, 0 unannotated drivers, 2.6 min
+   func fast: setup 178.01 ps (TNS 0.00, 0 endpoints), hold 0.32 ps (TNS 0.00, 0 endpoints), 0 unconstrained, 268376 cells, 8 block instances, 0 unannotated drivers, 2.7 min
+   FLAT TIMING PASS
+   FLAT TIMING SELFTEST PASS
+
+The worst flat setup path is now ``op_desc_data[171]`` into tile 0 (+8.42 ps); the worst hold is
+``u_fetch.u_write.data_stage[27]`` at FF (+0.32 ps, unchanged from run 62).
+
+.. list-table::
+   :header-rows: 1
+
+   * - flat timing
+     - run 62
+     - run 63
+   * - func setup at SS
+     - -4.64 ps, 3 endpoints
+     - +8.42 ps
+   * - func hold at FF
+     - +0.32 ps
+     - +0.32 ps
+   * - shift setup at SS, hold at FF
+     - +224.26 ps, +0.32 ps
+     - +224.26 ps, +0.32 ps
+
+The Vt mix of run 63 by the flow's count (``flow/check/vt_mix.tcl``): RVT 95.7%, LVT 2.2%, SLVT 2.2% of 102,494 cells.
+
+The top's hand-off views
+------------------------
+
+The top's Liberty views were written for the first time with the setup and hold tables (``make LEVEL=dgr_top
+handoff-views``, one corner a session, about 6 minutes each). The stage measured 391 inputs and wrote 773 arcs as
+tables; six inputs' checks were read from path ends (``rst_n``, ``scan_en``, and ``vis_data[91:88]``, which no
+path reads)::
+
+   [INFO FLW-0072] check tables: 391 inputs, 773 arcs as tables over 6 clock and 6 data slews, max_transition 300 ps (clk 220 ps), largest shift setup 116.2 ps (scan_in[23] fall at 0/300 ps), hold 75.9 ps (scan_en rise at 220/0 ps)
+
+The Liberty check against the routed top (``make LEVEL=dgr_top handoff-check``) judged 1,638 figures on 483 ports at
+each corner. Every input's setup and hold, ideal and slewed, agrees with the block within 0.01 ps. One figure is
+beyond its bound, as on run 57::
+
+   LIBERTY CHECK FAIL fast: load_credit clock_to_output_max: view 440.7 ps, block 446.2 ps, -5.4 ps, beyond 4.5 ps
+
+``load_credit``'s clock to output is early by 4.6 ps at SS and 4.7 ps at TT too, inside those corners' bounds. The
+port's output buffer reaches the pin over about 36 um of wire (run 44), which ``write_timing_model`` lumps into one
+load. The make rule first copied run 57's GDS, SPEF and LEF into the hand-off folder: ``make -o`` on the hand-off
+database marks it old, so the copies that depend on it only by date were not made again. Those three were made
+again by hand from run 63 (the LEF by ``flow/handoff/lef.tcl``).
