@@ -53,13 +53,15 @@ INPUTS_final := flow/stages/6_final.tcl flow/stages/6_stream.py $(LIBRARY) $(SET
 INPUTS_abstract := flow/stages/7_abstract.tcl flow/stages/7_check_tables.tcl flow/stages/7_check_tables.py $(LIBRARY) $(SETUP) $(MODES)
 INPUTS_eco := flow/stages/8_eco.tcl $(LIBRARY) $(SETUP) flow/$(LEVEL)/eco.tcl $(MODES)
 INPUTS_eco_round := flow/stages/8_2_eco.tcl flow/stages/8_2_eco_drc.tcl flow/stages/8_2_eco_extract.tcl flow/stages/6_stream.py $(LIBRARY) $(SETUP) flow/$(LEVEL)/eco_round.tcl $(MODES)
-INPUTS_swap := flow/stages/8_3_swap.tcl flow/stages/6_stream.py $(LIBRARY) $(SETUP) flow/$(LEVEL)/swap.tcl $(MODES)
+INPUTS_swap := flow/stages/8_4_swap.tcl flow/stages/6_stream.py $(LIBRARY) $(SETUP) flow/$(LEVEL)/swap.tcl $(MODES)
+INPUTS_slew := flow/stages/8_3_slew.tcl flow/stages/8_3_slew_extract.tcl flow/stages/6_stream.py $(LIBRARY) $(SETUP) $(MODES)
 
 SETTINGS := LEVEL=$(LEVEL) THREADS=$(THREADS) FLOW_HOME=$(FLOW_HOME)
 SETTINGS_abstract := ABSTRACT_SOURCE=$(ABSTRACT_SOURCE)
 SETTINGS_route := ROUTE_THREADS=$(ROUTE_THREADS)
 SETTINGS_eco := ROUTE_THREADS=$(ROUTE_THREADS)
 SETTINGS_eco_round := ROUTE_THREADS=$(ROUTE_THREADS)
+SETTINGS_slew := ROUTE_THREADS=$(ROUTE_THREADS)
 
 $(STAMP)/%.sha: FORCE
 	@mkdir -p $(STAMP)
@@ -136,17 +138,23 @@ $(BUILD)/8_2_eco.odb $(BUILD)/8_2_eco.gds $(BUILD)/8_2_eco.spef &: $(STAMP)/eco_
 	$(call run_openroad,8_2_eco_drc,$(ROUTE_THREADS))
 	$(call run_openroad,8_2_eco_extract)
 
-# Vt swaps in place on the second round's extraction, which keep every wire: faster flavours on the
-# paths below the setup target, slower ones on those below zero hold
-$(BUILD)/8_3_swap.odb $(BUILD)/8_3_swap.gds $(BUILD)/8_3_swap.spef &: $(STAMP)/swap.sha $(BUILD)/8_2_eco.odb
-	$(call run_openroad,8_3_swap)
+# Slew and load repaired again on the round's extraction, since its violations were routed again after
+# its last repair
+$(BUILD)/8_3_slew.odb $(BUILD)/8_3_slew.gds $(BUILD)/8_3_slew.spef &: $(STAMP)/slew.sha $(BUILD)/8_2_eco.odb
+	$(call run_openroad,8_3_slew,$(ROUTE_THREADS))
+	$(call run_openroad,8_3_slew_extract)
+
+# Vt swaps in place, which keep every wire: faster flavours on the paths below the setup target, slower
+# ones on those below zero hold
+$(BUILD)/8_4_swap.odb $(BUILD)/8_4_swap.gds $(BUILD)/8_4_swap.spef &: $(STAMP)/swap.sha $(BUILD)/8_3_slew.odb
+	$(call run_openroad,8_4_swap)
 
 # HAND-OFF STAGE
 # The database that is handed off and signed off, which each level's final target builds. The top's
 # closing ECO and its second round take the place of the final stage there: they fill with every
 # flavour that repair used, where the final stage's base-flavour fill stops at the top (DPL-0050).
 HANDOFF_dgr_tile := 6_final
-HANDOFF_dgr_top := 8_3_swap
+HANDOFF_dgr_top := 8_4_swap
 HANDOFF := $(HANDOFF_$(LEVEL))
 
 synth: $(BUILD)/1_synth.v
@@ -158,7 +166,8 @@ final: $(BUILD)/$(HANDOFF).odb
 abstract: $(BUILD)/$(LEVEL).lef
 eco: $(BUILD)/8_eco.odb
 eco-round: $(BUILD)/8_2_eco.odb
-swap: $(BUILD)/8_3_swap.odb
+slew: $(BUILD)/8_3_slew.odb
+swap: $(BUILD)/8_4_swap.odb
 handoff-db: $(BUILD)/$(HANDOFF).odb
 
 # NAMED TARGETS
@@ -193,7 +202,7 @@ ci-place: $(BUILD)/3_place.odb
 clean-level:
 	rm -rf $(BUILD)
 
-.PHONY: kit synth floorplan place cts route final abstract eco eco-round swap handoff-db check check-selftest ci-tile ci-place clean-level FORCE
+.PHONY: kit synth floorplan place cts route final abstract eco eco-round slew swap handoff-db check check-selftest ci-tile ci-place clean-level FORCE
 
 include flow/checks.mk
 include flow/targets.mk

@@ -11,14 +11,13 @@ Views
 
 We hand over the views of ``dgr_top`` below, and those of ``dgr_tile``, which the top's netlist, SPEF and GDS contain.
 ``make handoff`` writes both levels' views, each level into ``build/handoff/LEVEL``: the top's from the second
-round of its ECO with the Vt swaps that follow it (``8_3_swap``) and the tile's from its final database (``6_final``). ``make LEVEL=L handoff-views``
+round of its ECO, the slew repair and the Vt swaps that follow it (``8_4_swap``) and the tile's from its final database (``6_final``). ``make LEVEL=L handoff-views``
 writes one level, and ``VIEWS_SOURCE`` names a later stage of it instead (``9_leakage``, for example). The rules are
 in ``flow/handoff.mk``, and every script runs in an OpenROAD session of its own. None of the views is kept in the
 repository.
 
-The top's views below were written from run 57's hand-off database. Sign-off's timing, slew and clock checks pass on
-that database, but the top has not had a whole sign-off run, and flat timing across the levels still misses
-(``runs/12_eco_rounds.rst``), so it is not signed off and its views are not a release.
+The top's views below were written from run 63's hand-off database. Its whole sign-off run failed on three tile pins'
+slew and on the port skew at FF (``runs/14_vt_swaps.rst``), so it is not signed off and its views are not a release.
 
 .. list-table::
    :header-rows: 1
@@ -150,30 +149,29 @@ optimistic hold at SS (``op_desc_data[155]``, 13.6 fF).
      - +13.6 ps
      - +5.8 ps, -5.6 ps
    * - top, SS (estimate)
-     - 865 on 483 ports
-     - within 0.001 ps
-     - -4.4 ps (``load_credit``)
-     - +40.7 ps (``scan_out[16]``)
-     - -8.9 ps, +7.6 ps
+     - 1,638 on 483 ports
+     - within 0.01 ps
+     - -4.6 ps (``load_credit``)
+     - +38.7 ps (``scan_out[16]``)
+     - +0.9 ps, -1.5 ps
    * - top, TT (estimate)
-     - 865
-     - within 0.001 ps
-     - -4.5 ps
-     - +32.1 ps
-     - -5.4 ps, +4.8 ps
+     - 1,638
+     - within 0.01 ps
+     - -4.7 ps
+     - +30.5 ps
+     - +0.6 ps, -1.0 ps
    * - top, FF (estimate)
-     - 865
-     - within 0.001 ps
-     - -5.1 ps, beyond its bound of 4.2 ps (the check fails)
-     - +27.8 ps
-     - -3.3 ps, +3.2 ps
+     - 1,638
+     - within 0.01 ps
+     - -5.4 ps, beyond its bound of 4.5 ps (the check fails)
+     - +26.5 ps
+     - +0.4 ps, -0.6 ps
 
 Each figure is the worst over the ports of the view's figure minus the block's. Every judged figure is within its
 bound but the top's ``load_credit`` at FF. The tile's figures come from ``make LEVEL=dgr_tile handoff-check`` on
 ``build/dgr_tile/6_final.odb`` (the routed tile signed off in run 15) with the check tables (``runs/13_check_tables.rst``,
-both sides with the mode's derates). The top's come from ``make LEVEL=dgr_top handoff-check`` on run 57's hand-off
-database, with views written before the tables and compared without derates; the top's views have not been written
-with the tables yet.
+both sides with the mode's derates). The top's come from ``make LEVEL=dgr_top handoff-check`` on run 63's hand-off
+database, with views written with the tables (``runs/14_vt_swaps.rst``).
 
 Note what the figures mean for the chip:
 
@@ -181,14 +179,14 @@ Note what the figures mean for the chip:
   shows that each view was written from the routed database and its SPEF at its own corner, without a driver, and
   reads back as written, at the tables' first point and at one point inside them. It does not test the method
   itself; flat timing across the levels does (``make LEVEL=dgr_top flat-timing``).
-- The late clock to output is within 5.1 ps. The largest gap is on the top's ``load_credit``. On run 44's routed
+- The late clock to output is within 5.4 ps. The largest gap is on the top's ``load_credit``. On run 44's routed
   top, where its gap was 2.7 ps at SS, its output buffer reached the pin over about 36 um of wire (5.5 fF and
   10.4 ps at SS), which the view lumps into one load; run 57's wire was not measured.
 - The view's clock to output is also the only early figure. A hold check at the chip on the macro's outputs is
-  optimistic by up to 29.2 ps (tile) and 40.7 ps (top, estimate) at SS, and 13.6 ps and 27.8 ps at FF.
+  optimistic by up to 29.2 ps (tile) and 38.7 ps (top, estimate) at SS, and 13.6 ps and 26.5 ps at FF.
 - With the SDC's driver on the tile's inputs, the view asks up to 10.0 ps more setup than the block at SS and up to
   8.3 ps less hold, on the inputs with long wires behind the pin (above). The tile's view is pessimistic for setup
-  and optimistic for hold there by that much. The top's figures in the table predate the tables.
+  and optimistic for hold there by that much. The top's inputs are within 1.5 ps.
 
 Outline and pins
 ----------------
@@ -329,12 +327,22 @@ delay, which it reads from the tile's abstract.
      - 352.0 ps
      - 316.5 to 406.0 ps; the tiles' registers 314.3 to 386.6 ps, mean 356.1 ps
      - flat timing of run 57
+   * - top, run 63 (run 62 with Vt swaps in place)
+     - SS
+     - 538.0 ps
+     - 485.0 to 583.6 ps (all 14,749 registers); the tiles' 26,184 registers 512.2 to 601.2 ps, mean 556.1 ps
+     - flat timing of run 63; sign-off's clocks check reads 538.0 ps
+   * - top, run 63 (run 62 with Vt swaps in place)
+     - FF
+     - 352.9 ps
+     - 317.1 to 407.8 ps; the tiles' registers 315.5 to 391.5 ps, mean 356.7 ps
+     - flat timing of run 63; sign-off reads 352.9 ps
 
 The top's insertion delay at TT has not been recorded. The hand-off Liberty views carry each corner's.
 
 The tiles' registers inside the top are placed in time from the tile's abstract, so the figures of runs 36 to 49
-are estimates; run 57's come from flat timing with the routed tile. On run 57 the tiles' mean is +18.2 ps after the
-top registers' at SS and +4.1 ps at FF (the level clock check passes, at most 45.5 ps). On run 44 they came -48.1 to +33.3 ps about the top registers' mean at SS (mean of the eight tiles -8.9 ps) and -26.9 to
+are estimates; runs 57 and 63 come from flat timing with the routed tile. On run 63 the tiles' mean is +18.1 ps after
+the top registers' at SS and +3.8 ps at FF (run 57: +18.2 ps and +4.1 ps; the level clock check passes, at most 45.5 ps). On run 44 they came -48.1 to +33.3 ps about the top registers' mean at SS (mean of the eight tiles -8.9 ps) and -26.9 to
 +30.4 ps at FF (mean +2.4 ps). On run 36's hand-off the level clock check read +46.3 ps at SS, against at most 45.5
 ps, and +27.1 ps at FF.
 

@@ -2,7 +2,7 @@
 # Runs on the level's closed database: the tile's final stage, the top's closing ECO's second round. Its thread
 # count is its own, so that the closed stages' stamps, which hold THREADS, stay as they are.
 LEAKAGE_START_dgr_tile := 6_final
-LEAKAGE_START_dgr_top := 8_3_swap
+LEAKAGE_START_dgr_top := 8_4_swap
 LEAKAGE_START := $(LEAKAGE_START_$(LEVEL))
 LEAKAGE_THREADS ?= 4
 

@@ -97,6 +97,9 @@ The worst flat setup path is now ``op_desc_data[171]`` into tile 0 (+8.42 ps); t
      - +224.26 ps, +0.32 ps
      - +224.26 ps, +0.32 ps
 
+The level clock check on run 63's flat timing (``make level-clock``) passes: the tiles' registers' mean is +18.1 ps
+after the top's at SS and +3.8 ps at FF (at most 45.5 ps).
+
 The Vt mix of run 63 by the flow's count (``flow/check/vt_mix.tcl``): RVT 95.7%, LVT 2.2%, SLVT 2.2% of 102,494 cells.
 
 The top's hand-off views
@@ -120,3 +123,97 @@ port's output buffer reaches the pin over about 36 um of wire (run 44), which ``
 load. The make rule first copied run 57's GDS, SPEF and LEF into the hand-off folder: ``make -o`` on the hand-off
 database marks it old, so the copies that depend on it only by date were not made again. Those three were made
 again by hand from run 63 (the LEF by ``flow/handoff/lef.tcl``).
+
+The top's whole sign-off run on run 63
+--------------------------------------
+
+``signoff run signoff/dgr_top.toml --record`` on run 63, alone on the machine apart from the flat timing, view and
+leakage sessions beside it (8 jobs, 2 h 18 min). An earlier start on run 62 was stopped by the kernel for memory after
+47 minutes, when two scratch sessions of 6 GB each ran beside it (its largest process reached 34 GB)::
+
+   SIGNOFF FAIL dgr_top (not signed off): 27 passed; failed: clocks, electrical; not applicable: frozen, antenna, rebuilt, faults, record
+
+Every other check passed, among them drc (0 violations beyond the stock markers, 258 rules), lvs, routing (0 opens,
+shorts or rule violations of 107,679 nets, 2 h 19 min), slack, ir, power, grid, placement, macros, gatesim and
+mutants. The two that failed:
+
+- electrical: three tile data pins over the tile view's 300 ps ``max_transition``::
+
+     fail slew/func/SS 3 pins over; worst g_tile[0].u_tile/op_desc_data[96] 0.3774 ns (at most 0.3), g_tile[1].u_tile/op_desc_data[96] 0.3366 ns (at most 0.3)
+
+  The third is ``g_tile[0].u_tile/op_desc_data[81]`` at 309 ps. Each of the two nets (``net39852``, ``net39856``) runs
+  from one BUFx4f repeater to the pins of tiles 0 and 1. Sign-off's extraction and the stage's own are byte for byte
+  the same (only the SPEF's date differs), so the miss was there to be seen in the flow: the second ECO round repaired
+  slew before its router violations were routed again (run 62 routed 1,649 nets again), and nothing repaired slew
+  after that.
+- clocks: ten of 1,116 port registers beyond 5% of the period from the mean register arrival at FF::
+
+     fail port_skew/func/FF/clk 0.04593 ns (at most 0.04545), plane_write_data[232]$_DFF_P_/CLK at 0.3989, mean 0.3529; 10 of 1116 port registers over
+
+  SS (42.3 ps) and TT (35.5 ps) pass. The late registers are the plane load port's write registers, below the
+  clock gates ``u_load_port.u_write_gate.u_icg*`` (ICGx4, LVT), which have no faster usable flavour. On run 57 the
+  same figure was 43.9 ps; runs 61 and 62 were not measured, so where the 2 ps came from is not known.
+
+.. list-table::
+   :header-rows: 1
+
+   * - sign-off figure on run 63
+     - value
+   * - setup at SS (func, shift)
+     - +10.4 ps, +236.1 ps
+   * - hold at FF
+     - +0.32 ps (both modes)
+   * - port skew at SS, TT, FF
+     - 42.3, 35.5, 45.9 ps (bound 45.45 ps)
+   * - clock slew at TT
+     - 52.4 ps (bound 60 ps)
+   * - static drop VSS, VDD
+     - 1.35%, 1.05% (bound 1.4%)
+   * - power on the workload's activity
+     - 283.4 mW, leakage 2.41 mW at TT
+   * - slew over the limit
+     - 3 pins at SS, worst 377 ps (limit 300 ps)
+
+The fixes that follow
+---------------------
+
+Two stages are written for these misses and have not yet run to their end:
+
+- ``flow/stages/8_3_slew.tcl`` repairs slew and load with a tenth of margin on the second round's own extraction,
+  routes only the nets it touches, routes again at any router markers and fills; ``8_3_slew_extract.tcl`` extracts
+  and times it in a session of its own.
+- The swap stage follows it (now ``flow/stages/8_4_swap.tcl``, the top's hand-off), and adds a pass on the port
+  registers' clocks: a port register past 40.45 ps from the mean (5 ps inside the bound) gets the driver of its leaf
+  clock net one flavour faster (late) or slower (early), or, where that driver is a clock gate with no usable faster
+  flavour, the buffer that drives the gate. The arrivals come from the port budgets' own measure, which the SDC
+  sources, over 1,117 registers (sign-off counts 1,116). A trial of the pass on run 63's database, in a scratch
+  session that wrote nothing, found the same worst register (45.9 ps at FF). The load port's three write clock
+  gates had no faster flavour; the buffer above them (``clkbuf_7_67_0_clock_root_net``, BUFx16f LVT to SLVT)
+  brought their registers to 44.2 ps, inside the bound, with setup at +10.4 ps and hold not below its floor. Two early
+  leaves were slowed (``clock_leaf_66`` and ``clock_leaf_63``, 40.7 and 42.3 ps to 30.5 and 28.8 ps). TT is not
+  loaded in the flow and was not measured.
+
+Leakage ECOs
+------------
+
+Run 64 is the top's leakage ECO (``flow/stages/9_leakage.tcl``, swaps only) on run 63::
+
+   [INFO FLW-0110] leakage: 8_3_swap, slow setup 10.4 ps, tns 0.0 ps, hold 20.9 ps; fast setup 171.3 ps, tns 0.0 ps, hold -1.1 ps
+   [INFO FLW-0114] leakage: 1162 Vt swaps, 0 resized cells, 0 nets to route again
+   [INFO FLW-0119] leakage: 9_leakage, slow setup 10.1 ps, tns 0.0 ps, hold 20.9 ps; fast setup 171.3 ps, tns 0.0 ps, hold -1.1 ps
+
+The Vt mix went from RVT 95.7%, SLVT 2.2% to RVT 96.6%, LVT 2.3%, SLVT 1.1% of 102,494 cells (``make LEVEL=dgr_top
+vt-mix`` passes). It has had no sign-off run: it carries the hand-off's two misses, and the stages above will replace
+its start.
+
+Run 65 made the tile's leakage ECO again, since the stage's script had changed after run 53 (the lost-net check):
+228 cells downsized and 401 nets routed again, as in run 53; seven nets that no resize touched had lost their wires
+in the incremental global route and were routed again, as the stage now does. ``signoff run
+signoff/dgr_tile_leakage.toml --record``::
+
+   SIGNOFF PASS dgr_tile_leakage: 28 passed; not applicable: macros, antenna, rebuilt, levels, faults, record
+
+with setup +10.7 ps at SS, hold +8.5 ps at FF and 11.75 mW on the workload's activity, equal to run 55.
+
+Not run in this pass: the top's leakage sign-off configuration, ``leakage-power`` and ``leakage-report`` on the top,
+the hand-off views' self-test (``handoff-check-selftest``) and a ``make signoff`` from a clean checkout.

@@ -628,12 +628,61 @@ extracted parasitics of the flow. Area is the standard-cell area without macros.
      - 0
      - 16,588
      - 13_check_tables.rst
+   * - 63
+     - dgr_top
+     - Vt swaps in place on run 62 (20 cells RVT to LVT, no routing), the hand-off; flat timing, hand-off views; whole sign-off run (FAIL: clocks, electrical)
+     - +10.4 (flow and sign-off), +8.4 (flat)
+     - 0
+     - -1.1 (flow), +0.32 (sign-off and flat)
+     - not run
+     - 0 (sign-off routing and drc)
+     - 16,588
+     - 14_vt_swaps.rst
+   * - 64
+     - dgr_top
+     - leakage ECO on run 63: 1,162 swaps, no net lost its wires; SLVT 2.2% to 1.1%; no sign-off run
+     - +10.1 (flow)
+     - 0
+     - -1.1 (flow)
+     - not run
+     - not run
+     - 16,588
+     - 14_vt_swaps.rst
+   * - 65
+     - dgr_tile
+     - leakage ECO made again on the current stage (228 cells downsized, 401 nets routed again); SIGNOFF PASS
+     - +10.7 (sign-off)
+     - 0
+     - +8.5 (sign-off)
+     - not run
+     - 0
+     - 3,346
+     - 14_vt_swaps.rst
 
 Status and weaknesses
 ---------------------
 
-The state of both levels after run 62, in full (the first list below is runs 60 to 62, then runs 56 to 59; older
-items follow). The README keeps a short summary.
+The state of both levels after run 65, in full (the first list below is runs 63 to 65, then runs 60 to 62 and 56 to
+59; older items follow). The README keeps a short summary.
+
+Runs 63 to 65 (``14_vt_swaps.rst``):
+
+- A stage of Vt swaps in place, which needs no routing, took the top from -3.2 to +10.4 ps of setup (20 cells RVT to
+  LVT). Paths from input ports get 15 ps more target, because flat timing places the port budgets' reference among
+  all registers, the tiles' included, about 12 ps later than the top's own mean.
+- Flat timing passes on run 63 (setup +8.42 ps, hold +0.32 ps at FF) with its self-test.
+- The top's first whole sign-off run since run 37 (run 63): 27 checks pass, among them drc, lvs, routing, slack, ir
+  and power; electrical fails on three tile data pins over the view's 300 ps limit (worst 377 ps at SS), and clocks
+  on ten plane load registers up to 0.5 ps beyond the port skew bound at FF. The slew miss was left by the routing
+  of run 62, which ran after the round's last slew repair; the flow's extraction equals sign-off's.
+- A slew repair stage (``8_3_slew``) and a port register clock pass in the swap stage (now ``8_4_swap``) are written
+  for those misses and have not run to their end.
+- The top's hand-off views now carry the setup and hold tables; their Liberty check passes every input at every
+  corner and misses one output figure (``load_credit`` at FF, 5.4 ps early against 4.5 ps), as before.
+- ``make -o`` on a database also keeps the copies that depend on it by date (the hand-off's GDS, SPEF and LEF),
+  which left run 57's files in the hand-off folder until they were made again by hand.
+- The top's leakage ECO ran on run 63 (run 64) and has had no sign-off run. The tile's leakage ECO was made again
+  on the current stage (run 65) and signs off as before.
 
 Runs 60 to 62 (``13_check_tables.rst``):
 

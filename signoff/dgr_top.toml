@@ -3,8 +3,8 @@ design = "design.json"
 
 [files]
 synth = "build/dgr_top/1_synth.v"
-odb = "build/dgr_top/8_3_swap.odb"
-gds = "build/dgr_top/8_3_swap.gds"
+odb = "build/dgr_top/8_4_swap.odb"
+gds = "build/dgr_top/8_4_swap.gds"
 
 [[mode]]
 name = "func"

@@ -1,7 +1,7 @@
 include = "signoff/dgr_top.limits.toml"
 design = "design.json"
 
-# The closed top (8_3_swap, the closing ECO's Vt swaps) is signed off by dgr_top.toml. Its leakage figures at TT and SS come from the
+# The closed top (8_4_swap, the Vt swaps after the closing ECO and its slew repair) is signed off by dgr_top.toml. Its leakage figures at TT and SS come from the
 # power check run on each database alone: make LEVEL=dgr_top leakage-power, which sets stage and
 # power_corner.
 [vars]
@@ -58,7 +58,7 @@ reason = "vis_data[91:88] are ignored in every message type of the visibility st
 # At the top the ECO only swaps flavours in place (flow/dgr_top/leakage.tcl), so every wire and via
 # stays as closed. The fill is placed afresh, which the placement and layer items do not judge.
 [frozen]
-start = "build/dgr_top/8_3_swap.odb"
+start = "build/dgr_top/8_4_swap.odb"
 keep = ["ports", "logic", "clock_tree", "placement", "pins", "pin_order", "outline"]
 layers = ["M1", "M2", "M3", "M4", "M5", "M6", "M7", "M8", "M9", "V1", "V2", "V3", "V4", "V5", "V6", "V7", "V8"]
 reason = "a leakage ECO changes only the flavour of cells outside the clock tree in place; registers, connections, the tree, every cell's place, the wires, the pins and the outline stay as closed"

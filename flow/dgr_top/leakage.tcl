@@ -1,6 +1,6 @@
 # START
-# The closing ECO's Vt swaps are the top's hand-off
-set leakage_start 8_3_swap
+# The Vt swaps after the closing ECO and its slew repair are the top's hand-off
+set leakage_start 8_4_swap
 
 # SWAPS AND DOWNSIZING
 # Only swaps between flavours, which keep every wire. A downsized cell needs a detailed route of the

@@ -6,3 +6,6 @@
 set swap_setup_target 10
 set swap_input_allowance 15
 set swap_rounds 4
+set swap_skew_margin 5
+# Both sign-off modes hold scan_en by case analysis
+set swap_constant_inputs {scan_en}

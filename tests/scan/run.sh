@@ -39,7 +39,7 @@ require() {
 # left from an earlier run of the flow is not taken
 latest_database() {
   local folder=$1 stage newest="" chosen=""
-  for stage in 3_place 4_cts 6_final 8_eco 8_2_eco 8_3_swap; do
+  for stage in 3_place 4_cts 6_final 8_eco 8_2_eco 8_3_slew 8_4_swap; do
     [[ -f $folder/$stage.odb ]] || continue
     if [[ -z $newest || ! $folder/$stage.odb -ot $newest ]]; then
       chosen=$folder/$stage.odb

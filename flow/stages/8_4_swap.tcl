@@ -2,13 +2,13 @@ source flow/lib/flow.tcl
 flow_begin swap
 
 # CLOSED DATABASE
-# The second ECO round's routed database on its own extraction, at both corners
-read_stage_db 8_2_eco
+# The slew repair's routed database on its own extraction, at both corners
+read_stage_db 8_3_slew
 set ::clock_tree_built 1
 read_flow_constraints
 allow_faster_flavours
 foreach corner {slow fast} {
-  read_spef -corner $corner $build/8_2_eco.spef
+  read_spef -corner $corner $build/8_3_slew.spef
 }
 set slow [sta::find_scene slow]
 set fast [sta::find_scene fast]
@@ -38,7 +38,7 @@ set start [timing_summary]
 set file [open $reports/swap_before.txt w]
 puts $file [join [summary_lines $start] "\n"]
 close $file
-utl::info FLW 160 "swap: 8_2_eco, [join [summary_lines $start] {; }]"
+utl::info FLW 160 "swap: 8_3_slew, [join [summary_lines $start] {; }]"
 
 # FLAVOURS
 # The kit's flavours of a cell share one layout, so a swap keeps every wire and needs no routing
@@ -252,6 +252,183 @@ foreach corner {fast slow} {
     }
   }
 }
+# PORT REGISTER CLOCKS
+# Every register on a port path must see the clock within 5% of the period of the mean register
+# arrival at every corner. On run 63 ten plane load registers at the west strip were up to 0.5 ps
+# beyond that at FF. A register past the target gets its leaf clock buffer one flavour faster (late)
+# or slower (early), if every port register on that buffer stays inside the target at both corners
+# and setup and hold keep their floors. The arrivals come from the port budgets' own measure, which
+# the SDC sources.
+if {[info commands ::clock_arrival::latencies] eq ""} {
+  utl::error FLW 167 "swap: the SDC did not source the clock arrival measure"
+}
+set skew_bound [expr {0.05 * [get_property [get_clocks clk] period]}]
+set skew_target [expr {$skew_bound - $swap_skew_margin}]
+set clock_pins {}
+foreach pin [all_registers -clock_pins] {
+  dict set clock_pins [[sta::sta_to_db_inst [get_cells -of_objects $pin]] getName] $pin
+}
+# Registers reached from an input port, or reaching an output port, through combinational cells only.
+# Inputs that every mode holds constant start no port path.
+proc port_register_insts {direction} {
+  set block [ord::get_db_block]
+  set nets {}
+  foreach bterm [$block getBTerms] {
+    set net [$bterm getNet]
+    if {$net eq "NULL" || [$net isSpecial] || [$net getSigType] ne "SIGNAL"} continue
+    if {[$bterm getName] in $::swap_constant_inputs} continue
+    if {[$bterm getIoType] eq [expr {$direction eq "forward" ? "INPUT" : "OUTPUT"}]} {
+      lappend nets $net
+    }
+  }
+  set seen {}
+  set found {}
+  set registers {}
+  while {[llength $nets]} {
+    set nets [lassign $nets net]
+    if {[dict exists $seen $net]} continue
+    dict set seen $net 1
+    foreach iterm [$net getITerms] {
+      if {$direction eq "forward" ? ![$iterm isInputSignal] : ![$iterm isOutputSignal]} continue
+      set inst [$iterm getInst]
+      if {[dict exists $found $inst]} continue
+      dict set found $inst 1
+      set master [$inst getMaster]
+      if {[$master isBlock]} continue
+      if {[$master isSequential]} {
+        lappend registers $inst
+        continue
+      }
+      foreach other [$inst getITerms] {
+        if {($direction eq "forward" ? [$other isOutputSignal] : [$other isInputSignal]) && [$other getNet] ne "NULL"} {
+          lappend nets [$other getNet]
+        }
+      }
+    }
+  }
+  return $registers
+}
+set port_registers {}
+foreach db_inst [concat [port_register_insts forward] [port_register_insts backward]] {
+  set name [$db_inst getName]
+  if {[dict exists $clock_pins $name]} {
+    set clock_pin [dict get $clock_pins $name]
+    dict set port_registers [get_full_name $clock_pin] $clock_pin
+  }
+}
+
+# {corner {clock pin {offset from the mean, ps}}} over the port registers, the mean over every
+# register outside the hardened blocks and macros, midway between early and late, as the budgets take it
+proc port_offsets {} {
+  global port_registers
+  set all [dict get [::clock_arrival::latencies [::clock_arrival::macros]] clk]
+  set offsets {}
+  foreach corner {slow fast} {
+    set times {}
+    dict for {pin corners} $all {
+      lappend times [dict get $corners $corner]
+    }
+    set mean [expr {[tcl::mathop::+ {*}$times] / [llength $times]}]
+    dict for {pin corners} $all {
+      set name [get_full_name $pin]
+      if {[dict exists $port_registers $name]} {
+        dict set offsets $corner $name [sta::time_sta_ui [expr {[dict get $corners $corner] - $mean}]]
+      }
+    }
+  }
+  return $offsets
+}
+
+proc worst_offset {offsets names} {
+  set worst 0.0
+  foreach corner {slow fast} {
+    foreach name $names {
+      if {[dict exists $offsets $corner $name]} {
+        set worst [expr {max($worst, abs([dict get $offsets $corner $name]))}]
+      }
+    }
+  }
+  return $worst
+}
+
+set offsets [port_offsets]
+set start_skew [worst_offset $offsets [dict keys $port_registers]]
+utl::info FLW 168 [format "swap: %d port registers, worst %.1f ps from the mean, target %.1f ps" \
+  [dict size $port_registers] $start_skew $skew_target]
+
+# The cell that drives a clock cell's clock input
+proc clock_driver_of {inst} {
+  foreach pin [get_pins -of_objects $inst] {
+    if {[get_property $pin direction] ne "input"} continue
+    set net [get_nets -quiet -of_objects $pin]
+    if {$net eq "" || [[sta::sta_to_db_net $net] getSigType] ne "CLOCK"} continue
+    foreach other [get_pins -of_objects $net] {
+      if {[get_property $other direction] eq "output"} {
+        return [get_cells -of_objects $other]
+      }
+    }
+  }
+  return ""
+}
+
+# The leaf net of each register past the target, with the side it lies on
+set leaves {}
+foreach corner {slow fast} {
+  dict for {name offset} [dict get $offsets $corner] {
+    if {abs($offset) <= $skew_target} continue
+    set net [get_nets -of_objects [dict get $port_registers $name]]
+    dict set leaves [get_full_name $net] [list $net [expr {$offset > 0 ? 1 : -1}]]
+  }
+}
+set setup_floor [expr {min($swap_setup_target, [sta::time_sta_ui [sta::worst_slack_scene $slow max]])}]
+set clock_swaps 0
+dict for {leaf entry} $leaves {
+  lassign $entry net direction
+  set sinks {}
+  set inst ""
+  foreach pin [get_pins -of_objects $net] {
+    if {[get_property $pin direction] eq "output"} {
+      set inst [get_cells -of_objects $pin]
+    } elseif {[dict exists $port_registers [get_full_name $pin]]} {
+      lappend sinks [get_full_name $pin]
+    }
+  }
+  if {$inst eq ""} continue
+  # A clock gate has no faster flavour in the kit's usable cells: the buffer that drives it is tried next
+  set tried 0
+  while {$inst ne "" && $tried < 2} {
+    incr tried
+    set master [get_property $inst ref_name]
+    lassign [flavour_of $master] footprint tag
+    set rank [expr {[lsearch $order $tag] + $direction}]
+    set candidate ${footprint}_ASAP7_75t_[lindex $order $rank]
+    if {$tag eq "" || $rank < 0 || $rank >= [llength $order] || ![usable $candidate]} {
+      utl::info FLW 181 "swap: [get_full_name $inst] ($master) on $leaf has no flavour [expr {$direction > 0 ? "faster" : "slower"}] to take"
+      set inst [clock_driver_of $inst]
+      continue
+    }
+    set was [worst_offset $offsets $sinks]
+    replace_cell $inst $candidate
+    set trial [port_offsets]
+    set now [worst_offset $trial $sinks]
+    set all [worst_offset $trial [dict keys $port_registers]]
+    set setup [sta::time_sta_ui [sta::worst_slack_scene $slow max]]
+    set hold_ok [holds_hold]
+    utl::info FLW 180 [format "swap: %s %s to %s, port registers on %s %.1f to %.1f ps from the mean, all %.1f ps, setup %.1f ps, hold %s" \
+      [get_full_name $inst] $master $candidate $leaf $was $now $all $setup [expr {$hold_ok ? "kept" : "below its floor"}]]
+    if {$now < $was && $all <= max($start_skew, $skew_target) && $hold_ok && $setup >= $setup_floor} {
+      puts $changes "[get_full_name $inst]\t$master\t$candidate\t[llength $sinks] port registers on $leaf\tport clock"
+      set offsets $trial
+      incr clock_swaps
+    } else {
+      replace_cell $inst $master
+    }
+    break
+  }
+}
+utl::info FLW 169 [format "swap: %d leaf clock drivers swapped, worst port register %.1f ps from the mean" \
+  $clock_swaps [worst_offset $offsets [dict keys $port_registers]]]
+
 close $changes
 utl::info FLW 163 "swap: $faster swaps to a faster flavour, $slower to a slower one"
 
@@ -266,9 +443,9 @@ filler_placement $fillers
 global_connect
 check_placement -verbose
 check_supply_pins
-write_stage_db 8_3_swap
-write_def $build/8_3_swap.def
-write_verilog -remove_cells [concat $fillers [kit_cell TAPCELL $vt_base]] $build/8_3_swap.v
+write_stage_db 8_4_swap
+write_def $build/8_4_swap.def
+write_verilog -remove_cells [concat $fillers [kit_cell TAPCELL $vt_base]] $build/8_4_swap.v
 
 # GDS
 set lefs [list $kit_tech_lef]
@@ -291,21 +468,21 @@ foreach block_name $block_views {
   lappend streams build/$block_name/6_final.gds
 }
 exec klayout -zz -r flow/stages/6_stream.py \
-  -rd design=$design_top -rd def_file=$build/8_3_swap.def -rd lyt=$kit_dir/KLayout/asap7.lyt \
+  -rd design=$design_top -rd def_file=$build/8_4_swap.def -rd lyt=$kit_dir/KLayout/asap7.lyt \
   -rd lefs=[join $lefs] -rd gds=[join $streams] -rd allow_empty=[join $empty |] \
-  -rd out_file=$build/8_3_swap.gds >@ stdout 2>@ stderr
+  -rd out_file=$build/8_4_swap.gds >@ stdout 2>@ stderr
 
 # EXTRACTION AND TIMING
 define_process_corner -ext_model_index 0 X
 extract_parasitics -ext_model_file $kit_dir/rcx_patterns.rules
-write_spef $build/8_3_swap.spef
+write_spef $build/8_4_swap.spef
 foreach corner {slow fast} {
-  read_spef -corner $corner $build/8_3_swap.spef
+  read_spef -corner $corner $build/8_4_swap.spef
 }
 set end [timing_summary]
 set file [open $reports/swap_after.txt w]
 puts $file [join [summary_lines $end] "\n"]
 close $file
-utl::info FLW 164 "swap: 8_3_swap, [join [summary_lines $end] {; }]"
+utl::info FLW 164 "swap: 8_4_swap, [join [summary_lines $end] {; }]"
 report_stage
 report_stage_timing

@@ -33,6 +33,7 @@ Figures come from the runs named, at these commits:
 | 50 to 55 | the leakage-recovery ECO of the tile (53) and its sign-off (55); the top's dry run on a stand-in (54) | `c008085`, recorded at `13be7cf` |
 | 56 to 59 | run 49's two ECO rounds (56, 57), the hand-off of run 57, its sign-off groups, flat timing, level clock and Liberty check; the top's leakage ECO (58 left 3,426 nets open, 59 with the fix) | 56 at `883b8e0`, 57 at `6c1e960`, 59 with the leakage stage of `7899075` |
 | 60 to 62 | the tile's timing views with setup and hold tables (60); the second ECO round again on them, and flat timing (61); its router violations routed again (62) | the views' stage of `f3d831c` (run 61 read the first form of its tables, equal at the printed shifts); the round of `6c1e960`; the routing stage of `f3d831c` |
+| 63 to 65 | Vt swaps on run 62 and the top's whole sign-off run, flat timing and hand-off views on them (63); the top's leakage ECO on run 63 (64); the tile's leakage ECO made again, with its sign-off (65) | the swap stage of `454d88e` (`8_3_swap` there), on run 62's database; the leakage stage of `454d88e` |
 
 Timing is at SS (0.63 V, 100 C) with 5% OCV and 27 ps of setup uncertainty, hold at FF, unless a row says
 otherwise. Timing at the top rests on the SRAMs' typical-only view and the tile's abstract, so its figures are
@@ -41,13 +42,13 @@ estimates.
 | target | specification | measured | from |
 |---|---|---|---|
 | clock, tile | 909 ps, setup and hold met | sign-off: setup +19.5 ps at SS, hold +8.3 ps at FF, both modes | run 15 |
-| clock, top | 909 ps | placed, ideal clocks: WNS -8.4 ps, TNS -9.3 ps; after the clock tree -62.6 ps, TNS -184 ps; after global routing and its repair -24.3 ps, hold -4.1 ps; routed and extracted: WNS -34.8 ps, TNS -714 ps, hold -62.4 ps; sign-off: setup -28.5 ps, hold -58.5 ps (missed). Next top: clock tree -66.2 ps (run 44), routed and extracted -75.6 ps, TNS -1,680 ps, hold -38.2 ps (run 44). With the LVT clock tree: placed -0.3 ps, clock tree -19.2 ps, global route -18.5 ps, hold -1.2 ps; routed and extracted -32.3 ps, TNS -408.6 ps, hold -28.7 ps (run 49, before its ECO). After two ECO rounds: setup +9.0 ps, hold +1.8 ps at FF; sign-off's slack, electrical, clocks, parasitics and corners checks pass on it (`signoff run --only`, run 57), on the tile's scalar views; not a whole sign-off run. The second round again on the tile's views with tables (run 61): flow setup -1.2 ps, hold +0.1 ps, 194 router violations left by its router; those routed again (run 62): 0 violations, flow setup -3.2 ps, hold -2.1 ps (both corners in one session) | runs 21, 25, 29, 33, 37, 44, 49, 57, 61, 62 |
-| clock, flat across the levels | 909 ps | sta on the top's and tiles' netlists and SPEF: on run 62 (the hand-off), func SS setup -4.6 ps (3 endpoints: `op_desc_data[96]` into tile 0, `res_ready` into the merger's `read_slot` of tiles 4 and 5), hold +0.3 ps at FF, both modes (missed by 4.6 ps; run 61, before its router violations were routed again: -3.0 ps, +1.2 ps); run 57, before the tile's views had setup and hold tables: setup -25.9 ps, hold -7.2 ps | runs 57, 61, 62, `make LEVEL=dgr_top flat-timing` |
+| clock, top | 909 ps | sign-off on run 63, the hand-off: setup +10.4 ps at SS, hold +0.32 ps at FF, both modes (`signoff run`, whole run; it fails on the clocks and electrical checks below). Earlier: run 62 in the flow -3.2 ps; run 57 +9.0 ps, +1.8 ps (sign-off `--only`); run 49 before its ECO rounds -32.3 ps, TNS -408.6 ps, hold -28.7 ps; run 37 sign-off -28.5 ps, hold -58.5 ps | runs 37, 49, 57, 62, 63 |
+| clock, flat across the levels | 909 ps | sta on the top's and tiles' netlists and SPEF: on run 63 (the hand-off), setup +8.42 ps at SS, hold +0.32 ps at FF, both modes; `flat-timing-selftest` passes. Run 62: setup -4.64 ps on three endpoints; run 57, before the tile's views had setup and hold tables: setup -25.9 ps, hold -7.2 ps | runs 57, 62, 63, `make LEVEL=dgr_top flat-timing` |
 | throughput | cycles per visibility x LANES at most 16.16 | 4.01 x 4 = 16.04 | top bench, workload run |
 | throughput, Gaussian w at uniform spacing | recorded | 5.10 cycles per visibility | top bench |
 | throughput, crowded batch | recorded | 7.72 (w-sorted stream 8.06) | top bench |
-| clock arrival across the levels | tile registers' mean within 45.5 ps (5%) of the top registers' | +18.2 ps at SS, +4.1 ps at FF (`make level-clock`, run 57; run 36: +46.3 ps at SS, missed) | run 57 |
-| port clock skew and clock slew | port registers within 45.5 ps of the mean at every corner; clock-pin slew at most 60 ps at TT | run 57 (hand-off): 42.1 ps at SS, 33.5 ps at TT, 43.9 ps at FF, slew 52.4 ps (sign-off clocks check, `--only`); run 37: 55.1 ps at SS, 64.9 ps (missed) | runs 37, 57 |
+| clock arrival across the levels | tile registers' mean within 45.5 ps (5%) of the top registers' | +18.1 ps at SS, +3.8 ps at FF (`make level-clock`, run 63; run 57: +18.2 and +4.1 ps; run 36: +46.3 ps at SS, missed) | runs 57, 63 |
+| port clock skew and clock slew | port registers within 45.5 ps of the mean at every corner; clock-pin slew at most 60 ps at TT | run 63 (hand-off, sign-off's clocks check): 42.3 ps at SS, 35.5 ps at TT, 45.9 ps at FF (missed by 0.5 ps, ten plane load registers), slew 52.4 ps; run 57: 42.1, 33.5 and 43.9 ps; run 37: 55.1 ps at SS, 64.9 ps slew | runs 37, 57, 63 |
 | tile latency | at most 16 cycles | 13 cycles, fixed (bench and `make tile-latency`) | tile bench |
 | multiply lanes | 2 to 4 | 4 | `rtl/dgr_pkg.sv` |
 | tile size | about 25,000 cells (requirements' estimate) | 19,482 synthesized, 18,495 without buffers; 20,733 placed after routing | run 15 |
@@ -56,40 +57,40 @@ estimates.
 | tile utilization | 58% starting | 58.0% (core 93.9 x 56.7 um), 63.6% after routing | run 15 |
 | channels between tiles | at most 12 um | 10.26 um | `make final-targets` on the top floorplan |
 | routing layers | tile M1 to M6, top M1 to M7, M8 and M9 for power | tile routed on M2 to M6; top routed on M2 to M7, supply on M8 and M9, 0 router violations | runs 15, 33 |
-| static IR drop | 0.6% in the tile, 1.4% at the top | tile 0.47% (3.3 mV); top hand-off of run 57: VSS 1.35% (9.44 mV), VDD 1.05% (7.36 mV), sign-off ir check passes (`--only`); run 37: VSS 8.64% on a row rail that the grid's M5 straps did not reach | runs 15, 37, 57 |
-| Vt mix after closure | at least 35% RVT, at most 25% SLVT, each level | tile 100% RVT, also after its leakage ECO (`make LEVEL=dgr_tile vt-mix`); top hand-off (run 57) 95.7% RVT, 2.2% SLVT by the flow's count; after the top's leakage ECO (run 59) 96.7% RVT, 1.0% SLVT (`make LEVEL=dgr_top vt-mix`) | runs 15, 53, 57, 59 |
-| leakage-recovery ECO | Vt mix held, setup and hold met at SS and FF | tile: SIGNOFF PASS, 228 cells downsized, leakage 2.848 to 2.812 uW at TT, setup +10.7 ps, hold +8.5 ps; top (on run 57, not signed off): 1,242 swaps, setup +9.0 ps, hold +1.5 ps at FF by the flow; no sign-off run, leakage not measured | runs 53, 55, 59 |
-| DRC and LVS | the kit's decks clean | tile: 0 violations beyond the stock block's markers, LVS clean; top: drc clean on 430 sampled windows, LVS (traced to the cells' pins) clean, routing check clean (2 h: none of the first pass's 71 markers stood in its second pass with other windows) | runs 15, 37 |
+| static IR drop | 0.6% in the tile, 1.4% at the top | tile 0.47% (3.3 mV); top hand-off of run 63: VSS 1.35% (9.43 mV), VDD 1.05% (7.34 mV), sign-off ir check passes; run 37: VSS 8.64% on a row rail that the grid's M5 straps did not reach | runs 15, 37, 63 |
+| Vt mix after closure | at least 35% RVT, at most 25% SLVT, each level | tile 100% RVT, also after its leakage ECO (`make LEVEL=dgr_tile vt-mix`); top hand-off (run 63) 95.7% RVT, 2.2% SLVT by the flow's count; after the top's leakage ECO (run 64) 96.6% RVT, 1.1% SLVT (`make LEVEL=dgr_top vt-mix`) | runs 15, 53, 63, 64 |
+| leakage-recovery ECO | Vt mix held, setup and hold met at SS and FF | tile: SIGNOFF PASS, 228 cells downsized, leakage 2.848 to 2.812 uW at TT, setup +10.7 ps, hold +8.5 ps (runs 55 and 65); top (on run 63, not signed off): 1,162 swaps, setup +10.1 ps by the flow, hold as on run 63; no sign-off run | runs 53, 55, 64, 65 |
+| DRC and LVS | the kit's decks clean | tile: 0 violations beyond the stock block's markers, LVS clean; top (run 63, whole sign-off run): drc 0 violations beyond the stock markers (258 rules), LVS clean, routing check 0 opens, shorts or rule violations | runs 15, 63 |
 | tile power | recorded | 11.80 mW on the workload's activity | run 15 |
-| top power | recorded | 281.2 mW on the workload's activity, the tiles' own runs included | run 37 |
+| top power | recorded | 283.4 mW on the workload's activity, the tiles' own runs included; leakage 2.41 mW at TT | run 63 |
 
 ## Closed and open
 
-The tile is signed off (`SIGNOFF PASS`, runs 15, 31 and 40), and so is its leakage-recovery ECO (run 55). The top
-is not signed off. Its hand-off database is now run 62: run 56's routed top after the second ECO round, repeated on
-the tile's timing views with setup and hold tables (run 60, run 61), with the round's router violations routed
-again (run 62). Run 57, the previous hand-off, passed sign-off's slack,
-electrical, clocks, parasitics, corners, power, ir, grid, placement, structure, size, crossings, equiv and rtl checks
-(`signoff run --only`), but missed flat timing across the levels by 25.9 ps of setup and 7.2 ps of hold, because the
-tile's scalar views hid the slew at the tiles' pins and the tile's own derates. No whole `signoff run` has been made
-of either.
+The tile is signed off (`SIGNOFF PASS`, runs 15, 31 and 40), and so is its leakage-recovery ECO (runs 55 and 65).
+The top is not signed off. Its last whole `signoff run` (run 63, on Vt swaps in place on the second ECO round)
+passed 27 checks, drc, lvs, routing, slack and ir among them, and failed two: electrical, on three tile data pins
+over the tile view's 300 ps slew limit (worst 377 ps at SS), and clocks, on ten plane load registers up to 0.5 ps
+beyond the port skew bound at FF. The flow as committed adds a slew repair stage and a port register clock pass for
+those two (`runs/14_vt_swaps.rst`); the database of run 63 is what the figures above describe, and the stages that
+follow it have not yet run to their end.
 
 Closed:
 - Specification, interface, integration notes, review table and the bit-exact Python model.
 - RTL of both levels at LANES = 4, frozen at `0c2d45a` with one assertion change since. Both benches pass, with
   mutants and 100% line and branch coverage, and CI runs them all.
-- Tile: every stage to GDS, SIGNOFF PASS, its hand-off views (`make handoff`; the Liberty views now with setup and
+- Tile: every stage to GDS, SIGNOFF PASS, its hand-off views (`make handoff`; the Liberty views with setup and
   hold tables over clock and data slew, each checked against the routed tile at its ports), and its leakage-recovery
   ECO with SIGNOFF PASS (228 cells downsized, leakage -1.3%).
-- Top: routed and filled with no router violation, closed by ECO rounds on the routed database. On run 62 flat
-  timing's hold across the levels is met (+0.3 ps at FF), and the level clock check passed on run 57 (+18.2 ps at SS). The static drop was
-  within its limit on run 57 (VSS 1.35% against 1.4%).
+- Top, on run 63: routed and filled with no router violation; sign-off's slack (setup +10.4 ps, hold +0.32 ps), drc,
+  lvs, routing, ir (VSS 1.35%), power and 21 more checks pass; flat timing across the levels passes (+8.42 ps,
+  +0.32 ps) with its self-test; the hand-off views carry setup and hold tables, and every input's figures agree
+  with the routed top at all three corners.
 
 Open:
-- Run 62 misses setup by 3.2 ps in the flow and 4.6 ps in flat timing (three endpoints), and the flow reads hold
-  at -2.1 ps (flat timing +0.3 ps) (`runs/13_check_tables.rst`).
-- Run 62 has had no sign-off run; its hand-off views with the tables, their Liberty check (run 57's fast view missed
-  the bound on `load_credit` by 0.9 ps), the top's leakage ECO on it and release 1.0 are not done.
+- The top's sign-off misses on run 63: electrical (three pins) and clocks (port skew at FF), with the stages written
+  for them not yet run to their end; then a whole sign-off run of the result.
+- The top's Liberty check: `load_credit`'s clock to output at FF is 5.4 ps early against a 4.5 ps bound.
+- The top's leakage ECO (run 64 on run 63) has had no sign-off run, and release 1.0 is not done.
 - The H-tree's last buffers reach sinks up to 174 um away; the ECO's repeaters mend two nets, and a tree that
   follows the floorplan's columns is the next step (`runs/11_clock_pass.rst`). Review rows C1, C2 and D2 to D5 are
   open.
@@ -106,7 +107,7 @@ simulation of the placed tile, and `signoff run --early` on the placed tile and 
 |---|---|
 | `make tile-place`, `make top-place` | a level through synthesis, floorplan (macros, pins, taps, power grid) and placement with scan chains |
 | `make tile-cts`, `make tile-route`, `make tile-final` | the tile's clock tree, routing and GDS |
-| `make top-route`, `make top-eco`, `make top-eco-round` | the top's routing; its ECO stage on the routed database (clock repeaters on clock nets over 280 ps of sink slew, slew, setup and hold repair; fill of every flavour, netlist, GDS, SPEF); and a second ECO round timed on the first's extraction, whose router violations are routed again at their markers, which is the top's hand-off (`make LEVEL=L handoff-db` builds a level's) |
+| `make top-route`, `make top-eco`, `make top-eco-round`, `make top-slew`, `make top-swap` | the top's routing; its ECO stage on the routed database (clock repeaters on clock nets over 280 ps of sink slew, slew, setup and hold repair; fill of every flavour, netlist, GDS, SPEF); a second ECO round timed on the first's extraction, whose router violations are routed again at their markers; slew and load repaired again on that round's extraction; and Vt swaps in place for setup, hold and port register clocks, which is the top's hand-off (`make LEVEL=L handoff-db` builds a level's) |
 | `make handoff` | the hand-off views of both levels in `build/handoff/LEVEL` (GDS, LEF, netlist, SPEF, SS, TT and FF Liberty, SDC of each mode); `make LEVEL=L handoff-check` compares each Liberty view with the routed block, `handoff-check-selftest` |
 | `make tile-abstract ABSTRACT_SOURCE=place` | the tile's LEF and its slow, typical and fast Liberty views for the top, each input's setup and hold as a table over clock and data slew with the mode's derates |
 | `make LEVEL=dgr_tile check` | the floorplan and scan target check on a placed database |
