@@ -217,3 +217,30 @@ with setup +10.7 ps at SS, hold +8.5 ps at FF and 11.75 mW on the workload's act
 
 Not run in this pass: the top's leakage sign-off configuration, ``leakage-power`` and ``leakage-report`` on the top,
 the hand-off views' self-test (``handoff-check-selftest``) and a ``make signoff`` from a clean checkout.
+
+Runs 66 and 67: the two stages on run 62
+----------------------------------------
+
+Run 66 is ``make LEVEL=dgr_top -o build/dgr_top/8_2_eco.odb slew`` (8 threads, 1 h 55 min, alone)::
+
+   [INFO FLW-0170] slew: 3 slew, load or fanout misses on 8_2_eco
+   [INFO RSZ-0038] Inserted 16 buffers in 14 nets.
+   [INFO FLW-0171] slew: 0 Vt swaps in place, 29 instances added, moved or resized, 54 nets to route again
+   [INFO FLW-0177] slew: no routing violation is left
+   [INFO FLW-0179] slew: 0 slew, load or fanout misses on 8_3_slew
+   [INFO FLW-0008] slew: WNS -6.9 ps, TNS -6.9 ps
+
+The router went from 88 violations in its first iteration to 0 in its seventh, so the marker stage was not needed.
+Run 67 is the swap stage on it (``make LEVEL=dgr_top -o build/dgr_top/8_2_eco.odb swap``)::
+
+   [INFO FLW-0160] swap: 8_3_slew, slow setup -6.9 ps, tns -6.9 ps, hold 20.9 ps; fast setup 172.4 ps, tns 0.0 ps, hold -7.0 ps
+   [INFO FLW-0161] swap: round 1, 24 cells one flavour faster, 0 endpoints below target
+   [INFO FLW-0180] swap: clkbuf_7_67_0_clock_root_net BUFx16f_ASAP7_75t_L to BUFx16f_ASAP7_75t_SL, port registers on u_load_port.u_write_gate.u_icg_4_net 41.2 to 39.5 ps from the mean, all 44.6 ps, setup 10.4 ps, hold kept
+   [INFO FLW-0169] swap: 2 leaf clock drivers swapped, worst port register 44.6 ps from the mean
+   [INFO FLW-0164] swap: 8_4_swap, slow setup 10.4 ps, tns 0.0 ps, hold 20.9 ps; fast setup 172.4 ps, tns 0.0 ps, hold -7.0 ps
+
+Setup is back at +10.4 ps, the slew misses are gone and the port skew reads 44.6 ps at FF in the flow's measure
+(SS and FF only; the bound is 45.45 ps). Hold at FF in the flow fell from -1.1 ps (run 63) to -7.0 ps after the slew
+repair, and the swap stage found no cell to slow on the failing path. The endpoint was not read before landing; the
+new repeaters give sharper edges at tile pins whose hold was short, which is the likely cause and is not shown. Run 67
+has had no flat timing, no sign-off run and no leakage ECO. It is the database that the next pass starts from.

@@ -658,6 +658,26 @@ extracted parasitics of the flow. Area is the standard-cell area without macros.
      - 0
      - 3,346
      - 14_vt_swaps.rst
+   * - 66
+     - dgr_top
+     - slew and load repaired on run 62's extraction: 16 buffers in 14 nets, 54 nets routed again (0 violations, 1 h 55 min)
+     - -6.9 (flow)
+     - -6.9 (flow)
+     - -7.0 (flow)
+     - not run
+     - 0
+     - not read
+     - 14_vt_swaps.rst
+   * - 67
+     - dgr_top
+     - swap stage on run 66: 24 cells faster, 2 leaf clock drivers swapped; port skew 44.6 ps at FF (flow's measure); the hand-off as committed, not signed off
+     - +10.4 (flow)
+     - 0
+     - -7.0 (flow)
+     - not run
+     - 0
+     - not read
+     - 14_vt_swaps.rst
 
 Status and weaknesses
 ---------------------
@@ -675,8 +695,9 @@ Runs 63 to 65 (``14_vt_swaps.rst``):
   and power; electrical fails on three tile data pins over the view's 300 ps limit (worst 377 ps at SS), and clocks
   on ten plane load registers up to 0.5 ps beyond the port skew bound at FF. The slew miss was left by the routing
   of run 62, which ran after the round's last slew repair; the flow's extraction equals sign-off's.
-- A slew repair stage (``8_3_slew``) and a port register clock pass in the swap stage (now ``8_4_swap``) are written
-  for those misses and have not run to their end.
+- A slew repair stage (``8_3_slew``, run 66) and a port register clock pass in the swap stage (now ``8_4_swap``,
+  run 67) took the slew misses to 0 and the port skew to 44.6 ps at FF in the flow, with setup at +10.4 ps; but hold
+  at FF in the flow fell to -7.0 ps after the slew repair, and run 67 has had no flat timing or sign-off run.
 - The top's hand-off views now carry the setup and hold tables; their Liberty check passes every input at every
   corner and misses one output figure (``load_credit`` at FF, 5.4 ps early against 4.5 ps), as before.
 - ``make -o`` on a database also keeps the copies that depend on it by date (the hand-off's GDS, SPEF and LEF),

@@ -71,8 +71,9 @@ The top is not signed off. Its last whole `signoff run` (run 63, on Vt swaps in 
 passed 27 checks, drc, lvs, routing, slack and ir among them, and failed two: electrical, on three tile data pins
 over the tile view's 300 ps slew limit (worst 377 ps at SS), and clocks, on ten plane load registers up to 0.5 ps
 beyond the port skew bound at FF. The flow as committed adds a slew repair stage and a port register clock pass for
-those two (`runs/14_vt_swaps.rst`); the database of run 63 is what the figures above describe, and the stages that
-follow it have not yet run to their end.
+those two (`runs/14_vt_swaps.rst`). The figures above describe run 63. The stages ran as runs 66 and 67: no slew
+miss, setup +10.4 ps and port skew 44.6 ps at FF in the flow, but the flow's hold at FF fell to -7.0 ps, and run 67
+has had no flat timing or sign-off run.
 
 Closed:
 - Specification, interface, integration notes, review table and the bit-exact Python model.
@@ -87,8 +88,9 @@ Closed:
   with the routed top at all three corners.
 
 Open:
-- The top's sign-off misses on run 63: electrical (three pins) and clocks (port skew at FF), with the stages written
-  for them not yet run to their end; then a whole sign-off run of the result.
+- The top's sign-off misses on run 63: electrical (three pins) and clocks (port skew at FF). Runs 66 and 67 mend both
+  in the flow but leave hold at FF at -7.0 ps in the flow; hold, flat timing and a whole sign-off run of run 67 are
+  next.
 - The top's Liberty check: `load_credit`'s clock to output at FF is 5.4 ps early against a 4.5 ps bound.
 - The top's leakage ECO (run 64 on run 63) has had no sign-off run, and release 1.0 is not done.
 - The H-tree's last buffers reach sinks up to 174 um away; the ECO's repeaters mend two nets, and a tree that
