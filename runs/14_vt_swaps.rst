@@ -241,6 +241,13 @@ Run 67 is the swap stage on it (``make LEVEL=dgr_top -o build/dgr_top/8_2_eco.od
 
 Setup is back at +10.4 ps, the slew misses are gone and the port skew reads 44.6 ps at FF in the flow's measure
 (SS and FF only; the bound is 45.45 ps). Hold at FF in the flow fell from -1.1 ps (run 63) to -7.0 ps after the slew
-repair, and the swap stage found no cell to slow on the failing path. The endpoint was not read before landing; the
-new repeaters give sharper edges at tile pins whose hold was short, which is the likely cause and is not shown. Run 67
-has had no flat timing, no sign-off run and no leakage ECO. It is the database that the next pass starts from.
+repair, and the swap stage found no cell to slow on the failing path. A scratch session on run 67 (FF, the flow's
+SPEF) names the two endpoints below zero, both scan shift hops with no cell between the flops::
+
+   u_fetch.u_write.data_stage[65]$_DFF_P_/SI (SDFHx1_ASAP7_75t_R)  364.04  357.07   -6.97 (VIOLATED)
+   plane_write_data[247]$_DFF_P_/SI (SDFHx1_ASAP7_75t_R)  448.20  444.31   -3.89 (VIOLATED)
+
+The first launches at 298.7 ps of clock latency and captures at 386.8 ps: the chain joins a register of the load
+port's early branch to one of its late, gated branch. A hold buffer on each hop (a routed change) or a chain order
+that keeps such hops inside one branch is the fix; which change of runs 66 and 67 moved them from above zero was not
+read. Run 67 has had no flat timing, no sign-off run and no leakage ECO. It is the database that the next pass starts from.
