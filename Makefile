@@ -53,7 +53,7 @@ INPUTS_final := flow/stages/6_final.tcl flow/stages/6_stream.py $(LIBRARY) $(SET
 INPUTS_abstract := flow/stages/7_abstract.tcl flow/stages/7_check_tables.tcl flow/stages/7_check_tables.py $(LIBRARY) $(SETUP) $(MODES)
 INPUTS_eco := flow/stages/8_eco.tcl $(LIBRARY) $(SETUP) flow/$(LEVEL)/eco.tcl $(MODES)
 INPUTS_eco_round := flow/stages/8_2_eco.tcl flow/stages/8_2_eco_drc.tcl flow/stages/8_2_eco_extract.tcl flow/stages/6_stream.py $(LIBRARY) $(SETUP) flow/$(LEVEL)/eco_round.tcl $(MODES)
-INPUTS_swap := flow/stages/8_4_swap.tcl flow/stages/6_stream.py $(LIBRARY) $(SETUP) flow/$(LEVEL)/swap.tcl $(MODES)
+INPUTS_swap := flow/stages/8_4_swap.tcl flow/stages/pin_fit.tcl flow/stages/6_stream.py $(LIBRARY) $(SETUP) flow/$(LEVEL)/swap.tcl $(MODES)
 INPUTS_slew := flow/stages/8_3_slew.tcl flow/stages/8_3_slew_extract.tcl flow/stages/6_stream.py $(LIBRARY) $(SETUP) $(MODES)
 
 SETTINGS := LEVEL=$(LEVEL) THREADS=$(THREADS) FLOW_HOME=$(FLOW_HOME)
@@ -144,8 +144,9 @@ $(BUILD)/8_3_slew.odb $(BUILD)/8_3_slew.gds $(BUILD)/8_3_slew.spef &: $(STAMP)/s
 	$(call run_openroad,8_3_slew,$(ROUTE_THREADS))
 	$(call run_openroad,8_3_slew_extract)
 
-# Vt swaps in place, which keep every wire: faster flavours on the paths below the setup target, slower
-# ones on those below zero hold
+# Swaps in place, which keep every wire: faster flavours on the paths below the setup target; for hold,
+# slower flavours, routed buffers made hold buffers of the same outline, and clock cells of the two
+# registers' own branches; port register clocks
 $(BUILD)/8_4_swap.odb $(BUILD)/8_4_swap.gds $(BUILD)/8_4_swap.spef &: $(STAMP)/swap.sha $(BUILD)/8_3_slew.odb
 	$(call run_openroad,8_4_swap)
 

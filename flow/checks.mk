@@ -49,3 +49,10 @@ picture:
 	  -rd png=runs/$(LEVEL)_$(STAGE).png -rd width=$(PICTURE_WIDTH) -rd height=$(PICTURE_WIDTH) >> $(LOGS)/picture.log 2>&1
 
 .PHONY: picture
+
+# PIN FIT
+# The in-place hold buffer swap's wiring check on the level's routed hand-off, with cases that it must refuse
+pin-fit-selftest: $(BUILD)/$(HANDOFF).odb
+	PIN_FIT_DB=$(BUILD)/$(HANDOFF).odb openroad -exit -no_init -threads 1 tests/pin_fit/selftest.tcl
+
+.PHONY: pin-fit-selftest

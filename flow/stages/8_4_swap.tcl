@@ -1,15 +1,19 @@
 source flow/lib/flow.tcl
+source flow/stages/pin_fit.tcl
 flow_begin swap
 
 # CLOSED DATABASE
 # The slew repair's routed database on its own extraction, at both corners
+# The parasitics are read before the constraints, as flat timing and sign-off read them: the port
+# budgets' reference register is the one nearest the mean clock arrival when the SDC is read, and
+# without parasitics that is another register (a few ps apart at FF)
 read_stage_db 8_3_slew
 set ::clock_tree_built 1
-read_flow_constraints
-allow_faster_flavours
 foreach corner {slow fast} {
   read_spef -corner $corner $build/8_3_slew.spef
 }
+read_flow_constraints
+allow_faster_flavours
 set slow [sta::find_scene slow]
 set fast [sta::find_scene fast]
 level_hook swap
@@ -216,12 +220,35 @@ foreach line $missed {
 }
 
 # HOLD
-# Each endpoint below zero hold gets the cells of its earliest path one flavour slower, while every
-# path through the cell keeps the larger setup target
+# Each endpoint below the hold aim gets the cells of its earliest path one flavour slower, while every
+# path through the cell keeps the larger setup target. Where that is not enough, a buffer of the path
+# becomes the kit's hold buffer of the same outline and flavour (flow/LEVEL/swap.tcl names the pairs),
+# if the routed wires land on the hold buffer's pins as they do on the buffer's (flow/stages/pin_fit.tcl),
+# so that no wire changes.
 set slower 0
+set hold_cells 0
+proc hold_swap {inst candidate pin name slack kind} {
+  global changes
+  set master [get_property $inst ref_name]
+  replace_cell $inst $candidate
+  set now [endpoint_slack $pin min]
+  set why {}
+  if {$now <= $slack} { lappend why [format "endpoint %.2f ps" $now] }
+  if {![holds_hold]} { lappend why "hold below its floor" }
+  if {[electrical_misses $inst]} { lappend why "slew or load" }
+  set through [worst_through $inst]
+  if {$through < $::setup_target_max} { lappend why [format "setup through the cell %.1f ps" $through] }
+  if {![llength $why]} {
+    puts $changes "[get_full_name $inst]\t$master\t$candidate\t$name\t$kind"
+    return $now
+  }
+  replace_cell $inst $master
+  set ::hold_swap_why [join $why ", "]
+  return ""
+}
 foreach corner {fast slow} {
   set records [path_records [find_timing_paths -path_delay min -group_path_count 1000 -endpoint_path_count 1 \
-    -slack_max 0 -sort_by_slack -scenes $corner]]
+    -slack_max $swap_hold_target -sort_by_slack -scenes $corner]]
   set work {}
   foreach record $records {
     lassign $record pin slack pins
@@ -231,7 +258,7 @@ foreach corner {fast slow} {
     lassign $item pin cells
     set name [get_full_name $pin]
     set slack [endpoint_slack $pin min]
-    if {$slack >= 0} continue
+    if {$slack >= $swap_hold_target} continue
     foreach inst $cells {
       set master [get_property $inst ref_name]
       lassign [flavour_of $master] footprint tag
@@ -239,19 +266,36 @@ foreach corner {fast slow} {
       if {$rank <= 0} continue
       set candidate ${footprint}_ASAP7_75t_[lindex $order [expr {$rank - 1}]]
       if {![usable $candidate]} continue
-      replace_cell $inst $candidate
-      set now [endpoint_slack $pin min]
-      if {$now > $slack && [holds_hold] && ![electrical_misses $inst] && [worst_through $inst] >= $setup_target_max} {
-        puts $changes "[get_full_name $inst]\t$master\t$candidate\t$name\thold"
+      set now [hold_swap $inst $candidate $pin $name $slack hold]
+      if {$now ne ""} {
         incr slower
         set slack $now
-        if {$slack >= 0} break
-      } else {
-        replace_cell $inst $master
+        if {$slack >= $swap_hold_target} break
+      }
+    }
+    if {$slack >= $swap_hold_target} continue
+    foreach inst $cells {
+      set master [get_property $inst ref_name]
+      lassign [flavour_of $master] footprint tag
+      if {![dict exists $swap_hold_cells $footprint]} continue
+      set candidate [dict get $swap_hold_cells $footprint]_ASAP7_75t_$tag
+      if {[llength [get_lib_cells -quiet */$candidate]] != 2} continue
+      if {![pin_fit [sta::sta_to_db_inst $inst] $candidate $swap_m1_spacing]} {
+        utl::info FLW 185 "swap: [get_full_name $inst] ($master) for $name: the wires do not land on $candidate's pins as they are"
+        continue
+      }
+      set now [hold_swap $inst $candidate $pin $name $slack "hold buffer"]
+      utl::info FLW 186 [format "swap: %s %s to %s for %s: hold %.2f ps to %s" [get_full_name $inst] $master $candidate \
+        $name $slack [expr {$now eq "" ? "undone ($::hold_swap_why)" : [format "%.2f ps" $now]}]]
+      if {$now ne ""} {
+        incr hold_cells
+        set slack $now
+        if {$slack >= $swap_hold_target} break
       }
     }
   }
 }
+utl::info FLW 187 "swap: $slower cells one flavour slower and $hold_cells buffers made hold buffers for hold"
 # PORT REGISTER CLOCKS
 # Every register on a port path must see the clock within 5% of the period of the mean register
 # arrival at every corner. On run 63 ten plane load registers at the west strip were up to 0.5 ps
@@ -428,6 +472,224 @@ dict for {leaf entry} $leaves {
 }
 utl::info FLW 169 [format "swap: %d leaf clock drivers swapped, worst port register %.1f ps from the mean" \
   $clock_swaps [worst_offset $offsets [dict keys $port_registers]]]
+
+# HOLD AT THE CLOCK
+# A hold miss with no cell of this level on its data path (a scan shift hop from one register's output
+# straight to the next one's scan input), or whose hold buffers are already the slowest flavour, can
+# only be mended on the clock: a cell of the capture register's clock branch one flavour faster, or of
+# the launch register's one flavour slower. Only the cells that the two branches do not share are
+# tried, nearest the registers first, the two branches in turn; clock gates are tried too (the kit's
+# flavours of a clock gate share one layout: they are kept from repair's own choice of cells, not from
+# a swap in place). A swap stands if the endpoint gains; at each corner the total of the hold misses
+# does not grow and the worst hold stays at or above the smaller of its worst before and zero; setup
+# keeps its floor, and the registers that the cell clocks keep the larger setup target or their slack
+# before; every port register stays within the larger of the worst offset before and the skew bound
+# less a margin; and the cell's nets keep their limits. A cell that clocks a hardened block, or more
+# registers than a bound, is not tried.
+proc gate_or_usable {master candidate} {
+  if {[string match ICG* $master]} {
+    return [expr {[llength [get_lib_cells -quiet */$candidate]] == 2}]
+  }
+  return [usable $candidate]
+}
+
+# Cells of a register's clock branch, nearest the register first, by the database's nets from the
+# register's clock pin back to the clock port: the drivers of each clock input (a buffer's A, a clock
+# gate's CLK). Path objects are not used for this: their clock paths are not safe to read.
+proc clock_branch_of {db_inst} {
+  set cells {}
+  set current $db_inst
+  for {set depth 0} {$depth < 64} {incr depth} {
+    set input ""
+    foreach iterm [$current getITerms] {
+      if {[$iterm isInputSignal] && [[$iterm getMTerm] getName] in {CLK A}} {
+        set input $iterm
+        break
+      }
+    }
+    if {$input eq "" || [$input getNet] eq "NULL"} break
+    set driver ""
+    foreach iterm [[$input getNet] getITerms] {
+      if {[$iterm isOutputSignal]} {
+        set driver [$iterm getInst]
+        break
+      }
+    }
+    if {$driver eq "" || [[$driver getMaster] isBlock]} break
+    lappend cells [$driver getName]
+    set current $driver
+  }
+  return $cells
+}
+
+# Endpoint, slack, and the launch and capture branches' own cells of each path end, read at once
+proc clock_hold_records {ends} {
+  set records {}
+  foreach end $ends {
+    set data [data_pins [[$end path] pins]]
+    lappend records [list [$end pin] [sta::time_sta_ui [$end slack]] [lindex $data end]]
+  }
+  set result {}
+  foreach record $records {
+    lassign $record pin slack start
+    set launch {}
+    if {![get_property $start is_port]} {
+      set db_inst [sta::sta_to_db_inst [get_cells -of_objects $start]]
+      if {![[$db_inst getMaster] isBlock]} {
+        set launch [clock_branch_of $db_inst]
+      }
+    }
+    set end_inst [sta::sta_to_db_inst [get_cells -of_objects $pin]]
+    if {[[$end_inst getMaster] isBlock]} continue
+    set capture [clock_branch_of $end_inst]
+    set own_launch {}
+    foreach cell $launch {
+      if {$cell ni $capture} { lappend own_launch $cell }
+    }
+    set own_capture {}
+    foreach cell $capture {
+      if {$cell ni $launch} { lappend own_capture $cell }
+    }
+    lappend result [list $pin $slack $own_launch $own_capture]
+  }
+  return $result
+}
+
+# Registers that a clock cell clocks, through buffers and clock gates; empty if a block is among them
+proc clocked_registers {name} {
+  set db_inst [sta::sta_to_db_inst [get_cells $name]]
+  set nets {}
+  foreach iterm [$db_inst getITerms] {
+    if {[$iterm isOutputSignal] && [$iterm getNet] ne "NULL"} { lappend nets [$iterm getNet] }
+  }
+  set seen {}
+  set registers {}
+  while {[llength $nets]} {
+    set nets [lassign $nets net]
+    if {[dict exists $seen [$net getName]]} continue
+    dict set seen [$net getName] 1
+    foreach iterm [$net getITerms] {
+      if {![$iterm isInputSignal]} continue
+      set inst [$iterm getInst]
+      set master [$inst getMaster]
+      if {[$master isBlock]} { return {} }
+      if {[$master isSequential] && ![string match ICG* [$master getName]]} {
+        lappend registers [$inst getName]
+        continue
+      }
+      foreach other [$inst getITerms] {
+        if {[$other isOutputSignal] && [$other getNet] ne "NULL"} { lappend nets [$other getNet] }
+      }
+    }
+  }
+  return $registers
+}
+
+proc registers_setup {names} {
+  set worst 1e30
+  foreach name $names {
+    foreach pin [get_pins -of_objects [get_cells $name]] {
+      if {[get_property $pin is_register_clock]} continue
+      set slack [get_property $pin slack_max]
+      if {[string is double -strict $slack] && $slack < $worst} { set worst $slack }
+    }
+  }
+  return $worst
+}
+
+# The worst setup slack read from a path, since the worst-slack query gave values near -1,000 ps
+# after a clock cell's swap in this pass while the paths read +10.4 ps (run 68, first form)
+proc worst_setup_by_paths {} {
+  set ends [find_timing_paths -path_delay max -group_path_count 1 -endpoint_path_count 1 -sort_by_slack -scenes slow]
+  return [sta::time_sta_ui [[lindex $ends 0] slack]]
+}
+
+proc hold_totals {} {
+  global slow fast
+  set totals {}
+  foreach {corner scene} [list fast $fast slow $slow] {
+    dict set totals $corner [list [sta::time_sta_ui [sta::worst_slack_scene $scene min]] \
+      [sta::time_sta_ui [sta::total_negative_slack_scene_cmd $scene min]]]
+  }
+  return $totals
+}
+
+proc holds_kept {before after} {
+  foreach corner {fast slow} {
+    lassign [dict get $before $corner] worst total
+    lassign [dict get $after $corner] now_worst now_total
+    if {$now_total < $total - 0.001 || $now_worst < min($worst, 0.0) - 0.001} { return 0 }
+  }
+  return 1
+}
+
+set clock_hold_skew [expr {$skew_bound - $swap_clock_hold_skew_margin}]
+set clock_hold_swaps 0
+set clock_hold_missed {}
+foreach corner {fast slow} {
+  set records [clock_hold_records [find_timing_paths -path_delay min -group_path_count 200 -endpoint_path_count 1 \
+    -slack_max $swap_hold_target -sort_by_slack -scenes $corner]]
+  foreach record $records {
+    lassign $record pin slack launch capture
+    set name [get_full_name $pin]
+    set slack [endpoint_slack $pin min]
+    if {$slack >= $swap_hold_target} continue
+    # The two branches in turn, nearest the registers first
+    set tries {}
+    for {set index 0} {$index < max([llength $launch], [llength $capture])} {incr index} {
+      if {$index < [llength $capture]} { lappend tries [list [lindex $capture $index] 1] }
+      if {$index < [llength $launch]} { lappend tries [list [lindex $launch $index] -1] }
+    }
+    foreach try $tries {
+      lassign $try cell direction
+      set inst [get_cells $cell]
+      set master [get_property $inst ref_name]
+      lassign [flavour_of $master] footprint tag
+      set rank [expr {[lsearch $order $tag] + $direction}]
+      if {$tag eq "" || $rank < 0 || $rank >= [llength $order]} continue
+      set candidate ${footprint}_ASAP7_75t_[lindex $order $rank]
+      if {![gate_or_usable $master $candidate]} continue
+      set registers [clocked_registers $cell]
+      if {![llength $registers] || [llength $registers] > $swap_clock_hold_registers} continue
+      set setup_before [registers_setup $registers]
+      set holds_before [hold_totals]
+      replace_cell $inst $candidate
+      set now [endpoint_slack $pin min]
+      set setup_after [registers_setup $registers]
+      set setup [worst_setup_by_paths]
+      set trial [port_offsets]
+      set skew [worst_offset $trial [dict keys $port_registers]]
+      set limit [expr {max([worst_offset $offsets [dict keys $port_registers]], $clock_hold_skew)}]
+      if {$setup < -100} {
+        report_checks -path_delay max -scenes slow -format full_clock_expanded -digits 1
+      }
+      set kept [expr {$now > $slack && [holds_kept $holds_before [hold_totals]] && $setup >= $setup_floor
+        && $setup_after >= min($setup_before, $setup_target_max) && $skew <= $limit
+        && ![electrical_misses $inst]}]
+      utl::info FLW 182 [format "swap: %s %s to %s (%s clock, %d registers) for %s: hold %.2f to %.2f ps, their setup %.1f to %.1f ps, setup %.1f ps, port registers %.2f ps, %s" \
+        $cell $master $candidate [expr {$direction > 0 ? "capture" : "launch"}] [llength $registers] $name \
+        $slack $now $setup_before $setup_after \
+        $setup $skew [expr {$kept ? "kept" : "undone"}]]
+      if {$kept} {
+        puts $changes "$cell\t$master\t$candidate\t$name\tclock hold"
+        set offsets $trial
+        incr clock_hold_swaps
+        set slack $now
+        if {$slack >= $swap_hold_target} break
+      } else {
+        replace_cell $inst $master
+      }
+    }
+    if {$slack < $swap_hold_target} {
+      lappend clock_hold_missed [format "%s %.2f ps" $name $slack]
+    }
+  }
+}
+foreach line $clock_hold_missed {
+  utl::warn FLW 183 "swap: hold below [format %.1f $swap_hold_target] ps at $line"
+}
+utl::info FLW 184 [format "swap: %d clock cells swapped for hold, worst port register %.1f ps from the mean" \
+  $clock_hold_swaps [worst_offset $offsets [dict keys $port_registers]]]
 
 close $changes
 utl::info FLW 163 "swap: $faster swaps to a faster flavour, $slower to a slower one"
