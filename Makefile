@@ -221,7 +221,7 @@ OWN_CHECKS := xcheck tile-latency tile-latency-selftest \
   tile-final-targets tile-final-targets-selftest top-final-targets top-final-targets-selftest \
   top-flat-timing top-flat-timing-selftest level-clock \
   tile-handoff-check tile-handoff-check-selftest top-handoff-check top-handoff-check-selftest \
-  tile-vt-mix tile-vt-mix-selftest top-vt-mix top-vt-mix-selftest
+  tile-vt-mix tile-vt-mix-selftest top-vt-mix top-vt-mix-selftest top-pin-fit-selftest
 
 signoff-tile:
 	$(MAKE) LEVEL=dgr_tile handoff-db abstract

@@ -1,9 +1,11 @@
 # HAND-OFF VIEWS
 # The views of a level go to build/handoff/LEVEL, written from the database that VIEWS_SOURCE names:
-# the level's hand-off stage unless a later one (9_leakage) is named. VIEWS_DB and VIEWS_DIR name
-# another database and folder for a trial on a copy; its SPEF, netlist and GDS lie beside it under the
-# same name. None of the views is committed.
-VIEWS_SOURCE ?= $(HANDOFF)
+# the top's leakage-recovery ECO, and the tile's hand-off stage (the top's layout streams the tile's
+# final GDS, so the tile's views come from that database). VIEWS_DB and VIEWS_DIR name another
+# database and folder for a trial on a copy; its SPEF, netlist and GDS lie beside it under the same
+# name. None of the views is committed.
+VIEWS_SOURCE_dgr_top := 9_leakage
+VIEWS_SOURCE ?= $(or $(VIEWS_SOURCE_$(LEVEL)),$(HANDOFF))
 VIEWS_DB ?= $(BUILD)/$(VIEWS_SOURCE)
 VIEWS_DIR ?= build/handoff/$(LEVEL)
 VIEWS_REPORTS ?= $(BUILD)/reports/liberty_check

@@ -678,6 +678,16 @@ extracted parasitics of the flow. Area is the standard-cell area without macros.
      - 0
      - not read
      - 14_vt_swaps.rst
+   * - 68
+     - dgr_top
+     - swap stage on run 66 with hold at the clock and in-place hold buffers, parasitics read before the SDC: 27 cells faster, 1 BUFx2 made HB2xp67, 2 clock gates swapped for hold, 2 leaf clock drivers for port skew; flat timing passes; the hand-off
+     - +10.4 (flow), +7.2 (flat)
+     - 0
+     - +1.2 (flow and flat)
+     - not run
+     - 0 (no routing)
+     - not read
+     - 15_hold_at_the_clock.rst
 
 Status and weaknesses
 ---------------------

@@ -3,16 +3,19 @@ flow_begin leakage
 source flow/$level/leakage.tcl
 
 # CLOSED DATABASE
-# Timed on its own extraction at each corner, as sign-off times it
+# Timed on its own extraction at each corner, as sign-off times it. The parasitics are read before
+# the constraints, as flat timing and sign-off read them: the port budgets' reference register is the
+# one nearest the mean clock arrival when the SDC is read, and without parasitics it is another one
+# (run 69's first start read hold at FF as -3.9 ps where the swap stage, parasitics first, read +1.2 ps).
 read_stage_db $leakage_start
 set ::clock_tree_built 1
+foreach corner {slow fast} {
+  read_spef -corner $corner $build/$leakage_start.spef
+}
 read_flow_constraints
 set_flow_routing_layers
 foreach {layer adjustment} $route_adjustments {
   set_global_routing_layer_adjustment $layer $adjustment
-}
-foreach corner {slow fast} {
-  read_spef -corner $corner $build/$leakage_start.spef
 }
 set slow [sta::find_scene slow]
 set fast [sta::find_scene fast]

@@ -1,0 +1,142 @@
+Hold at the clock, and the order of parasitics and constraints (runs 68 onward)
+===============================================================================
+
+Run 67 (the swap stage on the slew repair, ``14_vt_swaps.rst``) left the flow's hold at FF at -7.0 ps on two scan
+shift hops. This pass mends them without routing and finds why the flow's port paths read other figures than
+flat timing's.
+
+The two misses
+--------------
+
+A scratch session on run 67's database and SPEF (FF, the flow's constraints read before the SPEF, as the stages
+then did) reported, with the clock paths in full:
+
+- ``u_fetch.u_write.data_stage[65]/SI`` -6.97 ps. It launches from ``data_stage[95]`` under clock gate
+  ``u_data_gate.u_icg_13`` at 298.7 ps and captures under ``u_icg_17`` at 386.8 ps; the two branches part below
+  ``clkbuf_2_2_1``. The capture gate's clock input sits 24.5 ps of wire from its driver (slew 75 ps at FF). There
+  is no cell between the two flops, so the stage's hold pass had nothing to slow.
+- ``plane_write_data[247]/SI`` -3.89 ps, from ``scan_in[19]`` through an input buffer and eight BUFx2 hold
+  buffers, all RVT already. It captures under the load port's write gate ``u_load_port.u_write_gate.u_icg``, whose
+  clock input is 98 ps of wire from ``clkbuf_7_67_0`` (slew 295 ps at FF): the late, gated branch that the port
+  skew check also reads.
+
+Trial swaps in the same session, each undone before the next (hold at FF, ps):
+
+.. list-table::
+   :header-rows: 1
+
+   * - swap
+     - data_stage[65]
+     - plane_write_data[247]
+     - port skew
+   * - none
+     - -6.97
+     - -3.89
+     - 44.60
+   * - capture register data_stage[65] RVT to LVT / SLVT
+     - -8.12 / -10.93
+     - 
+     - 44.60
+   * - capture register plane_write_data[247] RVT to LVT / SLVT
+     - 
+     - -3.03 / -4.09
+     - 44.60
+   * - capture gate u_icg_17 LVT to SLVT
+     - -3.08
+     - 
+     - 44.60
+   * - launch gate u_icg_13 LVT to RVT
+     - -2.47
+     - 
+     - 44.60
+   * - capture buffers clock_balance_142, clock_balance_308, clkbuf_7_68_0 LVT to SLVT (each)
+     - -5.60, -5.43, -5.49
+     - 
+     - 44.61
+   * - launch buffers clock_balance_141, clkbuf_7_65_0 LVT to RVT (each)
+     - -4.00, -4.49
+     - 
+     - 44.56, 44.57
+   * - write gate u_load_port.u_write_gate.u_icg LVT to SLVT
+     - 
+     - +1.92
+     - 44.78
+
+The write gate's swap mends the second miss but takes about 13 ps of setup from the plane load registers' input
+port paths (24.5 to 11.1 ps in the stage), which flat timing counts about 12 ps later, so the stage refuses it.
+
+The stage's new passes
+----------------------
+
+``flow/stages/8_4_swap.tcl`` now has, after its setup pass:
+
+- Hold, data cells: the endpoints below a 1 ps aim (``flow/dgr_top/swap.tcl``) get their path's cells one flavour
+  slower, as before; where that is not enough, a routed BUFx2 of the path may become the kit's HB2xp67 of the same
+  flavour (same outline, 0.27 um), which is kept out of repair's own choice by the kit's rule for fractional-drive
+  cells. The swap needs no routing only if the wires land on the new pins as they did: ``flow/stages/pin_fit.tcl``
+  decodes the net's routed wire over the cell and accepts the swap only if every first-metal shape is a via landing
+  that meets the new pin over at least the area it met the old one, and keeps 0.018 um from the new master's
+  obstructions. HB2xp67's A pin contains BUFx2's; its Y pin lacks the first 0.057 um of BUFx2's two horizontal bars,
+  so a via landed there is refused.
+- Hold at the clock, after the port register clock pass: for each endpoint still below the aim, the cells that the
+  launch and capture branches do not share (found from the database's nets, register back to clock port), nearest
+  the registers first and the two branches in turn; capture cells one flavour faster, launch cells one slower, clock
+  gates included (their flavours share a layout). A swap stands if the endpoint gains, neither corner's hold total
+  grows nor its worst falls below the smaller of its worst before and zero, setup keeps its floor and the clocked
+  registers keep the larger setup target or their slack before, every port register stays within the larger of its
+  worst before and the skew bound less 0.5 ps, and the cell's nets keep their limits. A cell over more than 256
+  registers or over a hardened block is not tried.
+
+Self-test of the wiring check (``make LEVEL=dgr_tile pin-fit-selftest``'s command on the tile's routed
+database; it must refuse a master of another outline, any landing held to 1 um of spacing and some buffers for the
+hold buffer, and must accept every buffer for its own master)::
+
+   pin fit: 1052 routed BUFx2, 1052 fit their own master, 441 fit HB2xp67, 0 fit with 1 um spacing, 0 fit BUFx3
+   PIN FIT SELFTEST PASS
+
+and on the tile's placed, unrouted database, where no buffer has wires, it fails as it must::
+
+   373 buffers refused for their own master
+   the hold buffer fit every buffer or none (0 of 373)
+   PIN FIT SELFTEST FAIL
+
+The wiring check is the flow's own; sign-off's drc and lvs checks judge the layout after it.
+
+Parasitics before constraints
+-----------------------------
+
+The first form of run 68 read other hold figures inside the stage than a fresh session did on the same database
+(``plane_write_data[247]`` -1.29 ps and later +0.65 ps inside, -3.89 ps fresh), and after a clock cell's swap the
+worst-slack query returned about -1,000 ps while ``report_checks`` in the same state read +10.4 ps. The port budgets
+come from ``at_mean_arrival``, which takes as ``-reference_pin`` the register nearest the mean clock arrival when the
+SDC is read. The stages read the SDC before the SPEF, so that register was chosen without parasitics; flat timing
+and sign-off read the SPEF first. A scratch session on the tile (6_final, its own SPEF) read the SDC once before and
+once after the SPEF: the reference register changed and the worst setup went from +14.55 to +19.98 ps (hold at FF
++8.30 ps both times). The swap stage (run 68) and the leakage stage now read the parasitics first; the global setup
+figure of the clock hold pass is read from a path, not from the worst-slack query. The other stages (``8_eco``,
+``8_2_eco``, ``8_3_slew``) still read the SDC first; they were not run again.
+
+Run 68: the swap stage on run 66
+--------------------------------
+
+``make LEVEL=dgr_top -o build/dgr_top/8_2_eco.odb swap`` (8 threads, about 10 minutes)::
+
+   [INFO FLW-0160] swap: 8_3_slew, slow setup -6.9 ps, tns -6.9 ps, hold 20.9 ps; fast setup 179.6 ps, tns 0.0 ps, hold -7.0 ps
+   [INFO FLW-0161] swap: round 1, 27 cells one flavour faster, 0 endpoints below target
+   [INFO FLW-0186] swap: hold35985 BUFx2_ASAP7_75t_R to HB2xp67_ASAP7_75t_R for u_fetch.u_write.command_data[251]$_DFF_P_/SI: hold 0.87 ps to 15.61 ps
+   [INFO FLW-0169] swap: 2 leaf clock drivers swapped, worst port register 44.6 ps from the mean
+   [INFO FLW-0182] swap: u_fetch.u_write.u_data_gate.u_icg_17 ICGx4_ASAP7_75t_L to ICGx4_ASAP7_75t_SL (capture clock, 16 registers) for u_fetch.u_write.data_stage[65]$_DFF_P_/SI: hold -6.97 to -3.08 ps, ...
+   [INFO FLW-0182] swap: u_fetch.u_write.u_data_gate.u_icg_13 ICGx4_ASAP7_75t_L to ICGx4_ASAP7_75t_R (launch clock, 16 registers) for u_fetch.u_write.data_stage[65]$_DFF_P_/SI: hold -3.08 to 1.42 ps, ...
+   [INFO FLW-0164] swap: 8_4_swap, slow setup 10.4 ps, tns 0.0 ps, hold 20.9 ps; fast setup 179.6 ps, tns 0.0 ps, hold 1.2 ps
+
+With sign-off's reference register, ``plane_write_data[247]`` is above the aim and was not touched; 27 cells went one
+flavour faster for setup (24 in run 67), one buffer became a hold buffer, two clock gates changed flavour, and the
+port register pass made the same two swaps as in run 67.
+
+Flat timing across the levels on run 68 (``make LEVEL=dgr_top -o build/dgr_top/8_2_eco.odb flat-timing``)::
+
+   func slow: setup 7.21 ps (TNS 0.00, 0 endpoints), hold 20.89 ps (TNS 0.00, 0 endpoints), 0 unconstrained, 268392 cells, 8 block instances, 0 unannotated drivers, 2.8 min
+   shift slow: setup 222.75 ps (TNS 0.00, 0 endpoints), hold 20.89 ps (TNS 0.00, 0 endpoints), 0 unconstrained, 268392 cells, 8 block instances, 0 unannotated drivers, 2.9 min
+   func fast: setup 177.87 ps (TNS 0.00, 0 endpoints), hold 1.17 ps (TNS 0.00, 0 endpoints), 0 unconstrained, 268392 cells, 8 block instances, 0 unannotated drivers, 3.4 min
+   shift fast: setup 481.72 ps (TNS 0.00, 0 endpoints), hold 1.17 ps (TNS 0.00, 0 endpoints), 0 unconstrained, 268392 cells, 8 block instances, 0 unannotated drivers, 3.2 min
+   FLAT TIMING PASS
