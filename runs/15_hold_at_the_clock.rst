@@ -140,3 +140,58 @@ Flat timing across the levels on run 68 (``make LEVEL=dgr_top -o build/dgr_top/8
    func fast: setup 177.87 ps (TNS 0.00, 0 endpoints), hold 1.17 ps (TNS 0.00, 0 endpoints), 0 unconstrained, 268392 cells, 8 block instances, 0 unannotated drivers, 3.4 min
    shift fast: setup 481.72 ps (TNS 0.00, 0 endpoints), hold 1.17 ps (TNS 0.00, 0 endpoints), 0 unconstrained, 268392 cells, 8 block instances, 0 unannotated drivers, 3.2 min
    FLAT TIMING PASS
+
+A whole ``signoff run signoff/dgr_top.toml --record`` on run 68 was started and stopped after 81 minutes, once its
+electrical check had failed only on the pending list (its log)::
+
+   PASS  drc          3 of 3 items passed, 2984 s
+   PASS  lvs          7 of 7 items passed, 3021 s
+   PASS  power        3 of 3 items passed, 4427 s
+   FAIL  electrical   13 of 14 items passed, 4829 s
+           fail pending/*: nothing fails under the pending row dgr_top:electrical: remove the row
+   PASS  parasitics   3 of 3 items passed, 4833 s
+   PASS  slack        36 of 36 items passed, 4836 s
+   PASS  corners      11 of 11 items passed, 4836 s
+
+with lock, size, design, bench, structure, equiv, coverage, gatesim, rtl, mutants, placement, grid and crossings
+passing before them. The slew misses of run 63 are gone and the in-place hold buffer passes drc and lvs. A row for a
+miss that no longer fails fails the run, so the electrical row was removed, and the clocks row with it (the flow
+reads 44.6 ps at FF against 45.45 ps); the run was not recorded. Sign-off picks the budgets' reference register at
+each corner on its own (``u_fetch.bank[0].u_bank.bank_row[106]`` at SS, ``u_fetch.tile[2].u_buffer.store[0].entry_row[171]``
+at FF), where the flow, with both corners loaded, picks one for both.
+
+Runs 69 and 70: the leakage ECOs on the new starts
+--------------------------------------------------
+
+The leakage stage now reads the parasitics before the SDC too. Its first start on run 68, before that change, read
+hold at FF as -3.9 ps where the swap stage had read +1.2 ps, and would have taken that as its hold floor. Two starts
+of runs 69 and 70 beside the sign-off run were stopped by a scratch memory guard (2 GB left); both ran again alone.
+
+Run 69 is the top's leakage ECO on run 68 (``make LEVEL=dgr_top -o build/dgr_top/8_2_eco.odb leakage``, 4 threads)::
+
+   [INFO FLW-0110] leakage: 8_4_swap, slow setup 10.4 ps, tns 0.0 ps, hold 20.9 ps; fast setup 179.6 ps, tns 0.0 ps, hold 1.2 ps
+   [INFO FLW-0111] leakage: 2258 clock tree cells are left as they are
+   [INFO FLW-0122] leakage: 18995 cells on port paths are left as they are
+   [INFO FLW-0114] leakage: 1172 Vt swaps, 0 resized cells, 0 nets to route again
+   [INFO FLW-0117] leakage: no net lost its wires, detailed routing is not run
+   [INFO FLW-0119] leakage: 9_leakage, slow setup 10.1 ps, tns 0.0 ps, hold 20.9 ps; fast setup 179.6 ps, tns 0.0 ps, hold 1.2 ps
+
+``make LEVEL=dgr_top vt-mix`` on run 68 and on run 69 (the project's script, by count and by area)::
+
+   run 68  MIX RVT   98049 cells  95.6%    15615.0 um2  94.1%
+           MIX LVT    2242 cells   2.2%      534.4 um2   3.2%
+           MIX SLVT   2219 cells   2.2%      440.4 um2   2.7%
+   run 69  MIX RVT   99016 cells  96.6%    15736.5 um2  94.9%
+           MIX LVT    2399 cells   2.3%      561.2 um2   3.4%
+           MIX SLVT   1095 cells   1.1%      292.1 um2   1.8%
+
+Both pass (at least 35% RVT, at most 25% SLVT). Run 69 has had no sign-off run and no leakage power report.
+
+Run 70 is the tile's leakage ECO made again with the changed stage (``make LEVEL=dgr_tile -o
+build/dgr_tile/6_final.odb leakage``): 228 cells downsized, 401 nets routed again, setup +10.7 ps, hold +8.5 ps at FF;
+its netlist and DEF are byte for byte those of run 65. ``signoff run signoff/dgr_tile_leakage.toml --record``
+(9 minutes)::
+
+   SIGNOFF PASS dgr_tile_leakage: 28 passed; not applicable: macros, antenna, rebuilt, levels, faults, record
+
+with setup +10.7 ps at SS, hold +8.5 ps at FF and 11.747 mW on the workload's activity.

@@ -688,6 +688,26 @@ extracted parasitics of the flow. Area is the standard-cell area without macros.
      - 0 (no routing)
      - not read
      - 15_hold_at_the_clock.rst
+   * - 69
+     - dgr_top
+     - leakage ECO on run 68: 1,172 swaps, no net lost its wires; SLVT 2.2% to 1.1%; no sign-off run
+     - +10.1 (flow)
+     - 0
+     - +1.2 (flow)
+     - not run
+     - 0 (no routing)
+     - not read
+     - 15_hold_at_the_clock.rst
+   * - 70
+     - dgr_tile
+     - leakage ECO made again with the stage that reads the parasitics first (netlist and DEF equal to run 65); SIGNOFF PASS
+     - +10.7 (sign-off)
+     - 0
+     - +8.5 (sign-off)
+     - not run
+     - 0
+     - 3,346
+     - 15_hold_at_the_clock.rst
 
 Status and weaknesses
 ---------------------
