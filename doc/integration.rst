@@ -10,14 +10,16 @@ Views
 -----
 
 We hand over the views of ``dgr_top`` below, and those of ``dgr_tile``, which the top's netlist, SPEF and GDS contain.
-``make handoff`` writes both levels' views, each level into ``build/handoff/LEVEL``: the top's from the second
-round of its ECO, the slew repair and the Vt swaps that follow it (``8_4_swap``) and the tile's from its final database (``6_final``). ``make LEVEL=L handoff-views``
-writes one level, and ``VIEWS_SOURCE`` names a later stage of it instead (``9_leakage``, for example). The rules are
-in ``flow/handoff.mk``, and every script runs in an OpenROAD session of its own. None of the views is kept in the
-repository.
+``make handoff`` writes both levels' views, each level into ``build/handoff/LEVEL``: the top's from its
+leakage-recovery ECO (``9_leakage``), which swaps flavours in place on the top's closed database (the second round
+of its ECO, the slew repair and the swaps that follow it, ``8_4_swap``), and the tile's from its final database
+(``6_final``), whose GDS the top's layout holds. ``make LEVEL=L handoff-views`` writes one level, and
+``VIEWS_SOURCE`` names another stage of it instead. The rules are in ``flow/handoff.mk``, and every script runs in an
+OpenROAD session of its own. None of the views is kept in the repository.
 
-The top's views below were written from run 63's hand-off database. Its whole sign-off run failed on three tile pins'
-slew and on the port skew at FF (``runs/14_vt_swaps.rst``), so it is not signed off and its views are not a release.
+The top's views were last written from run 69, the leakage ECO of run 68 (``runs/15_hold_at_the_clock.rst``). Run 69
+has had no sign-off run, so its views are not a release, and their Liberty check was stopped unjudged (a memory
+guard beside the sign-off run); the check's figures below are those of run 63's views.
 
 .. list-table::
    :header-rows: 1

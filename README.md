@@ -34,6 +34,7 @@ Figures come from the runs named, at these commits:
 | 56 to 59 | run 49's two ECO rounds (56, 57), the hand-off of run 57, its sign-off groups, flat timing, level clock and Liberty check; the top's leakage ECO (58 left 3,426 nets open, 59 with the fix) | 56 at `883b8e0`, 57 at `6c1e960`, 59 with the leakage stage of `7899075` |
 | 60 to 62 | the tile's timing views with setup and hold tables (60); the second ECO round again on them, and flat timing (61); its router violations routed again (62) | the views' stage of `f3d831c` (run 61 read the first form of its tables, equal at the printed shifts); the round of `6c1e960`; the routing stage of `f3d831c` |
 | 63 to 65 | Vt swaps on run 62 and the top's whole sign-off run, flat timing and hand-off views on them (63); the top's leakage ECO on run 63 (64); the tile's leakage ECO made again, with its sign-off (65) | the swap stage of `454d88e` (`8_3_swap` there), on run 62's database; the leakage stage of `454d88e` |
+| 66 to 70 | the slew repair stage on run 62 (66); the swap stage with hold at the clock and in-place hold buffers on it (68, the hand-off), its flat timing and whole sign-off run; the top's leakage ECO on run 68 (69); the tile's leakage ECO made again, with its sign-off (70) | run 66 at `e10c976`; the swap stage of `2fb5375`; the leakage stage of `8b25b53` |
 
 Timing is at SS (0.63 V, 100 C) with 5% OCV and 27 ps of setup uncertainty, hold at FF, unless a row says
 otherwise. Timing at the top rests on the SRAMs' typical-only view and the tile's abstract, so its figures are
@@ -43,7 +44,7 @@ estimates.
 |---|---|---|---|
 | clock, tile | 909 ps, setup and hold met | sign-off: setup +19.5 ps at SS, hold +8.3 ps at FF, both modes | run 15 |
 | clock, top | 909 ps | sign-off on run 63, the hand-off: setup +10.4 ps at SS, hold +0.32 ps at FF, both modes (`signoff run`, whole run; it fails on the clocks and electrical checks below). Earlier: run 62 in the flow -3.2 ps; run 57 +9.0 ps, +1.8 ps (sign-off `--only`); run 49 before its ECO rounds -32.3 ps, TNS -408.6 ps, hold -28.7 ps; run 37 sign-off -28.5 ps, hold -58.5 ps | runs 37, 49, 57, 62, 63 |
-| clock, flat across the levels | 909 ps | sta on the top's and tiles' netlists and SPEF: on run 63 (the hand-off), setup +8.42 ps at SS, hold +0.32 ps at FF, both modes; `flat-timing-selftest` passes. Run 62: setup -4.64 ps on three endpoints; run 57, before the tile's views had setup and hold tables: setup -25.9 ps, hold -7.2 ps | runs 57, 62, 63, `make LEVEL=dgr_top flat-timing` |
+| clock, flat across the levels | 909 ps | sta on the top's and tiles' netlists and SPEF: on run 68 (the hand-off), setup +7.21 ps at SS, hold +1.17 ps at FF, both modes. Run 63: +8.42 ps, +0.32 ps, with `flat-timing-selftest` passing; run 62: setup -4.64 ps on three endpoints; run 57, before the tile's views had setup and hold tables: setup -25.9 ps, hold -7.2 ps | runs 57, 62, 63, 68, `make LEVEL=dgr_top flat-timing` |
 | throughput | cycles per visibility x LANES at most 16.16 | 4.01 x 4 = 16.04 | top bench, workload run |
 | throughput, Gaussian w at uniform spacing | recorded | 5.10 cycles per visibility | top bench |
 | throughput, crowded batch | recorded | 7.72 (w-sorted stream 8.06) | top bench |
@@ -58,8 +59,8 @@ estimates.
 | channels between tiles | at most 12 um | 10.26 um | `make final-targets` on the top floorplan |
 | routing layers | tile M1 to M6, top M1 to M7, M8 and M9 for power | tile routed on M2 to M6; top routed on M2 to M7, supply on M8 and M9, 0 router violations | runs 15, 33 |
 | static IR drop | 0.6% in the tile, 1.4% at the top | tile 0.47% (3.3 mV); top hand-off of run 63: VSS 1.35% (9.43 mV), VDD 1.05% (7.34 mV), sign-off ir check passes; run 37: VSS 8.64% on a row rail that the grid's M5 straps did not reach | runs 15, 37, 63 |
-| Vt mix after closure | at least 35% RVT, at most 25% SLVT, each level | tile 100% RVT, also after its leakage ECO (`make LEVEL=dgr_tile vt-mix`); top hand-off (run 63) 95.7% RVT, 2.2% SLVT by the flow's count; after the top's leakage ECO (run 64) 96.6% RVT, 1.1% SLVT (`make LEVEL=dgr_top vt-mix`) | runs 15, 53, 63, 64 |
-| leakage-recovery ECO | Vt mix held, setup and hold met at SS and FF | tile: SIGNOFF PASS, 228 cells downsized, leakage 2.848 to 2.812 uW at TT, setup +10.7 ps, hold +8.5 ps (runs 55 and 65); top (on run 63, not signed off): 1,162 swaps, setup +10.1 ps by the flow, hold as on run 63; no sign-off run | runs 53, 55, 64, 65 |
+| Vt mix after closure | at least 35% RVT, at most 25% SLVT, each level | tile 100% RVT, also after its leakage ECO (`make LEVEL=dgr_tile vt-mix`); top hand-off (run 68) 95.6% RVT, 2.2% SLVT of 102,510 cells (94.1% and 2.7% by area); after the top's leakage ECO (run 69) 96.6% RVT, 1.1% SLVT (94.9% and 1.8% by area; `make LEVEL=dgr_top vt-mix`) | runs 15, 53, 68, 69 |
+| leakage-recovery ECO | Vt mix held, setup and hold met at SS and FF | tile: SIGNOFF PASS, 228 cells downsized, leakage 2.848 to 2.812 uW at TT, setup +10.7 ps, hold +8.5 ps (runs 55, 65 and 70); top (run 69 on run 68, not signed off): 1,172 swaps, setup +10.1 ps and hold +1.2 ps at FF by the flow; no sign-off run, no leakage power report | runs 53, 55, 69, 70 |
 | DRC and LVS | the kit's decks clean | tile: 0 violations beyond the stock block's markers, LVS clean; top (run 63, whole sign-off run): drc 0 violations beyond the stock markers (258 rules), LVS clean, routing check 0 opens, shorts or rule violations | runs 15, 63 |
 | tile power | recorded | 11.80 mW on the workload's activity | run 15 |
 | top power | recorded | 283.4 mW on the workload's activity, the tiles' own runs included; leakage 2.41 mW at TT | run 63 |
