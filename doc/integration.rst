@@ -18,8 +18,9 @@ of its ECO, the slew repair and the swaps that follow it, ``8_4_swap``), and the
 OpenROAD session of its own. None of the views is kept in the repository.
 
 The top's views were last written from run 69, the leakage ECO of run 68 (``runs/15_hold_at_the_clock.rst``). Run 69
-has had no sign-off run, so its views are not a release, and their Liberty check was stopped unjudged (a memory
-guard beside the sign-off run); the check's figures below are those of run 63's views.
+has had no sign-off run, so its views are not a release. Their Liberty check (``make LEVEL=dgr_top handoff-check``
+on run 69) gives the same figures as run 63's views below within 0.1 ps: every input within 0.01 ps at all three
+corners, and ``load_credit``'s clock to output at FF 5.4 ps early (view 440.3 ps, block 445.8 ps), beyond its bound.
 
 .. list-table::
    :header-rows: 1

@@ -712,8 +712,26 @@ extracted parasitics of the flow. Area is the standard-cell area without macros.
 Status and weaknesses
 ---------------------
 
-The state of both levels after run 65, in full (the first list below is runs 63 to 65, then runs 60 to 62 and 56 to
-59; older items follow). The README keeps a short summary.
+The state of both levels after run 70, in full (the first list below is runs 68 to 70, then runs 63 to 65, 60 to 62
+and 56 to 59; older items follow). The README keeps a short summary.
+
+Runs 68 to 70 (``15_hold_at_the_clock.rst``):
+
+- The swap stage mends hold at the clock (the two registers' own clock cells, clock gates included) and makes a
+  routed BUFx2 the kit's HB2xp67 in place where its wiring check accepts it; the check's self-test passes on the
+  routed tile and top and fails on the placed tile. Run 68, the hand-off: flow setup +10.4 ps, hold +1.2 ps; flat
+  timing +7.21 ps and +1.17 ps; its whole sign-off run is in the record.
+- The stages read the SDC before the SPEF, so the port budgets' reference register (chosen when the SDC is read) was
+  not sign-off's; the swap and leakage stages now read the SPEF first, the earlier stages still do not. Sign-off
+  picks the register at each corner on its own, the flow one for both corners.
+- After a clock cell's swap, the worst-slack query read about -1,000 ps where the paths read +10.4 ps; the clock hold
+  pass reads its figure from a path.
+- A row in ``signoff/pending`` for a miss that no longer fails fails the run: the first sign-off start on run 68
+  was stopped after 81 minutes to remove two rows.
+- The top's leakage ECO (run 69) has had no sign-off run; its views' Liberty check misses ``load_credit`` at FF as
+  before. The tile's leakage ECO was made again with the changed stage, equal to run 65, and signs off (run 70).
+- Two leakage stages and one Liberty check beside the sign-off run were stopped by a scratch memory guard and ran
+  again.
 
 Runs 63 to 65 (``14_vt_swaps.rst``):
 
