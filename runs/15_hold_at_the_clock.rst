@@ -195,3 +195,25 @@ its netlist and DEF are byte for byte those of run 65. ``signoff run signoff/dgr
    SIGNOFF PASS dgr_tile_leakage: 28 passed; not applicable: macros, antenna, rebuilt, levels, faults, record
 
 with setup +10.7 ps at SS, hold +8.5 ps at FF and 11.747 mW on the workload's activity.
+
+Run 68's whole sign-off
+-----------------------
+
+``signoff run signoff/dgr_top.toml --record`` on run 68 with the two rows removed (about 3 h, beside the leakage
+stages, the views, their Liberty check and CI)::
+
+   SIGNOFF PASS dgr_top: 29 passed; not applicable: frozen, antenna, rebuilt, faults, record
+
+Figures from its report (``build/signoff/dgr_top/report.json``):
+
+- slack: setup +10.39 ps at SS, hold +1.17 ps at FF (+20.9 ps at SS), both modes;
+- clocks: port skew 41.2 ps at SS (``load_credit``), 32.8 ps at TT and 44.6 ps at FF (``plane_write_data[232]``)
+  against 45.45 ps; clock-pin slew 52.4 ps at TT against 60 ps;
+- electrical: 0 pins over; the worst slew is the clock input of ``u_fetch.u_write.u_data_gate.u_icg`` at 301.4 ps
+  at FF against 320 ps;
+- ir: VSS 1.35% (9.45 mV, at ``macro_clock_4_1``), VDD 1.07% (7.47 mV), against 1.4%;
+- power 283.4 mW on the workload's activity, leakage 2.41 mW at TT;
+- drc 0 violations beyond the stock markers (258 rules), lvs clean (0 shorts, 0 of 107,697 nets open), routing 0
+  opens, shorts or rule violations; levels: the tile's report says PASS.
+
+The port skew at FF and the VSS drop stand 0.85 ps and 0.05 points inside their bounds.

@@ -680,12 +680,12 @@ extracted parasitics of the flow. Area is the standard-cell area without macros.
      - 14_vt_swaps.rst
    * - 68
      - dgr_top
-     - swap stage on run 66 with hold at the clock and in-place hold buffers, parasitics read before the SDC: 27 cells faster, 1 BUFx2 made HB2xp67, 2 clock gates swapped for hold, 2 leaf clock drivers for port skew; flat timing passes; the hand-off
-     - +10.4 (flow), +7.2 (flat)
+     - swap stage on run 66 with hold at the clock and in-place hold buffers, parasitics read before the SDC: 27 cells faster, 1 BUFx2 made HB2xp67, 2 clock gates swapped for hold, 2 leaf clock drivers for port skew; flat timing passes; the hand-off; whole sign-off run: SIGNOFF PASS
+     - +10.39 (flow and sign-off), +7.2 (flat)
      - 0
-     - +1.2 (flow and flat)
+     - +1.17 (sign-off and flat)
      - not run
-     - 0 (no routing)
+     - 0 (sign-off routing and drc)
      - not read
      - 15_hold_at_the_clock.rst
    * - 69
@@ -720,7 +720,8 @@ Runs 68 to 70 (``15_hold_at_the_clock.rst``):
 - The swap stage mends hold at the clock (the two registers' own clock cells, clock gates included) and makes a
   routed BUFx2 the kit's HB2xp67 in place where its wiring check accepts it; the check's self-test passes on the
   routed tile and top and fails on the placed tile. Run 68, the hand-off: flow setup +10.4 ps, hold +1.2 ps; flat
-  timing +7.21 ps and +1.17 ps; its whole sign-off run is in the record.
+  timing +7.21 ps and +1.17 ps; its whole sign-off run gives SIGNOFF PASS (port skew at FF 44.6 ps and VSS drop 1.35%,
+  0.85 ps and 0.05 points inside their bounds).
 - The stages read the SDC before the SPEF, so the port budgets' reference register (chosen when the SDC is read) was
   not sign-off's; the swap and leakage stages now read the SPEF first, the earlier stages still do not. Sign-off
   picks the register at each corner on its own, the flow one for both corners.

@@ -35,17 +35,17 @@ dgr_top,bench_cycles_per_visibility_two_tiles_one_pair,4
 dgr_top,bench_lanes,4
 dgr_top,bench_workload_end_ns,4041.9
 dgr_top,bench_workload_start_ns,1651.2
-dgr_top,cell_area_um2,16587.8
+dgr_top,cell_area_um2,16589.8
 dgr_top,core_area_um2,205409
 dgr_top,cycles_per_visibility_x_lanes,16.04
 dgr_top,die_area_um2,209443
 dgr_top,excepted_endpoints,4
 dgr_top,exceptions,6
-dgr_top,hold_slack_ns,0.00032
+dgr_top,hold_slack_ns,0.001169
 dgr_top,max_delays_ns,0.909
 dgr_top,period_ns,0.909
-dgr_top,power_mw,283.441
-dgr_top,setup_slack_ns,0.010381
+dgr_top,power_mw,283.445
+dgr_top,setup_slack_ns,0.010393
 dgr_top,synth_cells,67457
 dgr_top,timed_endpoints,79296
-dgr_top,wire_length_um,2.03e+06
+dgr_top,wire_length_um,2.02989e+06

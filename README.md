@@ -43,13 +43,13 @@ estimates.
 | target | specification | measured | from |
 |---|---|---|---|
 | clock, tile | 909 ps, setup and hold met | sign-off: setup +19.5 ps at SS, hold +8.3 ps at FF, both modes | run 15 |
-| clock, top | 909 ps | sign-off on run 63, the hand-off: setup +10.4 ps at SS, hold +0.32 ps at FF, both modes (`signoff run`, whole run; it fails on the clocks and electrical checks below). Earlier: run 62 in the flow -3.2 ps; run 57 +9.0 ps, +1.8 ps (sign-off `--only`); run 49 before its ECO rounds -32.3 ps, TNS -408.6 ps, hold -28.7 ps; run 37 sign-off -28.5 ps, hold -58.5 ps | runs 37, 49, 57, 62, 63 |
+| clock, top | 909 ps | sign-off on run 68, the hand-off: setup +10.39 ps at SS, hold +1.17 ps at FF, both modes (`signoff run`, whole run, SIGNOFF PASS). Run 63: +10.4 ps, +0.32 ps (that run failed on clocks and electrical). Earlier: run 62 in the flow -3.2 ps; run 57 +9.0 ps, +1.8 ps (sign-off `--only`); run 49 before its ECO rounds -32.3 ps, TNS -408.6 ps, hold -28.7 ps; run 37 sign-off -28.5 ps, hold -58.5 ps | runs 37, 49, 57, 62, 63, 68 |
 | clock, flat across the levels | 909 ps | sta on the top's and tiles' netlists and SPEF: on run 68 (the hand-off), setup +7.21 ps at SS, hold +1.17 ps at FF, both modes. Run 63: +8.42 ps, +0.32 ps, with `flat-timing-selftest` passing; run 62: setup -4.64 ps on three endpoints; run 57, before the tile's views had setup and hold tables: setup -25.9 ps, hold -7.2 ps | runs 57, 62, 63, 68, `make LEVEL=dgr_top flat-timing` |
 | throughput | cycles per visibility x LANES at most 16.16 | 4.01 x 4 = 16.04 | top bench, workload run |
 | throughput, Gaussian w at uniform spacing | recorded | 5.10 cycles per visibility | top bench |
 | throughput, crowded batch | recorded | 7.72 (w-sorted stream 8.06) | top bench |
 | clock arrival across the levels | tile registers' mean within 45.5 ps (5%) of the top registers' | +18.1 ps at SS, +3.8 ps at FF (`make level-clock`, run 63; run 57: +18.2 and +4.1 ps; run 36: +46.3 ps at SS, missed) | runs 57, 63 |
-| port clock skew and clock slew | port registers within 45.5 ps of the mean at every corner; clock-pin slew at most 60 ps at TT | run 63 (hand-off, sign-off's clocks check): 42.3 ps at SS, 35.5 ps at TT, 45.9 ps at FF (missed by 0.5 ps, ten plane load registers), slew 52.4 ps; run 57: 42.1, 33.5 and 43.9 ps; run 37: 55.1 ps at SS, 64.9 ps slew | runs 37, 57, 63 |
+| port clock skew and clock slew | port registers within 45.5 ps of the mean at every corner; clock-pin slew at most 60 ps at TT | run 68 (hand-off, sign-off's clocks check passes): 41.2 ps at SS, 32.8 ps at TT, 44.6 ps at FF (`plane_write_data[232]`, 0.85 ps from the bound), slew 52.4 ps; run 63: 42.3, 35.5 and 45.9 ps (missed at FF); run 57: 42.1, 33.5 and 43.9 ps; run 37: 55.1 ps at SS, 64.9 ps slew | runs 37, 57, 63, 68 |
 | tile latency | at most 16 cycles | 13 cycles, fixed (bench and `make tile-latency`) | tile bench |
 | multiply lanes | 2 to 4 | 4 | `rtl/dgr_pkg.sv` |
 | tile size | about 25,000 cells (requirements' estimate) | 19,482 synthesized, 18,495 without buffers; 20,733 placed after routing | run 15 |
@@ -58,23 +58,20 @@ estimates.
 | tile utilization | 58% starting | 58.0% (core 93.9 x 56.7 um), 63.6% after routing | run 15 |
 | channels between tiles | at most 12 um | 10.26 um | `make final-targets` on the top floorplan |
 | routing layers | tile M1 to M6, top M1 to M7, M8 and M9 for power | tile routed on M2 to M6; top routed on M2 to M7, supply on M8 and M9, 0 router violations | runs 15, 33 |
-| static IR drop | 0.6% in the tile, 1.4% at the top | tile 0.47% (3.3 mV); top hand-off of run 63: VSS 1.35% (9.43 mV), VDD 1.05% (7.34 mV), sign-off ir check passes; run 37: VSS 8.64% on a row rail that the grid's M5 straps did not reach | runs 15, 37, 63 |
+| static IR drop | 0.6% in the tile, 1.4% at the top | tile 0.47% (3.3 mV); top hand-off of run 68: VSS 1.35% (9.45 mV, 0.05 points from the bound), VDD 1.07% (7.47 mV), sign-off ir check passes; run 37: VSS 8.64% on a row rail that the grid's M5 straps did not reach | runs 15, 37, 63, 68 |
 | Vt mix after closure | at least 35% RVT, at most 25% SLVT, each level | tile 100% RVT, also after its leakage ECO (`make LEVEL=dgr_tile vt-mix`); top hand-off (run 68) 95.6% RVT, 2.2% SLVT of 102,510 cells (94.1% and 2.7% by area); after the top's leakage ECO (run 69) 96.6% RVT, 1.1% SLVT (94.9% and 1.8% by area; `make LEVEL=dgr_top vt-mix`) | runs 15, 53, 68, 69 |
 | leakage-recovery ECO | Vt mix held, setup and hold met at SS and FF | tile: SIGNOFF PASS, 228 cells downsized, leakage 2.848 to 2.812 uW at TT, setup +10.7 ps, hold +8.5 ps (runs 55, 65 and 70); top (run 69 on run 68, not signed off): 1,172 swaps, setup +10.1 ps and hold +1.2 ps at FF by the flow; no sign-off run, no leakage power report | runs 53, 55, 69, 70 |
-| DRC and LVS | the kit's decks clean | tile: 0 violations beyond the stock block's markers, LVS clean; top (run 63, whole sign-off run): drc 0 violations beyond the stock markers (258 rules), LVS clean, routing check 0 opens, shorts or rule violations | runs 15, 63 |
+| DRC and LVS | the kit's decks clean | tile: 0 violations beyond the stock block's markers, LVS clean; top (run 68, whole sign-off run): drc 0 violations beyond the stock markers (258 rules), LVS clean, routing check 0 opens, shorts or rule violations | runs 15, 68 |
 | tile power | recorded | 11.80 mW on the workload's activity | run 15 |
-| top power | recorded | 283.4 mW on the workload's activity, the tiles' own runs included; leakage 2.41 mW at TT | run 63 |
+| top power | recorded | 283.4 mW on the workload's activity, the tiles' own runs included; leakage 2.41 mW at TT | run 68 |
 
 ## Closed and open
 
-The tile is signed off (`SIGNOFF PASS`, runs 15, 31 and 40), and so is its leakage-recovery ECO (runs 55 and 65).
-The top is not signed off. Its last whole `signoff run` (run 63, on Vt swaps in place on the second ECO round)
-passed 27 checks, drc, lvs, routing, slack and ir among them, and failed two: electrical, on three tile data pins
-over the tile view's 300 ps slew limit (worst 377 ps at SS), and clocks, on ten plane load registers up to 0.5 ps
-beyond the port skew bound at FF. The flow as committed adds a slew repair stage and a port register clock pass for
-those two (`runs/14_vt_swaps.rst`). The figures above describe run 63. The stages ran as runs 66 and 67: no slew
-miss, setup +10.4 ps and port skew 44.6 ps at FF in the flow, but the flow's hold at FF fell to -7.0 ps, and run 67
-has had no flat timing or sign-off run.
+The tile is signed off (`SIGNOFF PASS`, runs 15, 31 and 40), and so is its leakage-recovery ECO (runs 55, 65 and 70).
+The top's hand-off, run 68, is signed off: its whole `signoff run signoff/dgr_top.toml --record` gives
+`SIGNOFF PASS dgr_top: 29 passed` (about 3 h, beside other jobs) (`runs/15_hold_at_the_clock.rst`). Run 68 is the swap stage on the slew repair of run 62's second ECO
+round: flavour swaps in place for setup, hold at the clock for two scan shift hops, one routed buffer made a hold
+buffer of the same outline, and port register clocks.
 
 Closed:
 - Specification, interface, integration notes, review table and the bit-exact Python model.
@@ -83,20 +80,20 @@ Closed:
 - Tile: every stage to GDS, SIGNOFF PASS, its hand-off views (`make handoff`; the Liberty views with setup and
   hold tables over clock and data slew, each checked against the routed tile at its ports), and its leakage-recovery
   ECO with SIGNOFF PASS (228 cells downsized, leakage -1.3%).
-- Top, on run 63: routed and filled with no router violation; sign-off's slack (setup +10.4 ps, hold +0.32 ps), drc,
-  lvs, routing, ir (VSS 1.35%), power and 21 more checks pass; flat timing across the levels passes (+8.42 ps,
-  +0.32 ps) with its self-test; the hand-off views carry setup and hold tables, and every input's figures agree
-  with the routed top at all three corners.
+- Top, run 68: SIGNOFF PASS on the whole run; flat timing across the levels passes (+7.21 ps at SS, +1.17 ps at FF);
+  Vt mix 95.6% RVT, 2.2% SLVT.
 
 Open:
-- The top's sign-off misses on run 63: electrical (three pins) and clocks (port skew at FF). Runs 66 and 67 mend both
-  in the flow but leave hold at FF at -7.0 ps in the flow; hold, flat timing and a whole sign-off run of run 67 are
-  next.
-- The top's Liberty check: `load_credit`'s clock to output at FF is 5.4 ps early against a 4.5 ps bound.
-- The top's leakage ECO (run 64 on run 63) has had no sign-off run, and release 1.0 is not done.
-- The H-tree's last buffers reach sinks up to 174 um away; the ECO's repeaters mend two nets, and a tree that
-  follows the floorplan's columns is the next step (`runs/11_clock_pass.rst`). Review rows C1, C2 and D2 to D5 are
-  open.
+- The top's leakage ECO (run 69 on run 68: 1,172 swaps, SLVT 1.1%, flow setup +10.1 ps, hold +1.2 ps) has had no
+  sign-off run and no leakage power report; release 1.0 is not done (`signoff run --release` on the four
+  configurations and `make signoff` from a clean checkout).
+- The top's Liberty check: `load_credit`'s clock to output at FF is 5.4 ps early against a 4.5 ps bound (run 69's
+  views, as run 63's).
+- The flow's stages before the swap stage (`8_eco`, `8_2_eco`, `8_3_slew`) read the SDC before the SPEF, so their
+  port budgets count from another reference register than sign-off's (`runs/15_hold_at_the_clock.rst`).
+- The H-tree's last buffers reach sinks up to 174 um away, and the load port's write gate sits 98 ps of wire from its
+  driver at FF; a tree that follows the floorplan's columns is the next step (`runs/11_clock_pass.rst`). Review rows
+  C1, C2 and D2 to D5 are open.
 - The full lists, with the known weaknesses, are in [runs/README.rst](runs/README.rst) (*Status and weaknesses*).
 
 ## Building and testing
