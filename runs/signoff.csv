@@ -49,3 +49,27 @@ dgr_top,setup_slack_ns,0.010393
 dgr_top,synth_cells,67457
 dgr_top,timed_endpoints,79296
 dgr_top,wire_length_um,2.02989e+06
+dgr_top_leakage,bench_cycles_per_visibility,4.01
+dgr_top_leakage,bench_cycles_per_visibility_crowded,7.72
+dgr_top_leakage,bench_cycles_per_visibility_gaussian_uniform,5.1
+dgr_top_leakage,bench_cycles_per_visibility_random_order,4.12
+dgr_top_leakage,bench_cycles_per_visibility_sorted,8.06
+dgr_top_leakage,bench_cycles_per_visibility_spread,4
+dgr_top_leakage,bench_cycles_per_visibility_two_tiles_one_pair,4
+dgr_top_leakage,bench_lanes,4
+dgr_top_leakage,bench_workload_end_ns,4041.9
+dgr_top_leakage,bench_workload_start_ns,1651.2
+dgr_top_leakage,cell_area_um2,16589.8
+dgr_top_leakage,core_area_um2,205409
+dgr_top_leakage,cycles_per_visibility_x_lanes,16.04
+dgr_top_leakage,die_area_um2,209443
+dgr_top_leakage,excepted_endpoints,4
+dgr_top_leakage,exceptions,6
+dgr_top_leakage,hold_slack_ns,0.001169
+dgr_top_leakage,max_delays_ns,0.909
+dgr_top_leakage,period_ns,0.909
+dgr_top_leakage,power_mw,283.364
+dgr_top_leakage,setup_slack_ns,0.01007
+dgr_top_leakage,synth_cells,67457
+dgr_top_leakage,timed_endpoints,79296
+dgr_top_leakage,wire_length_um,2.02989e+06
