@@ -18,7 +18,8 @@ of its ECO, the slew repair and the swaps that follow it, ``8_4_swap``), and the
 OpenROAD session of its own. None of the views is kept in the repository.
 
 The top's views were last written from run 69, the leakage ECO of run 68 (``runs/15_hold_at_the_clock.rst``). Run 69
-has had no sign-off run, so its views are not a release. Their Liberty check (``make LEVEL=dgr_top handoff-check``
+gives SIGNOFF PASS in its whole sign-off run (run 71, ``runs/16_release.rst``); release 1.0 is not made yet, so the
+views are not a release (the README says which release runs have passed). Their Liberty check (``make LEVEL=dgr_top handoff-check``
 on run 69) gives the same figures as run 63's views below within 0.1 ps: every input within 0.01 ps at all three
 corners, and ``load_credit``'s clock to output at FF 5.4 ps early (view 440.3 ps, block 445.8 ps), beyond its bound.
 
@@ -184,7 +185,10 @@ Note what the figures mean for the chip:
   itself; flat timing across the levels does (``make LEVEL=dgr_top flat-timing``).
 - The late clock to output is within 5.4 ps. The largest gap is on the top's ``load_credit``. On run 44's routed
   top, where its gap was 2.7 ps at SS, its output buffer reached the pin over about 36 um of wire (5.5 fF and
-  10.4 ps at SS), which the view lumps into one load; run 57's wire was not measured.
+  10.4 ps at SS), which the view lumps into one load; run 57's wire was not measured. On run 69, whose views these
+  are, its driver (a BUFx4) reaches the pin through 1,278 ohm and 3.70 fF of wire, which give an Elmore delay of
+  15.4 ps with the check's 10 fF on the pin and 2.6 ps without it (summed from run 69's SPEF by a scratch script, not
+  part of the flow). A driver at the pin would remove the gap; that needs an ECO of the routed top.
 - The view's clock to output is also the only early figure. A hold check at the chip on the macro's outputs is
   optimistic by up to 29.2 ps (tile) and 38.7 ps (top, estimate) at SS, and 13.6 ps and 26.5 ps at FF.
 - With the SDC's driver on the tile's inputs, the view asks up to 10.0 ps more setup than the block at SS and up to
@@ -470,11 +474,13 @@ again after a reset. Keep every entry normalized (magnitudes of its taps adding 
 Power
 -----
 
-On the sustained workload's activity the top's hand-off of run 36 draws 281.2 mW at the typical corner (sign-off run
-37), about 0.40 A at 0.7 V. That figure counts the 16 plane SRAMs at 5 mW and the two kernel SRAMs at 4 mW each
-(88 mW, fixed figures, not modelled) and each tile at its own sign-off figure of 11.80 mW (run 15), 94.4 mW for the
-eight. The top's own cells, clock tree included, take the remaining 98.8 mW. The power of the next top (run 44) has
-not been measured.
+On the sustained workload's activity the top's hand-off, the leakage ECO of run 69, draws 283.36 mW at the typical
+corner (sign-off run 71; run 68 before the ECO: 283.45 mW), about 0.40 A at 0.7 V. Sign-off's power check splits it
+into 239.12 mW in the macros, which counts each tile at its own sign-off figure of 11.80 mW (94.4 mW for the eight)
+and the SRAMs at what their Liberty views and the specification's fixed figures (5 mW a plane SRAM, 4 mW a kernel
+SRAM) give, and 44.24 mW in the top's own cells (clock tree 11.50 mW, registers 8.16 mW, logic 24.59 mW). Leakage
+is 2.387 mW at TT (2.411 mW before the ECO). The SRAM figures are not modelled, so the total is an estimate. Run 37's
+hand-off of run 36 drew 281.2 mW.
 
 Static IR drop
 --------------

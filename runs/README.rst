@@ -708,12 +708,60 @@ extracted parasitics of the flow. Area is the standard-cell area without macros.
      - 0
      - 3,346
      - 15_hold_at_the_clock.rst
+   * - 71
+     - dgr_top
+     - whole sign-off run of the leakage ECO (run 69): SIGNOFF PASS dgr_top_leakage, 30 passed; leakage at TT 2.411 to 2.387 mW; figures recorded
+     - +10.07 (sign-off)
+     - 0
+     - +1.17 (sign-off)
+     - not run
+     - 0 (sign-off routing and drc)
+     - 16,590
+     - 16_release.rst
+   * - 72
+     - dgr_tile
+     - release runs (``signoff run --release``) of the tile and its leakage ECO: both SIGNOFF PASS, every figure equal to the record
+     - +19.5, +10.7 (sign-off)
+     - 0
+     - +8.3, +8.5 (sign-off)
+     - not run
+     - 0
+     - 3,362, 3,346
+     - 16_release.rst
+   * - 73
+     - dgr_tile
+     - rebuilt from a clean checkout (final, leakage ECO, views) and the top synthesized: netlists, DEF, route database, LEF and Liberty byte for byte those signed off; GDS and SPEF differ only in dates
+     - not read
+     - not read
+     - not read
+     - not run
+     - not run
+     - 3,362, 3,346
+     - 16_release.rst
 
 Status and weaknesses
 ---------------------
 
-The state of both levels after run 70, in full (the first list below is runs 68 to 70, then runs 63 to 65, 60 to 62
-and 56 to 59; older items follow). The README keeps a short summary.
+The state of both levels after run 73, in full (the first list below is runs 71 to 73, then runs 68 to 70, 63 to 65,
+60 to 62 and 56 to 59; older items follow). The README keeps a short summary.
+
+Runs 71 to 73 (``16_release.rst``):
+
+- The top's leakage ECO (run 69) gives SIGNOFF PASS in its whole run (run 71): setup +10.07 ps at SS, hold +1.17 ps
+  at FF, the frozen check finds no change but the flavours, leakage at TT 2.411 to 2.387 mW for the whole top. Both
+  levels' closed designs and ECOs are now signed off.
+- Release runs: the tile and its ECO pass (run 72). The top's two release runs take about 3 hours each alone and
+  cannot run side by side (the sign-off process holds about 25 GB); see the README for which has run.
+- The top's leakage at SS, and its four power-only runs, were not run: each loads the whole design, and none fitted
+  beside the sign-off and release runs. ``make LEVEL=dgr_top leakage-report`` fails on their absence.
+- The tile rebuilds from a clean checkout byte for byte (run 73). The top does not: its stages up to the closing
+  ECO were made with the tile's views before run 60, so ``make`` rebuilds the top from its floorplan, and run 68 is
+  not what such a rebuild gives. The second ECO round's stamp differs from its inputs (its routing stage was run by
+  hand in run 62).
+- ``make signoff`` from a clean checkout takes about 20 hours (the top's stages about 12, the tile's 45 minutes, the
+  four sign-off runs about 6.5), so it does not fit in one 8-hour session and has not been run.
+- A scratch memory guard stopped the clean tile rebuild six times beside run 71; each start redid only the stage
+  that had been stopped.
 
 Runs 68 to 70 (``15_hold_at_the_clock.rst``):
 

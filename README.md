@@ -35,6 +35,7 @@ Figures come from the runs named, at these commits:
 | 60 to 62 | the tile's timing views with setup and hold tables (60); the second ECO round again on them, and flat timing (61); its router violations routed again (62) | the views' stage of `f3d831c` (run 61 read the first form of its tables, equal at the printed shifts); the round of `6c1e960`; the routing stage of `f3d831c` |
 | 63 to 65 | Vt swaps on run 62 and the top's whole sign-off run, flat timing and hand-off views on them (63); the top's leakage ECO on run 63 (64); the tile's leakage ECO made again, with its sign-off (65) | the swap stage of `454d88e` (`8_3_swap` there), on run 62's database; the leakage stage of `454d88e` |
 | 66 to 70 | the slew repair stage on run 62 (66); the swap stage with hold at the clock and in-place hold buffers on it (68, the hand-off), its flat timing and whole sign-off run; the top's leakage ECO on run 68 (69); the tile's leakage ECO made again, with its sign-off (70) | run 66 at `e10c976`; the swap stage of `2fb5375`; the leakage stage of `8b25b53` |
+| 71 to 73 | the whole sign-off run of the top's leakage ECO (71); release runs (72); the tile rebuilt from a clean checkout (73) | 71 at `3423823` with the pending list of `df67edf`; 72 and 73 at `3423823` |
 
 Timing is at SS (0.63 V, 100 C) with 5% OCV and 27 ps of setup uncertainty, hold at FF, unless a row says
 otherwise. Timing at the top rests on the SRAMs' typical-only view and the tile's abstract, so its figures are
@@ -43,7 +44,7 @@ estimates.
 | target | specification | measured | from |
 |---|---|---|---|
 | clock, tile | 909 ps, setup and hold met | sign-off: setup +19.5 ps at SS, hold +8.3 ps at FF, both modes | run 15 |
-| clock, top | 909 ps | sign-off on run 68, the hand-off: setup +10.39 ps at SS, hold +1.17 ps at FF, both modes (`signoff run`, whole run, SIGNOFF PASS). Run 63: +10.4 ps, +0.32 ps (that run failed on clocks and electrical). Earlier: run 62 in the flow -3.2 ps; run 57 +9.0 ps, +1.8 ps (sign-off `--only`); run 49 before its ECO rounds -32.3 ps, TNS -408.6 ps, hold -28.7 ps; run 37 sign-off -28.5 ps, hold -58.5 ps | runs 37, 49, 57, 62, 63, 68 |
+| clock, top | 909 ps | sign-off on run 68, the hand-off: setup +10.39 ps at SS, hold +1.17 ps at FF, both modes (`signoff run`, whole run, SIGNOFF PASS); on its leakage ECO (run 69, whole run 71, SIGNOFF PASS): +10.07 ps, +1.17 ps. Run 63: +10.4 ps, +0.32 ps (that run failed on clocks and electrical). Earlier: run 62 in the flow -3.2 ps; run 57 +9.0 ps, +1.8 ps (sign-off `--only`); run 49 before its ECO rounds -32.3 ps, TNS -408.6 ps, hold -28.7 ps; run 37 sign-off -28.5 ps, hold -58.5 ps | runs 37, 49, 57, 62, 63, 68, 71 |
 | clock, flat across the levels | 909 ps | sta on the top's and tiles' netlists and SPEF: on run 68 (the hand-off), setup +7.21 ps at SS, hold +1.17 ps at FF, both modes. Run 63: +8.42 ps, +0.32 ps, with `flat-timing-selftest` passing; run 62: setup -4.64 ps on three endpoints; run 57, before the tile's views had setup and hold tables: setup -25.9 ps, hold -7.2 ps | runs 57, 62, 63, 68, `make LEVEL=dgr_top flat-timing` |
 | throughput | cycles per visibility x LANES at most 16.16 | 4.01 x 4 = 16.04 | top bench, workload run |
 | throughput, Gaussian w at uniform spacing | recorded | 5.10 cycles per visibility | top bench |
@@ -60,18 +61,24 @@ estimates.
 | routing layers | tile M1 to M6, top M1 to M7, M8 and M9 for power | tile routed on M2 to M6; top routed on M2 to M7, supply on M8 and M9, 0 router violations | runs 15, 33 |
 | static IR drop | 0.6% in the tile, 1.4% at the top | tile 0.47% (3.3 mV); top hand-off of run 68: VSS 1.35% (9.45 mV, 0.05 points from the bound), VDD 1.07% (7.47 mV), sign-off ir check passes; run 37: VSS 8.64% on a row rail that the grid's M5 straps did not reach | runs 15, 37, 63, 68 |
 | Vt mix after closure | at least 35% RVT, at most 25% SLVT, each level | tile 100% RVT, also after its leakage ECO (`make LEVEL=dgr_tile vt-mix`); top hand-off (run 68) 95.6% RVT, 2.2% SLVT of 102,510 cells (94.1% and 2.7% by area); after the top's leakage ECO (run 69) 96.6% RVT, 1.1% SLVT (94.9% and 1.8% by area; `make LEVEL=dgr_top vt-mix`) | runs 15, 53, 68, 69 |
-| leakage-recovery ECO | Vt mix held, setup and hold met at SS and FF | tile: SIGNOFF PASS, 228 cells downsized, leakage 2.848 to 2.812 uW at TT, setup +10.7 ps, hold +8.5 ps (runs 55, 65 and 70); top (run 69 on run 68, not signed off): 1,172 swaps, setup +10.1 ps and hold +1.2 ps at FF by the flow; no sign-off run, no leakage power report | runs 53, 55, 69, 70 |
-| DRC and LVS | the kit's decks clean | tile: 0 violations beyond the stock block's markers, LVS clean; top (run 68, whole sign-off run): drc 0 violations beyond the stock markers (258 rules), LVS clean, routing check 0 opens, shorts or rule violations | runs 15, 68 |
+| leakage-recovery ECO | Vt mix held, setup and hold met at SS and FF | tile: SIGNOFF PASS, 228 cells downsized, leakage 2.848 to 2.812 uW at TT and 39.26 to 38.81 uW at SS, setup +10.7 ps, hold +8.5 ps (runs 55, 65, 70 and 72); top (run 69 on run 68): SIGNOFF PASS in its whole run (run 71), 1,172 swaps, setup +10.07 ps, hold +1.17 ps, leakage of the whole top at TT 2.411 to 2.387 mW; leakage at SS not measured on the top | runs 53, 55, 69 to 72 |
+| DRC and LVS | the kit's decks clean | tile: 0 violations beyond the stock block's markers, LVS clean; top (runs 68 and 71, whole sign-off runs): drc 0 violations beyond the stock markers (258 rules), LVS clean, routing check 0 opens, shorts or rule violations | runs 15, 68, 71 |
 | tile power | recorded | 11.80 mW on the workload's activity | run 15 |
 | top power | recorded | 283.4 mW on the workload's activity, the tiles' own runs included; leakage 2.41 mW at TT | run 68 |
 
 ## Closed and open
 
-The tile is signed off (`SIGNOFF PASS`, runs 15, 31 and 40), and so is its leakage-recovery ECO (runs 55, 65 and 70).
-The top's hand-off, run 68, is signed off: its whole `signoff run signoff/dgr_top.toml --record` gives
-`SIGNOFF PASS dgr_top: 29 passed` (about 3 h, beside other jobs) (`runs/15_hold_at_the_clock.rst`). Run 68 is the swap stage on the slew repair of run 62's second ECO
-round: flavour swaps in place for setup, hold at the clock for two scan shift hops, one routed buffer made a hold
-buffer of the same outline, and port register clocks.
+Both levels and both leakage-recovery ECOs are signed off. The tile gives SIGNOFF PASS (runs 15, 31 and 40), and so
+does its ECO (runs 55, 65 and 70). The top's hand-off, run 68, gives `SIGNOFF PASS dgr_top: 29 passed` in its whole
+`signoff run signoff/dgr_top.toml --record` (`runs/15_hold_at_the_clock.rst`), and its leakage ECO, run 69, gives
+`SIGNOFF PASS dgr_top_leakage: 30 passed` (run 71, `runs/16_release.rst`). Run 68 is the swap stage on the slew
+repair of run 62's second ECO round: flavour swaps in place for setup, hold at the clock for two scan shift hops,
+one routed buffer made a hold buffer of the same outline, and port register clocks. Run 69 swaps 1,172 of its cells
+to slower flavours in place and changes nothing else.
+
+Release 1.0 is not made yet. Release runs (`signoff run --release`, which compare every figure with
+`runs/signoff.csv`) pass on the tile and on its ECO (run 72). The top's two release runs, about 3 hours each alone,
+have not been run, and neither has `make signoff` from a clean checkout (below).
 
 Closed:
 - Specification, interface, integration notes, review table and the bit-exact Python model.
@@ -79,14 +86,18 @@ Closed:
   mutants and 100% line and branch coverage, and CI runs them all.
 - Tile: every stage to GDS, SIGNOFF PASS, its hand-off views (`make handoff`; the Liberty views with setup and
   hold tables over clock and data slew, each checked against the routed tile at its ports), and its leakage-recovery
-  ECO with SIGNOFF PASS (228 cells downsized, leakage -1.3%).
-- Top, run 68: SIGNOFF PASS on the whole run; flat timing across the levels passes (+7.21 ps at SS, +1.17 ps at FF);
-  Vt mix 95.6% RVT, 2.2% SLVT.
+  ECO with SIGNOFF PASS (228 cells downsized, leakage -1.3% at TT). Rebuilt from a clean checkout, its netlists, DEF,
+  LEF and Liberty views are byte for byte those signed off (run 73).
+- Top, run 68: SIGNOFF PASS on the whole run; flat timing across the levels passes (+7.21 ps at SS, +1.17 ps at FF).
+  Its leakage ECO (run 69): SIGNOFF PASS on the whole run, Vt mix 96.6% RVT, 1.1% SLVT.
 
 Open:
-- The top's leakage ECO (run 69 on run 68: 1,172 swaps, SLVT 1.1%, flow setup +10.1 ps, hold +1.2 ps) has had no
-  sign-off run and no leakage power report; release 1.0 is not done (`signoff run --release` on the four
-  configurations and `make signoff` from a clean checkout).
+- `make signoff` from a clean checkout has not been run. It takes about 20 hours (the top's stages about 12, the
+  four sign-off runs about 6.5), more than one 8-hour session. A rebuild of the top would not give run 68: its stages
+  up to the closing ECO were made with the tile's timing views from before run 60, so `make` builds the top again
+  from its floorplan with today's views (`runs/16_release.rst`).
+- The top's leakage at SS before and after its ECO is not measured (`make LEVEL=dgr_top leakage-power`: each power
+  run loads the whole top, and none fitted beside the sign-off runs).
 - The top's Liberty check: `load_credit`'s clock to output at FF is 5.4 ps early against a 4.5 ps bound (run 69's
   views, as run 63's).
 - The flow's stages before the swap stage (`8_eco`, `8_2_eco`, `8_3_slew`) read the SDC before the SPEF, so their
