@@ -18,8 +18,8 @@ of its ECO, the slew repair and the swaps that follow it, ``8_4_swap``), and the
 OpenROAD session of its own. None of the views is kept in the repository.
 
 The top's views were last written from run 69, the leakage ECO of run 68 (``runs/15_hold_at_the_clock.rst``). Run 69
-gives SIGNOFF PASS in its whole sign-off run (run 71, ``runs/16_release.rst``); release 1.0 is not made yet, so the
-views are not a release (the README says which release runs have passed). Their Liberty check (``make LEVEL=dgr_top handoff-check``
+gives SIGNOFF PASS in its whole sign-off run (run 71, ``runs/16_release.rst``) and in its release run (run 74).
+Release 1.0 is not made yet, so the views are not a release (the README says which release runs have passed). Their Liberty check (``make LEVEL=dgr_top handoff-check``
 on run 69) gives the same figures as run 63's views below within 0.1 ps: every input within 0.01 ps at all three
 corners, and ``load_credit``'s clock to output at FF 5.4 ps early (view 440.3 ps, block 445.8 ps), beyond its bound.
 

@@ -108,6 +108,17 @@ Both ``record`` checks pass with 15 of 15 items: every figure equals the recorde
 hold +8.30 and +8.47 ps, 11.799 and 11.747 mW). The project's own pending row (``handoff_check``) does not enter a
 release run.
 
+Run 74 is the top's leakage ECO's release run, started at ``df67edf`` once run 71 had written its record (2 h 36 min,
+beside CI and the top's placement of run 73)::
+
+   signoff run signoff/dgr_top_leakage.toml --release --out build/signoff/rel_dgr_top_leakage -j 8
+   PASS  record       26 of 26 items passed, 0 s
+   SIGNOFF PASS dgr_top_leakage: 31 passed; not applicable: antenna, rebuilt, faults
+
+Every figure equals run 71's (setup +10.07 ps at SS, hold +1.17 ps at FF, 283.36 mW). The top's own release run
+(``signoff/dgr_top.toml``, run 68's database, whose figures are recorded) has not been run: it takes about 3 hours
+alone, and the sign-off process holds about 25 GB, so it cannot run beside another top run.
+
 Run 73: the tile, and the top to its placement, from a clean checkout
 ---------------------------------------------------------------------
 

@@ -738,20 +738,31 @@ extracted parasitics of the flow. Area is the standard-cell area without macros.
      - not run
      - 3,362, 3,346
      - 16_release.rst
+   * - 74
+     - dgr_top
+     - release run of the leakage ECO (run 69): SIGNOFF PASS dgr_top_leakage, 31 passed, every figure equal to run 71's record
+     - +10.07 (sign-off)
+     - 0
+     - +1.17 (sign-off)
+     - not run
+     - 0 (sign-off routing and drc)
+     - 16,590
+     - 16_release.rst
 
 Status and weaknesses
 ---------------------
 
-The state of both levels after run 73, in full (the first list below is runs 71 to 73, then runs 68 to 70, 63 to 65,
+The state of both levels after run 74, in full (the first list below is runs 71 to 74, then runs 68 to 70, 63 to 65,
 60 to 62 and 56 to 59; older items follow). The README keeps a short summary.
 
-Runs 71 to 73 (``16_release.rst``):
+Runs 71 to 74 (``16_release.rst``):
 
 - The top's leakage ECO (run 69) gives SIGNOFF PASS in its whole run (run 71): setup +10.07 ps at SS, hold +1.17 ps
   at FF, the frozen check finds no change but the flavours, leakage at TT 2.411 to 2.387 mW for the whole top. Both
   levels' closed designs and ECOs are now signed off.
-- Release runs: the tile and its ECO pass (run 72). The top's two release runs take about 3 hours each alone and
-  cannot run side by side (the sign-off process holds about 25 GB); see the README for which has run.
+- Release runs (``signoff run --release``): the tile and its ECO pass (run 72), and so does the top's leakage ECO
+  (run 74). The top's own release run (run 68's database) has not been run: about 3 hours alone, and two top runs
+  cannot run side by side (the sign-off process holds about 25 GB).
 - The top's leakage at SS, and its four power-only runs, were not run: each loads the whole design, and none fitted
   beside the sign-off and release runs. ``make LEVEL=dgr_top leakage-report`` fails on their absence.
 - The tile rebuilds from a clean checkout byte for byte (run 73). The top does not: its stages up to the closing

@@ -35,7 +35,7 @@ Figures come from the runs named, at these commits:
 | 60 to 62 | the tile's timing views with setup and hold tables (60); the second ECO round again on them, and flat timing (61); its router violations routed again (62) | the views' stage of `f3d831c` (run 61 read the first form of its tables, equal at the printed shifts); the round of `6c1e960`; the routing stage of `f3d831c` |
 | 63 to 65 | Vt swaps on run 62 and the top's whole sign-off run, flat timing and hand-off views on them (63); the top's leakage ECO on run 63 (64); the tile's leakage ECO made again, with its sign-off (65) | the swap stage of `454d88e` (`8_3_swap` there), on run 62's database; the leakage stage of `454d88e` |
 | 66 to 70 | the slew repair stage on run 62 (66); the swap stage with hold at the clock and in-place hold buffers on it (68, the hand-off), its flat timing and whole sign-off run; the top's leakage ECO on run 68 (69); the tile's leakage ECO made again, with its sign-off (70) | run 66 at `e10c976`; the swap stage of `2fb5375`; the leakage stage of `8b25b53` |
-| 71 to 73 | the whole sign-off run of the top's leakage ECO (71); release runs (72); the tile rebuilt from a clean checkout (73) | 71 at `3423823` with the pending list of `df67edf`; 72 and 73 at `3423823` |
+| 71 to 74 | the whole sign-off run of the top's leakage ECO (71); release runs of the tile and its ECO (72) and of the top's ECO (74); the tile, and the top to its placement, rebuilt from a clean checkout (73) | 71 at `3423823` with the pending list of `df67edf`; 72 and 73 at `3423823`; 74 at `df67edf` |
 
 Timing is at SS (0.63 V, 100 C) with 5% OCV and 27 ps of setup uncertainty, hold at FF, unless a row says
 otherwise. Timing at the top rests on the SRAMs' typical-only view and the tile's abstract, so its figures are
@@ -61,7 +61,7 @@ estimates.
 | routing layers | tile M1 to M6, top M1 to M7, M8 and M9 for power | tile routed on M2 to M6; top routed on M2 to M7, supply on M8 and M9, 0 router violations | runs 15, 33 |
 | static IR drop | 0.6% in the tile, 1.4% at the top | tile 0.47% (3.3 mV); top hand-off of run 68: VSS 1.35% (9.45 mV, 0.05 points from the bound), VDD 1.07% (7.47 mV), sign-off ir check passes; run 37: VSS 8.64% on a row rail that the grid's M5 straps did not reach | runs 15, 37, 63, 68 |
 | Vt mix after closure | at least 35% RVT, at most 25% SLVT, each level | tile 100% RVT, also after its leakage ECO (`make LEVEL=dgr_tile vt-mix`); top hand-off (run 68) 95.6% RVT, 2.2% SLVT of 102,510 cells (94.1% and 2.7% by area); after the top's leakage ECO (run 69) 96.6% RVT, 1.1% SLVT (94.9% and 1.8% by area; `make LEVEL=dgr_top vt-mix`) | runs 15, 53, 68, 69 |
-| leakage-recovery ECO | Vt mix held, setup and hold met at SS and FF | tile: SIGNOFF PASS, 228 cells downsized, leakage 2.848 to 2.812 uW at TT and 39.26 to 38.81 uW at SS, setup +10.7 ps, hold +8.5 ps (runs 55, 65, 70 and 72); top (run 69 on run 68): SIGNOFF PASS in its whole run (run 71), 1,172 swaps, setup +10.07 ps, hold +1.17 ps, leakage of the whole top at TT 2.411 to 2.387 mW; leakage at SS not measured on the top | runs 53, 55, 69 to 72 |
+| leakage-recovery ECO | Vt mix held, setup and hold met at SS and FF | tile: SIGNOFF PASS, 228 cells downsized, leakage 2.848 to 2.812 uW at TT and 39.26 to 38.81 uW at SS, setup +10.7 ps, hold +8.5 ps (runs 55, 65, 70 and 72); top (run 69 on run 68): SIGNOFF PASS in its whole run (run 71) and in its release run (run 74), 1,172 swaps, setup +10.07 ps, hold +1.17 ps, leakage of the whole top at TT 2.411 to 2.387 mW; leakage at SS not measured on the top | runs 53, 55, 69 to 72, 74 |
 | DRC and LVS | the kit's decks clean | tile: 0 violations beyond the stock block's markers, LVS clean; top (runs 68 and 71, whole sign-off runs): drc 0 violations beyond the stock markers (258 rules), LVS clean, routing check 0 opens, shorts or rule violations | runs 15, 68, 71 |
 | tile power | recorded | 11.80 mW on the workload's activity | run 15 |
 | top power | recorded | 283.4 mW on the workload's activity, the tiles' own runs included; leakage 2.41 mW at TT | run 68 |
@@ -77,8 +77,10 @@ one routed buffer made a hold buffer of the same outline, and port register cloc
 to slower flavours in place and changes nothing else.
 
 Release 1.0 is not made yet. Release runs (`signoff run --release`, which compare every figure with
-`runs/signoff.csv`) pass on the tile and on its ECO (run 72). The top's two release runs, about 3 hours each alone,
-have not been run, and neither has `make signoff` from a clean checkout (below).
+`runs/signoff.csv`) pass on three of the four configurations: the tile and its ECO (run 72) and the top's leakage
+ECO, the database whose views are handed off (run 74, `SIGNOFF PASS dgr_top_leakage: 31 passed`). The top's own
+release run on run 68 (about 3 hours alone) has not been run, and neither has `make signoff` from a clean checkout
+(below).
 
 Closed:
 - Specification, interface, integration notes, review table and the bit-exact Python model.
