@@ -176,8 +176,10 @@ covers it.
        200 registers, six of them merger port registers, and gives them a new stage with no balancing.
      - minor
      - Fixed in the flow: the trigger is 300 ps, the limit less 20 ps (``flow/dgr_top/eco.tcl``, and the second
-       round's listing). The ECO stage has not run with it yet: it runs in the top's next build (run 76 onward).
-     - run 57 (sign-off ``clocks``)
+       round's listing). The closing ECO ran with it in run 79, on the top's next build: the worst clock sink read
+       293 ps, no net was over the trigger and no repeater was inserted. Sign-off's ``clocks`` check has not yet
+       run on that build.
+     - run 57 (sign-off ``clocks``), run 79 (log)
    * - D3
      - The repeater of ``clknet_7_43_0`` is placed at (319.0, 176.4), inside tile 2; the ECO's legalization moves it
        22 um to the row below the tile, within its 27 um window. A centre 5 um higher would stop the stage, and the
@@ -185,8 +187,8 @@ covers it.
      - minor
      - Fixed in the flow: the repeater's place moves 0.5 um past the nearest edge of any macro keep-out that holds
        it. A scratch run of the procedure on run 68's database moves (319.0, 176.4) to (319.0, 153.94), in the
-       channel below tile 2, and leaves points outside the macros where they are. The ECO stage has not run with it
-       yet.
+       channel below tile 2, and leaves points outside the macros where they are. The closing ECO of run 79 placed
+       no repeater, so the procedure has not run inside the stage.
      - run 56 (log)
    * - D4
      - The range check on the slew that the repeaters read catches a reading too large (seconds read as ps, as in
@@ -194,8 +196,9 @@ covers it.
      - minor
      - Fixed in the flow: the closing ECO also stops when the worst clock sink slew reads under 1 ps (FLW-0189),
        as the second round does (FLW-0141). A scratch run of the procedure on the routed tile stops with FLW-0189
-       when the time unit is set to ns (0.073) and reads 73 ps in ps.
-     - run 57 (log)
+       when the time unit is set to ns (0.073) and reads 73 ps in ps. In the closing ECO of run 79 it read 293 ps
+       (FLW-0190) and did not stop.
+     - run 57 (log), run 79 (log)
    * - D5
      - The closing ECO's comments still say that setup repair moves no instance, and that run 49 has one net over
        the trigger (it has two). Its buffering setup pass inserted nothing (RSZ-0075 on every try).

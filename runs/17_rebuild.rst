@@ -125,3 +125,81 @@ bounds its layers with ``-bottom_routing_layer M2 -top_routing_layer M7``: the r
 (DRT-0509, deprecated: "Use set_routing_layers command instead"), so it already takes its layers from the flow's
 ``set_routing_layers`` (M2 to M7). The command has no option for the size of its worker batches. The cause found in
 run 47 stands: the top's routing needs about 41 GB at 8 threads and the machine to itself.
+
+Run 78: run 76's routing
+------------------------
+
+``make LEVEL=dgr_top build/dgr_top/5_route.odb`` in the clean build folder, on the machine alone, at ``77dc4d4``
+(the flow of ``84230dd``), 2 h 8 min, peak 42.9 GB. The stage stamps of synthesis to the tree stage were computed
+again from the checkout first and equalled the folder's, so only the route stage ran. From its log, with run 49 (the
+start of run 68) beside it:
+
+=====================================  =====================  =====================
+figure                                 run 49                 run 78
+=====================================  =====================  =====================
+global route: overflow                 0                      0
+global route: setup, hold (FLW-0050)   -18.5, -1.2 ps         -56.0, +2.3 ps
+hold buffers after global route        6,588                  6,027
+detailed route: violations, iter 0     not read               28,489
+detailed route: violations at end      0                      0 (7 iterations)
+routed WNS, TNS (extracted, SS)        -32.3, -408.6 ps       -37.5, -568.7 ps
+routed hold (extracted, FF)            -28.7 ps               -43.7 ps
+cells, cell area                       100,848, 16,466 um2    100,074, 16,395 um2
+=====================================  =====================  =====================
+
+The route stage's setup repair on the first global route left -11.6 ps (4 endpoints); its hold repair then added
+190 buffers and routed 5,680 nets again, after which setup read -56.0 ps. That passes the stage's gate (-200 ps),
+and the routed, extracted figure is -37.5 ps. The worst routed setup paths are the known class of the closing
+ECO (``flow/dgr_top/eco.tcl``): the spine's select registers into the row data registers, about 200 um apart
+(``tile_row_data[1589]``, -37.5 ps, through a chain of six wire repeaters), and ``res_ready`` into the merger's
+``read_slot`` (-28.9 ps). The worst hold paths are descriptor registers into tile 7's inputs (-43.7 ps at FF,
+98.6 ps of hold asked by the tile's view), which the closing ECO's hold repair buffers.
+
+Layout of run 78's routed top, before fill: ``runs/dgr_top_5_route_run78.png`` (``make LEVEL=dgr_top picture
+STAGE=5_route`` in the clean build's clone, renamed so that ``runs/dgr_top_5_route.png`` keeps the earlier run that
+``11_clock_pass.rst`` shows). The placement is that of run 76: the spine's cells dense in the middle column, the
+input strip west of the plane SRAM columns, the merger's cells along the tile column's west edge.
+
+Run 79: the closing ECO on run 78
+---------------------------------
+
+``make LEVEL=dgr_top build/dgr_top/8_eco.odb`` in the clean build folder, on the machine alone, at ``77dc4d4``,
+1 h 54 min. It is the first run of the closing ECO with review rows D2 to D5 and with the SPEF read before the SDC.
+From its log and reports, with run 56 (the first ECO round of run 68's line) beside it where the figure was kept:
+
+=====================================  =====================  =====================
+figure                                 run 56                 run 79
+=====================================  =====================  =====================
+before repair (extracted): setup, hold -77.4 ps, not kept     -37.5, -43.7 ps
+worst clock sink slew (FLW-0190)       not read               293 ps
+clock repeaters (FLW-0131)             2                      0
+slew repair                            not kept               27 buffers on 21 nets
+setup sizing in place                  not kept               79 cells (70 Vt swaps), +10.1 ps after
+hold buffers inserted, total           903, not kept          1,049, 7,076
+instances added, moved or resized      not kept               1,598 (65 Vt swaps in place)
+nets routed again                      not kept               2,768
+router: DRT-1231 retries               not kept               1 (a scan enable pin in the fetch unit)
+router violations left                 0                      482
+after the ECO (extracted): setup, hold -3.3, -2.9 ps          -1.6 ps (TNS -1.6), -3.5 ps
+cells, cell area                       not kept               101,150, 16,475.7 um2
+=====================================  =====================  =====================
+
+What the new parts did:
+
+- D2 and D4: the clock sink slew was read in ps (worst 293 ps, so the stop at under 1 ps did not fire) and no clock
+  net was over the 300 ps trigger, so the ECO inserted no repeater. On run 49's tree two nets were over the trigger
+  (422 and 290 ps); the tree of run 76 has none.
+- D3: not exercised, since no repeater was placed. It stands on the scratch run of its procedure alone.
+- The SPEF was read before the SDC; the stage's reading before repair (-37.5 ps, -43.7 ps) equals the route stage's
+  own extracted figures.
+
+The router left 482 violations after its 64 iterations (it reached 482 at the second and did not move):
+268 metal spacing, 114 shorts, 57 end-of-line keep-outs, 33 cut spacing and 10 others, on M2 (232), M1 (99) and
+M3 (80) mostly. 183 of them lie at the west edge beside the clock input (x under 20 um, y 240 to 320 um), between
+the supply rails and the nets of the clock tree's delay buffers that stand in the first sites of the rows there;
+the rest are spread over the spine and the fetch unit. A scratch comparison of the instances within 12 um of that
+edge (y 265 to 300 um) in run 78 and in run 79 finds the same cells at the same places and orientations, apart from
+one new hold buffer at (9.0, 295.7) um: the ECO's legalization did not move them, and run 78's router had routed the
+same cells with no violation. Run 61 stopped the same way (194 violations, 116 at the same edge), and the second
+round's routing stage at the markers (``flow/stages/8_2_eco_drc.tcl``) routed run 62 clean. The second ECO round,
+which runs that stage, is next; it and the later stages have not run in this build.

@@ -778,12 +778,48 @@ extracted parasitics of the flow. Area is the standard-cell area without macros.
      - not run
      - 16,590
      - 17_rebuild.rst
+   * - 78
+     - dgr_top
+     - run 76 routed in the clean build folder (global route: overflow 0, setup -56.0 ps, hold +2.3 ps, 6,027 hold buffers; detailed route 0 violations, 2 h 8 min)
+     - -37.5
+     - -568.7
+     - -43.7
+     - 0
+     - 0
+     - 16,395
+     - 17_rebuild.rst
+   * - 79
+     - dgr_top
+     - closing ECO on run 78, the first with review rows D2 to D5 (no clock net over the 300 ps trigger, no repeater); its router leaves 482 violations, 183 of them at the west edge beside the clock input
+     - -1.6
+     - -1.6
+     - -3.5
+     - not run
+     - 482 (router)
+     - 16,476
+     - 17_rebuild.rst
 
 Status and weaknesses
 ---------------------
 
-The state of both levels after run 77, in full (the first list below is runs 75 to 77, then runs 71 to 74, 68 to 70,
-63 to 65, 60 to 62 and 56 to 59; older items follow). The README keeps a short summary.
+The state of both levels after run 79, in full (the first list below is runs 78 and 79, then runs 75 to 77, 71 to 74,
+68 to 70, 63 to 65, 60 to 62 and 56 to 59; older items follow). The README keeps a short summary.
+
+Runs 78 and 79 (``17_rebuild.rst``):
+
+- The clean build of the top is routed (run 78): global route with no overflow (setup -56.0 ps after the hold
+  repair's reroute, inside the stage's -200 ps gate), detailed route with no violation, 2 h 8 min at 42.9 GB peak;
+  extracted WNS -37.5 ps, TNS -568.7 ps, hold -43.7 ps, the same classes as run 49 (select registers into row data
+  registers, ``res_ready`` into the merger, descriptor registers into the tiles' inputs).
+- Its closing ECO (run 79) ran with review rows D2 to D5 and the SPEF read before the SDC: no clock net over the
+  300 ps trigger (worst sink 293 ps), so no repeater and D3 not exercised; 1,049 hold buffers, 79 cells sized in
+  place; setup -1.6 ps, hold -3.5 ps on its extraction. Its router left 482 violations (183 at the west edge beside
+  the clock input, where the cells did not move), as run 61's did; the second round's routing stage at the markers
+  is next. The DRT-1231 retry cost a second pass of the router's first iterations (about 50 minutes).
+- Not run in this build: the second ECO round and its routing at the markers, the slew stage, the swap stage, the
+  leakage ECO, the hand-off views and checks, flat timing, level clock and both top sign-off runs.
+- Weakness: the closing ECO's router leaves violations at the west edge on cells that did not move in the ECO, for a
+  cause not found; the next stage routes them again at their markers.
 
 Runs 75 to 77 (``17_rebuild.rst``):
 

@@ -37,6 +37,7 @@ Figures come from the runs named, at these commits:
 | 66 to 70 | the slew repair stage on run 62 (66); the swap stage with hold at the clock and in-place hold buffers on it (68, the hand-off), its flat timing and whole sign-off run; the top's leakage ECO on run 68 (69); the tile's leakage ECO made again, with its sign-off (70) | run 66 at `e10c976`; the swap stage of `2fb5375`; the leakage stage of `8b25b53` |
 | 71 to 74 | the whole sign-off run of the top's leakage ECO (71); release runs of the tile and its ECO (72) and of the top's ECO (74); the tile, and the top to its placement, rebuilt from a clean checkout (73) | 71 at `3423823` with the pending list of `df67edf`; 72 and 73 at `3423823`; 74 at `df67edf` |
 | 75 to 77 | the top's release run on run 68 (75); the top built again in a clean build folder, to its tree stage, with review rows C1, C2 and D2 to D5 fixed in the flow (76); the top's leakage at TT and SS before and after its ECO (77) | 75 at `94efa45`; 76 at `84230dd` (its first try at `4ba166a`); 77 at `84230dd` on runs 68 and 69 |
+| 78, 79 | run 76 routed (78) and its closing ECO, the first with review rows D2 to D5 (79) | both at `77dc4d4`, whose flow is that of `84230dd` |
 
 Timing is at SS (0.63 V, 100 C) with 5% OCV and 27 ps of setup uncertainty, hold at FF, unless a row says
 otherwise. Timing at the top rests on the SRAMs' typical-only view and the tile's abstract, so its figures are
@@ -99,14 +100,19 @@ Open:
   12, the four sign-off runs about 6.5), more than one 8-hour session, and a rebuild of the top does not give run 68:
   its stages up to the closing ECO were made with the tile's timing views from before run 60, so `make` builds the
   top again from its floorplan with today's views (`runs/16_release.rst`). That build has started in a clean build
-  folder (run 76, `runs/17_rebuild.rst`): placement and tree stage are done (tree stage WNS -8.9 ps; a first try's
-  global route had no overflow, setup -23.5 ps); its routing, ECO stages and sign-off runs are still to run, and
-  release 1.0 is to be made from them.
+  folder (run 76, `runs/17_rebuild.rst`): placement, tree stage, routing (run 78: no overflow, no router violation,
+  extracted setup -37.5 ps, hold -43.7 ps) and the closing ECO (run 79: setup -1.6 ps, hold -3.5 ps) are done. The
+  ECO's router left 482 violations, 183 of them at the west edge beside the clock input, as in run 61; the second
+  round's routing stage at the markers, which routed run 62 clean, is next. The second round, the slew, swap and
+  leakage stages, the hand-off views and the sign-off runs are still to run, and release 1.0 is to be made from
+  them.
 - The top's Liberty check: `load_credit`'s clock to output at FF is 5.4 ps early against a 4.5 ps bound (run 69's
   views, as run 63's). The placement stage now puts and fixes that port's buffer beside its pin (run 76), which
   takes effect with the new build's hand-off.
 - Review rows C1, C2 and D2 to D5 and the order in which the ECO stages read the SDC and the SPEF are fixed in the
-  flow; C1 and C2 are measured on run 76's placement and tree stage, the rest runs with its ECO stages.
+  flow; C1 and C2 are measured on run 76's placement and tree stage; the closing ECO ran with D2, D4 and D5 and the
+  read order in run 79 (no clock net over the trigger, so no repeater); D3, the repeater's place outside the macro
+  keep-outs, was not exercised there and stands on a scratch run of its procedure alone.
 - The H-tree's last buffers reach sinks up to 174 um away, and the load port's write gate sits 98 ps of wire from its
   driver at FF; a tree that follows the floorplan's columns is the next step (`runs/11_clock_pass.rst`).
 - The full lists, with the known weaknesses, are in [runs/README.rst](runs/README.rst) (*Status and weaknesses*).
