@@ -200,6 +200,11 @@ the supply rails and the nets of the clock tree's delay buffers that stand in th
 the rest are spread over the spine and the fetch unit. A scratch comparison of the instances within 12 um of that
 edge (y 265 to 300 um) in run 78 and in run 79 finds the same cells at the same places and orientations, apart from
 one new hold buffer at (9.0, 295.7) um: the ECO's legalization did not move them, and run 78's router had routed the
-same cells with no violation. Run 61 stopped the same way (194 violations, 116 at the same edge), and the second
+same cells with no violation. The wires of one such net, ``clock_delay_77_net30058`` (two delay buffers of the tree, neither changed, so the
+ECO's own list of nets to route again cannot hold it), differ between the two databases' DEFs: in run 79 the net
+reaches its driver's pin by an M1-M2 via at (2.295, 279.639) um, in run 78 at (2.313, 279.675) um. The router chose
+a new access point on an unchanged cell at the die's edge and routed the net again itself. Why its access points
+change there in an ECO session (the route stage runs ``pin_access`` ahead of global routing; the ECO stage leaves
+that to the router) is not known and has not been tried. Run 61 stopped the same way (194 violations, 116 at the same edge), and the second
 round's routing stage at the markers (``flow/stages/8_2_eco_drc.tcl``) routed run 62 clean. The second ECO round,
 which runs that stage, is next; it and the later stages have not run in this build.
