@@ -1,5 +1,5 @@
 The top's release run, and the top built again in a clean build folder (runs 75 onward)
-=====================================================================================
+=======================================================================================
 
 Run 68 is the top's signed-off hand-off and run 69 its leakage ECO; three of the four release runs passed in the
 last pass (``16_release.rst``). This pass runs the fourth, measures the top's leakage at SS, and starts the build
@@ -208,3 +208,37 @@ change there in an ECO session (the route stage runs ``pin_access`` ahead of glo
 that to the router) is not known and has not been tried. Run 61 stopped the same way (194 violations, 116 at the same edge), and the second
 round's routing stage at the markers (``flow/stages/8_2_eco_drc.tcl``) routed run 62 clean. The second ECO round,
 which runs that stage, is next; it and the later stages have not run in this build.
+
+Run 80: the second ECO round on run 79
+--------------------------------------
+
+``make LEVEL=dgr_top build/dgr_top/8_2_eco.odb`` in the clean build folder, on the machine alone, at ``939c662``
+(the flow of ``84230dd``; the stage stamps of synthesis to the closing ECO computed again and equal), 1 h 8 min:
+the round (``8_2_eco``, 57 min, of which detailed routing 55 min at 43.7 GB peak), the routing at the markers
+(``8_2_eco_drc``, 1 min) and the extraction (3 min). From its logs and reports:
+
+=====================================  =====================  =====================
+figure                                 run 57                 run 80
+=====================================  =====================  =====================
+before the round (closing ECO's SPEF)  -3.3 ps, hold -2.9 ps   -1.6 ps, hold -3.5 ps
+worst clock sink slew (FLW-0142)       275 ps (trigger 280)   267 ps, 0 nets over 300 ps
+slew repair                            not kept               7 buffers on 7 nets
+setup in place                         5 Vt swaps             7 Vt swaps, +10.6 ps after
+hold buffers inserted, total           32, 7,523              22, 7,098
+nets routed again (FLW-0134)           190                    91
+router: violations at iteration 0      not kept               831
+router: violations at end              0 (1 h 13 min)         0 (6 iterations, 55 min)
+routing at the markers (FLW-0151)      none (stage later)     no violation, the database stands
+after the round (extracted)            +9.0 ps, hold +5.4 ps  -6.2 ps (TNS -12.0), hold +4.8 ps
+cells, cell area                       101,788, 16,535.8 um2  101,179, 16,478.0 um2
+Vt mix by count (R, L, SL)             95.7%, 2.2%, 2.2%      94.9%, 2.2%, 2.9%
+=====================================  =====================  =====================
+
+The round's own detailed routing took up run 79's 482 violations with its 91 nets: 831 at its first iteration, 179
+after the second, 2 after the fifth and none after the sixth, so the stage that routes the markers again found
+nothing to do. Why the closing ECO's router stopped at 482 and this one did not is not known; this round's router
+starts from a database whose violations are already in it, where run 79's made them itself.
+
+The extracted misses are four of the merger's registers fed from ``res_ready`` (``u_merger.g_tile[2].read_slot``,
+-6.2 ps, through ``input275``, a rebuffer, a wire repeater and an RVT ``NAND2x1`` with 62.9 ps of slew into three
+loads); the swap stage's Vt swaps in place are the repair for this class (run 63: -3.2 to +10.4 ps).

@@ -798,6 +798,16 @@ extracted parasitics of the flow. Area is the standard-cell area without macros.
      - 482 (router)
      - 16,476
      - 17_rebuild.rst
+   * - 80
+     - dgr_top
+     - second ECO round on run 79 (7 slew buffers, 7 Vt swaps, 22 hold buffers, 91 nets routed again); its router took up run 79's 482 violations and ended with none, so the routing at the markers found nothing to do
+     - -6.2
+     - -12.0
+     - +4.8
+     - not run
+     - 0 (router)
+     - 16,478
+     - 17_rebuild.rst
 
 Status and weaknesses
 ---------------------
