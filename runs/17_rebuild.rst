@@ -170,7 +170,7 @@ From its log and reports, with run 56 (the first ECO round of run 68's line) bes
 =====================================  =====================  =====================
 figure                                 run 56                 run 79
 =====================================  =====================  =====================
-before repair (extracted): setup, hold -77.4 ps, not kept     -37.5, -43.7 ps
+before repair, extracted: setup, hold  -77.4 ps, not kept     -37.5, -43.7 ps
 worst clock sink slew (FLW-0190)       not read               293 ps
 clock repeaters (FLW-0131)             2                      0
 slew repair                            not kept               27 buffers on 21 nets
@@ -180,7 +180,7 @@ instances added, moved or resized      not kept               1,598 (65 Vt swaps
 nets routed again                      not kept               2,768
 router: DRT-1231 retries               not kept               1 (a scan enable pin in the fetch unit)
 router violations left                 0                      482
-after the ECO (extracted): setup, hold -3.3, -2.9 ps          -1.6 ps (TNS -1.6), -3.5 ps
+after the ECO, extracted: setup, hold  -3.3, -2.9 ps          -1.6 ps (TNS -1.6), -3.5 ps
 cells, cell area                       not kept               101,150, 16,475.7 um2
 =====================================  =====================  =====================
 
