@@ -177,9 +177,9 @@ covers it.
      - minor
      - Fixed in the flow: the trigger is 300 ps, the limit less 20 ps (``flow/dgr_top/eco.tcl``, and the second
        round's listing). The closing ECO ran with it in run 79, on the top's next build: the worst clock sink read
-       293 ps, no net was over the trigger and no repeater was inserted. Sign-off's ``clocks`` check has not yet
-       run on that build.
-     - run 57 (sign-off ``clocks``), run 79 (log)
+       293 ps, no net was over the trigger and no repeater was inserted. Sign-off's ``clocks`` check passes on that
+       build's closed design (run 84: port skew 41.0, 31.4 and 41.9 ps at SS, TT and FF, clock pin slew 55.7 ps).
+     - run 57 (sign-off ``clocks``), run 79 (log), run 84 (sign-off ``clocks``)
    * - D3
      - The repeater of ``clknet_7_43_0`` is placed at (319.0, 176.4), inside tile 2; the ECO's legalization moves it
        22 um to the row below the tile, within its 27 um window. A centre 5 um higher would stop the stage, and the

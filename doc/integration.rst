@@ -510,17 +510,30 @@ runs at the typical corner, 0.7 V.
      - 9.8 mV
      - VSS 8.64% (60.5 mV), missed; VDD within 1.4%, figure not recorded
      - 37
-   * - top with the grid fix (run 44's floorplan)
+   * - top, hand-off of run 68 (run 44's floorplan)
+     - 1.4%
+     - 9.8 mV
+     - VSS 1.35% (9.45 mV), VDD 1.07% (7.47 mV)
+     - 68
+   * - top, the same floorplan rebuilt with a new tree
+     - 1.4%
+     - 9.8 mV
+     - VSS 1.428% (10.0 mV), VDD 1.411% (9.88 mV), missed
+     - 84
+   * - top with straps at the row ends
      - 1.4%
      - 9.8 mV
      - not measured
-     -
+     - 87 (under way)
 
-Run 37's VSS miss sits on the rail at the top edge of the last row below tile 3, which the core grid's M5 straps did
-not reach. From run 44's floorplan on the straps reach that rail, but no sign-off IR check has run on a top built
-with it, so the top's drop with the fix is not known. The grid was sized by hand for about 6 mV at a tile, 3 mV at a
-memory and 2 to 7 mV in the logic (estimates, ``flow/dgr_top/floorplan.tcl``). Added to the tile's own 3.3 mV, a
-tile cell would see about 9.3 mV against the 14 mV of the whole 2%, if the grid holds to that estimate.
+Run 37's VSS miss sat on the rail at the top edge of the last row below tile 3, which the core grid's M5 straps did
+not reach; from run 44's floorplan on they reach it. Run 84's two misses sit at row ends under clock buffers, where
+a rail runs up to 5.4 um beyond its net's last strap and is fed from one side only (the clock root at the core's
+west edge, and an H-tree buffer beside the east plane memories). The floorplan now adds an M5 strap of each net
+within 1.5 um of every row end; no sign-off IR check has run on a top built with them yet. The grid was sized by
+hand for about 6 mV at a tile, 3 mV at a memory and 2 to 7 mV in the logic (estimates, ``flow/dgr_top/floorplan.tcl``).
+Added to the tile's own 3.3 mV, a tile cell would see about 9.3 mV against the 14 mV of the whole 2%, if the grid
+holds to that estimate.
 
 Supply pins and keep-outs
 -------------------------

@@ -242,3 +242,168 @@ starts from a database whose violations are already in it, where run 79's made t
 The extracted misses are four of the merger's registers fed from ``res_ready`` (``u_merger.g_tile[2].read_slot``,
 -6.2 ps, through ``input275``, a rebuffer, a wire repeater and an RVT ``NAND2x1`` with 62.9 ps of slew into three
 loads); the swap stage's Vt swaps in place are the repair for this class (run 63: -3.2 to +10.4 ps).
+
+Runs 81 to 83: slew repair, Vt swaps and the leakage ECO on run 80
+-------------------------------------------------------------------
+
+``make LEVEL=dgr_top build/dgr_top/9_leakage.odb`` in the clean build folder, started as run 80 ended, on the
+machine alone: the slew stage (run 81, 1 h 10 min, its detailed routing 57 min at 43.7 GB peak), the swap stage (run
+82, 7 min) and the leakage ECO (run 83, 10 min, 4 threads). From their logs::
+
+   [INFO FLW-0170] slew: 0 slew, load or fanout misses on 8_2_eco
+   [INFO RSZ-0038] Inserted 11 buffers in 11 nets.
+   [INFO FLW-0171] slew: 0 Vt swaps in place, 31 instances added, moved or resized, 61 nets to route again
+   [INFO FLW-0177] slew: no routing violation is left
+   [INFO FLW-0179] slew: 0 slew, load or fanout misses on 8_3_slew
+   [INFO FLW-0008] slew: WNS -6.3 ps, TNS -12.4 ps
+
+   [INFO FLW-0160] swap: 8_3_slew, slow setup 10.5 ps, tns 0.0 ps, hold 13.7 ps; fast setup 136.2 ps, tns 0.0 ps, hold 1.1 ps
+   [INFO FLW-0161] swap: round 1, 12 cells one flavour faster, 2 endpoints below target
+   [INFO FLW-0161] swap: round 2, 2 cells one flavour faster, 0 endpoints below target
+   [INFO FLW-0187] swap: 0 cells one flavour slower and 0 buffers made hold buffers for hold
+   [INFO FLW-0168] swap: 1117 port registers, worst 45.3 ps from the mean, target 40.5 ps
+   [INFO FLW-0169] swap: 2 leaf clock drivers swapped, worst port register 41.9 ps from the mean
+   [INFO FLW-0164] swap: 8_4_swap, slow setup 10.5 ps, tns 0.0 ps, hold 13.7 ps; fast setup 136.2 ps, tns 0.0 ps, hold 1.2 ps
+
+   [INFO FLW-0111] leakage: 2199 clock tree cells are left as they are
+   [INFO FLW-0122] leakage: 18876 cells on port paths are left as they are
+   [INFO FLW-0114] leakage: 1886 Vt swaps, 0 resized cells, 0 nets to route again
+   [INFO FLW-0117] leakage: no net lost its wires, detailed routing is not run
+   [INFO FLW-0119] leakage: 9_leakage, slow setup 10.0 ps, tns 0.0 ps, hold 13.7 ps; fast setup 136.2 ps, tns 0.0 ps, hold 1.2 ps
+
+The slew stage's repair margin (10% under each limit) found 11 nets where the check at the limit found none; its
+router took the 61 nets from 905 violations at the first iteration to none at the seventh. Two readings of setup
+after each routing differ: the extraction sessions (``8_2_eco_extract``, ``8_3_slew_extract``) read the SDC before
+they extract, so the port budgets' reference register is picked without wires and the ``res_ready`` paths read -6.2
+and -6.3 ps, while the next stage, which reads the SPEF first as sign-off does, reads +10.5 ps on the same database.
+Sign-off's own figure is in its run below.
+
+==================================  ==================  ==================  ==================
+figure                              run 68 (hand-off)   run 82 (swap)       run 83 (leakage)
+==================================  ==================  ==================  ==================
+setup at SS, hold at FF (flow)      +10.4, +1.2 ps      +10.5, +1.2 ps      +10.0, +1.2 ps
+worst port register from the mean   44.6 ps (FF)        41.9 ps             not read
+swaps to a faster flavour           27                  14                  0
+swaps to a slower flavour           0                   0                   1,886
+cells, cell area                    102,510             101,190, 16,479.6   101,190, 16,479.6
+Vt mix by count (R, L, SL)          95.6%, 2.2%, 2.2%   94.9%, 2.2%, 2.9%   96.5%, 2.3%, 1.1%
+==================================  ==================  ==================  ==================
+
+The new build has 1,320 cells fewer than run 68 and 7,098 hold buffers after its second round (run 57: 7,523).
+
+Run 84: the new build's whole sign-off run
+------------------------------------------
+
+``make signoff-top`` (``signoff run signoff/dgr_top.toml --out build/signoff/dgr_top -j 8 --record``) on run 82 in
+the clean build's clone, 1 h 53 min, beside the steps of run 85. The clone had to stand beside the locked limits for
+the lock check to compare them, so it was moved from a scratch folder to the project's own parent folder before the
+run (its first start, elsewhere, reported the lock as not applicable and was stopped)::
+
+   FAIL  ir           0 of 2 items passed, 3985 s
+           fail drop/VSS: 1.4283 % (at most 1.4), 10 mV at macro_clock_4_1 (77.922, 399.06)
+           fail drop/VDD: 1.411 % (at most 1.4), 9.88 mV at clock_delay_029989 (2.484, 288.63)
+   PASS  slack        36 of 36 items passed, 4224 s
+   PASS  clocks       10 of 10 items passed, 5378 s
+   SIGNOFF FAIL dgr_top (not signed off): 28 passed; failed: ir; not applicable: frozen, antenna, rebuilt, faults, record
+
+Every other check passes: lock, size, design, bench, structure, coverage, gatesim, rtl, mutants, placement, crossings,
+power, lvs, grid, drc, parasitics, electrical, corners, sdc, constrained, exceptions, macros, levels, routing and
+goals. The figures that the run wrote to the clone's ``runs/signoff.csv`` were not taken into the repository, whose
+record stays that of the signed-off hand-off (run 68).
+
+==================================  ======================  ======================
+figure                              run 68 (signed off)     run 84 (new build)
+==================================  ======================  ======================
+setup at SS, hold at FF             +10.39 ps, +1.17 ps     +10.52 ps, +1.18 ps
+port skew at SS, TT, FF             41.2, 32.8, 44.6 ps     41.0, 31.4, 41.9 ps
+clock pin slew at TT                52.4 ps                 55.7 ps
+worst data slew at SS               passed                  0.281 ns (a tile input)
+static IR, VSS and VDD              1.35%, 1.07%            1.428%, 1.411% (missed)
+power on the workload (TT)          283.4 mW                283.3 mW
+cells, wire length                  102,510, 2.030 m        101,190, 2.020 m
+==================================  ======================  ======================
+
+Both drops sit at row ends, under clock buffers. On VDD the clock root, two of the tree's delay buffers and a hold
+buffer stand in the first sites of the row at the core's west edge (x = 2.2 to 3.8 um) beside the clock pin, and the
+nearest VDD strap on M5 is at x = 6.36 um: along the row the drop goes from 4.1 mV at that strap to 9.9 mV at the
+row's end, so 5.8 mV of it is on the rail. On VSS an H-tree buffer, a memory branch buffer and a delay buffer stand at
+the east end of a row beside the east plane memories (x = 76.3 to 78.6 um), 4.7 um beyond the last VSS strap at
+73.86 um: 2.2 mV at the strap, 10.0 mV at the end. In run 68's map (its release run) the same clock root read 7.2 mV
+on VDD and the same H-tree buffer 9.45 mV on VSS; the new tree puts more current at both ends. Nothing else in either map comes within 1.3 mV of the limit. The grid's
+derivation in ``flow/dgr_top/floorplan.tcl`` feeds each rail from straps on both sides and does not cover a row end,
+where the core grid's straps (each net every 5.4 um) can leave up to 5.4 um of rail fed from one side only.
+
+Layout of run 82: ``runs/dgr_top_8_4_swap_run82.png`` (``make LEVEL=dgr_top picture STAGE=8_4_swap``, with the M8
+and M9 mesh and the fill over everything) and, by unit without the mesh, ``runs/dgr_top_function_run82.png``
+(``make function-picture FUNCTION_PICTURE_DB=build/dgr_top/8_4_swap.odb``). The tile selects and row buffers still
+spread over the spine's middle rather than standing level with their tiles.
+
+Run 85: the other steps of ``make signoff``
+--------------------------------------------
+
+The steps of ``make signoff`` other than the two top sign-off runs, one after another in the same clone, beside run
+84 (``SIGNOFF_CORES=4``). A scratch memory guard stopped the first pass once, at 3 GB left, in
+``top-final-targets-selftest``; the second pass started from that step. Every step passed:
+
+- ``signoff-tile``: SIGNOFF PASS dgr_tile, 27 passed (setup +19.51 ps, hold +8.30 ps, 11.799 mW, as recorded).
+- ``signoff-tile-leakage``: SIGNOFF PASS dgr_tile_leakage, 28 passed (+10.65 ps, +8.47 ps, 11.747 mW, as recorded).
+- ``xcheck``, ``tile-latency`` and its self-test, both scan shift simulations and their self-tests.
+- ``tile-final-targets``, ``top-final-targets`` (Vt mix of run 82: SLVT 2.9%) and their self-tests.
+- ``top-flat-timing``: func SS setup +10.52 ps, func FF hold +1.18 ps, shift SS setup +242.12 ps, 267,072 cells, 0
+  unannotated drivers; its self-test passes.
+- ``level-clock``: passes at both corners in both modes (the tiles' registers +7.5 ps from the top's at SS, -2.4 ps
+  at FF; run 63: +18.1 and +3.8 ps).
+- ``tile-handoff-check`` and ``top-handoff-check`` with their self-tests. The top's hand-off views of run 83 (the
+  leakage ECO) agree with the routed block on all 1,638 judged figures of 483 ports at each corner, ``load_credit``'s
+  clock to output included: its port buffer now stands beside its pin (run 76).
+- ``tile-vt-mix``, ``top-vt-mix`` (run 83: 96.5% RVT, 1.1% SLVT) and their self-tests, ``top-pin-fit-selftest``.
+
+The top's leakage ECO (run 83) has not had its sign-off run: with the closed design failing on ir, it would fail on
+the same cells, since the ECO changes no place or wire.
+
+Run 86: straps at the row ends
+------------------------------
+
+``flow/dgr_top/floorplan.tcl`` now adds, after the rows are cut around the macros, an M5 strap of a net wherever
+the regular straps leave a row end more than 1.5 um from that net's nearest strap inside the row, 0.3 um inside the
+end (or 0.5 um beside a strap already there). The floorplan stops when it finds no such place (FLW-0191) or when a
+new strap comes within 0.5 um of the other net's (FLW-0193). With a reach of 1.0 um, the first try stopped on
+FLW-0191 at the bank channel's west row end (x = 48.276 um), where no place was 0.5 um clear of both nets within
+1.0 um; 1.5 um leaves a place at every end::
+
+   [INFO FLW-0192] power grid: 14 row-end M5 straps for 11 row end positions: {VDD 2.460} {VSS 10.000} {VDD 10.500}
+   {VSS 26.416} {VDD 26.916} {VSS 48.576} {VSS 77.824} {VDD 78.324} {VDD 99.984} {VDD 116.508} {VSS 249.860}
+   {VDD 350.760} {VSS 351.260} {VSS 363.444}
+
+In a scratch build folder (the clean build's synthesis and tile copied in, the stages run by hand at 4 threads), a
+scratch reading of the floorplan database finds each new strap built, full height where no macro crosses it and in
+segments between the memories at 26.4, 26.9 and 99.98 um, with 1,052 V2, V3 and V4 stacks to the rails (326 for a
+segmented one) and 105 V5 vias to M6. The placement and the tree stage on that floorplan equal run 76's (legalized
+HPWL 1,762,672 um, tree stage WNS -8.9 ps, TNS -13.3 ps, 4,337 hold buffers): the straps change no placement.
+
+Sign-off's ir check needs the routed top, so a scratch probe (not part of the flow: OpenROAD's ``analyze_power_grid``
+at the slow corner with a flat activity of 0.2 on the inputs and M7's resistance given to M8 and M9, which the tech
+LEF leaves without one) compared the two tree-stage databases. Its currents are not sign-off's, and its worst
+spots lie elsewhere; at the two cells of run 84's misses it reads:
+
+=============================================  ==========  ==========
+probe, tree stage, slow corner                 old grid    row-end straps
+=============================================  ==========  ==========
+VDD drop at ``clock_root`` (2.86, 288.63)      7.24 mV     2.64 mV
+VSS drop at ``clkbuf_2_2_1`` (77.92, 399.06)   7.60 mV     2.32 mV
+worst VDD drop, whole top                      10.5 mV     8.3 mV
+worst VSS drop, whole top                      9.48 mV     9.48 mV
+=============================================  ==========  ==========
+
+The probe's worst VSS spot, a cluster of clock buffers at (108.9, 535.7) um inside a row, reads 3.3 mV in run 84's
+sign-off map. Its worst VDD spot with the old grid, at a row end beside the kernel memories (99.74 um), is one of
+the ends that now get a strap. Whether the change holds the top inside 1.4% is known only from sign-off's ir check
+on the routed top built with it. The change also costs routing room: three of the new straps (2.46, 10.0 and 10.5
+um) stand in the west input strip beside the 269 load pins, with their via stacks on M3 and M4; the global route of
+the next build shows whether that strip still routes without overflow.
+
+Run 87: the top built again from its floorplan
+----------------------------------------------
+
+``make LEVEL=dgr_top build/dgr_top/5_route.odb`` in the clean build's clone at ``b7f0caa``, started once run 84 had
+ended: the floorplan with the row-end straps, placement, tree stage and routing.

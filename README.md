@@ -38,6 +38,7 @@ Figures come from the runs named, at these commits:
 | 71 to 74 | the whole sign-off run of the top's leakage ECO (71); release runs of the tile and its ECO (72) and of the top's ECO (74); the tile, and the top to its placement, rebuilt from a clean checkout (73) | 71 at `3423823` with the pending list of `df67edf`; 72 and 73 at `3423823`; 74 at `df67edf` |
 | 75 to 77 | the top's release run on run 68 (75); the top built again in a clean build folder, to its tree stage, with review rows C1, C2 and D2 to D5 fixed in the flow (76); the top's leakage at TT and SS before and after its ECO (77) | 75 at `94efa45`; 76 at `84230dd` (its first try at `4ba166a`); 77 at `84230dd` on runs 68 and 69 |
 | 78, 79 | run 76 routed (78) and its closing ECO, the first with review rows D2 to D5 (79) | both at `77dc4d4`, whose flow is that of `84230dd` |
+| 80 to 87 | the clean build's second ECO round, slew, swap and leakage stages (80 to 83), its whole sign-off run (84) and the other steps of `make signoff` (85); straps at the row ends (86) and the top built again with them (87, under way) | 80 to 83 at `939c662` and 84, 85 at `c86c07e`, both with the flow of `84230dd`; 86 and 87 at `b7f0caa` |
 
 Timing is at SS (0.63 V, 100 C) with 5% OCV and 27 ps of setup uncertainty, hold at FF, unless a row says
 otherwise. Timing at the top rests on the SRAMs' typical-only view and the tile's abstract, so its figures are
@@ -61,7 +62,7 @@ estimates.
 | tile utilization | 58% starting | 58.0% (core 93.9 x 56.7 um), 63.6% after routing | run 15 |
 | channels between tiles | at most 12 um | 10.26 um | `make final-targets` on the top floorplan |
 | routing layers | tile M1 to M6, top M1 to M7, M8 and M9 for power | tile routed on M2 to M6; top routed on M2 to M7, supply on M8 and M9, 0 router violations | runs 15, 33 |
-| static IR drop | 0.6% in the tile, 1.4% at the top | tile 0.47% (3.3 mV); top hand-off of run 68: VSS 1.35% (9.45 mV, 0.05 points from the bound), VDD 1.07% (7.47 mV), sign-off ir check passes; run 37: VSS 8.64% on a row rail that the grid's M5 straps did not reach | runs 15, 37, 63, 68 |
+| static IR drop | 0.6% in the tile, 1.4% at the top | tile 0.47% (3.3 mV); top hand-off of run 68: VSS 1.35% (9.45 mV, 0.05 points from the bound), VDD 1.07% (7.47 mV), sign-off ir check passes; the new build (run 84): VSS 1.428%, VDD 1.411%, missed at two row ends under clock buffers, for which the floorplan now adds M5 straps (run 86, not yet measured by sign-off); run 37: VSS 8.64% on a row rail that the grid's M5 straps did not reach | runs 15, 37, 63, 68, 84 |
 | Vt mix after closure | at least 35% RVT, at most 25% SLVT, each level | tile 100% RVT, also after its leakage ECO (`make LEVEL=dgr_tile vt-mix`); top hand-off (run 68) 95.6% RVT, 2.2% SLVT of 102,510 cells (94.1% and 2.7% by area); after the top's leakage ECO (run 69) 96.6% RVT, 1.1% SLVT (94.9% and 1.8% by area; `make LEVEL=dgr_top vt-mix`) | runs 15, 53, 68, 69 |
 | leakage-recovery ECO | Vt mix held, setup and hold met at SS and FF | tile: SIGNOFF PASS, 228 cells downsized, leakage 2.848 to 2.812 uW at TT and 39.26 to 38.81 uW at SS, setup +10.7 ps, hold +8.5 ps (runs 55, 65, 70 and 72); top (run 69 on run 68): SIGNOFF PASS in its whole run (run 71) and in its release run (run 74), 1,172 swaps, setup +10.07 ps, hold +1.17 ps, leakage of the whole top 2.411 to 2.387 mW at TT and 3.077 to 2.922 mW at SS (run 77) | runs 53, 55, 69 to 72, 74, 77 |
 | DRC and LVS | the kit's decks clean | tile: 0 violations beyond the stock block's markers, LVS clean; top (runs 68 and 71, whole sign-off runs): drc 0 violations beyond the stock markers (258 rules), LVS clean, routing check 0 opens, shorts or rule violations | runs 15, 68, 71 |
@@ -96,23 +97,22 @@ Closed:
   Its leakage ECO (run 69): SIGNOFF PASS on the whole run, Vt mix 96.6% RVT, 1.1% SLVT.
 
 Open:
-- `make signoff` from a clean checkout has not been run to its end. It takes about 20 hours (the top's stages about
-  12, the four sign-off runs about 6.5), more than one 8-hour session, and a rebuild of the top does not give run 68:
-  its stages up to the closing ECO were made with the tile's timing views from before run 60, so `make` builds the
-  top again from its floorplan with today's views (`runs/16_release.rst`). That build has started in a clean build
-  folder (run 76, `runs/17_rebuild.rst`): placement, tree stage, routing (run 78: no overflow, no router violation,
-  extracted setup -37.5 ps, hold -43.7 ps) and the closing ECO (run 79: setup -1.6 ps, hold -3.5 ps) are done. The
-  ECO's router left 482 violations, 183 of them at the west edge beside the clock input, as in run 61; the second
-  round's routing stage at the markers, which routed run 62 clean, is next. The second round, the slew, swap and
-  leakage stages, the hand-off views and the sign-off runs are still to run, and release 1.0 is to be made from
-  them.
-- The top's Liberty check: `load_credit`'s clock to output at FF is 5.4 ps early against a 4.5 ps bound (run 69's
-  views, as run 63's). The placement stage now puts and fixes that port's buffer beside its pin (run 76), which
-  takes effect with the new build's hand-off.
+- `make signoff` from a clean checkout has not been run to its end in one go. It takes about 15 hours (the top's
+  stages about 7 in runs 76 to 83, the four sign-off runs about 6.5), more than one 8-hour session, and a rebuild of the top does not
+  give run 68, so the top was built again in a clean build folder (runs 76 to 83, `runs/17_rebuild.rst`). On that
+  build every step of `make signoff` but the top's leakage ECO's sign-off has run (runs 84 and 85): all pass except
+  the top's own sign-off run, which fails on static IR alone (VSS 1.428%, VDD 1.411% against 1.4%, at two row ends
+  under clock buffers; setup +10.52 ps, hold +1.18 ps, port skew 41.9 ps). The floorplan now adds M5 straps at the
+  row ends (run 86), and the top is being built again with them from its floorplan (run 87); its sign-off runs,
+  the release runs and release 1.0 follow.
+- The top's Liberty check: `load_credit`'s clock to output at FF is 5.4 ps early against a 4.5 ps bound on the
+  signed-off views (run 69's). On the new build's views (run 83), with that port's buffer fixed beside its pin, the
+  check passes at every corner (run 85).
 - Review rows C1, C2 and D2 to D5 and the order in which the ECO stages read the SDC and the SPEF are fixed in the
   flow; C1 and C2 are measured on run 76's placement and tree stage; the closing ECO ran with D2, D4 and D5 and the
-  read order in run 79 (no clock net over the trigger, so no repeater); D3, the repeater's place outside the macro
-  keep-outs, was not exercised there and stands on a scratch run of its procedure alone.
+  read order in run 79 (no clock net over the trigger, so no repeater), and sign-off's clocks check passes on that
+  build (run 84); D3, the repeater's place outside the macro keep-outs, was not exercised there and stands on a
+  scratch run of its procedure alone.
 - The H-tree's last buffers reach sinks up to 174 um away, and the load port's write gate sits 98 ps of wire from its
   driver at FF; a tree that follows the floorplan's columns is the next step (`runs/11_clock_pass.rst`).
 - The full lists, with the known weaknesses, are in [runs/README.rst](runs/README.rst) (*Status and weaknesses*).
