@@ -289,7 +289,9 @@ set logic_strap_pitch [expr {($merger_middle - $input_strip_middle) / round(($me
 define_pdn_grid -name core -voltage_domains CORE -pins M9
 add_pdn_stripe -grid core -layer M1 -width 0.018 -pitch 0.54 -offset 0 -followpins
 add_pdn_stripe -grid core -layer M2 -width 0.018 -pitch 0.54 -offset 0 -followpins
-add_pdn_stripe -grid core -layer M5 -width 0.12 -pitch 5.4 -offset 1.5
+set core_m5_offset 1.5
+set core_m5_pitch 5.4
+add_pdn_stripe -grid core -layer M5 -width 0.12 -pitch $core_m5_pitch -offset $core_m5_offset
 add_pdn_stripe -grid core -layer M6 -width 0.288 -pitch 5.4 -offset 1.5
 add_pdn_stripe -grid core -layer M7 -width 0.544 -spacing 0.156 -pitch $logic_strap_pitch -starts_with POWER \
   -offset [expr {$input_strip_middle - 0.35 - $core_margin}]
@@ -340,92 +342,99 @@ add_pdn_connect -grid tiles -layers {M8 M9} -cut_pitch $via8_cut_pitch
 
 # ROW-END STRAPS
 # The derivation above feeds each rail from M5 straps on both sides. At a row end the rail is fed
-# from one side only, and the core grid's M5 straps (VSS 1.5 um inside the core's west edge, VDD
-# 2.7 um after it, each net every 5.4 um) can leave up to 5.4 um of rail beyond a net's last
-# strap, which carries all the current of the cells at the end. The top's ir check of run 84
-# found both worst drops at such ends, under clock buffers: VDD 9.88 mV (1.41%) at the clock
-# root's row on the core's west edge, 4.2 um short of the first VDD strap, 5.8 mV of it along
-# the rail; VSS 10.0 mV (1.43%) at an H-tree buffer at a row's east end beside a plane memory,
-# 4.7 um beyond the last VSS strap, 7.7 mV of it along the rail. So wherever the regular straps leave a
-# row end more than row_end_reach from a strap of a net, that net gets one more core-height M5
-# strap 0.3 um inside the end (or beside the other net's strap, 0.5 um from it), which the
-# M2-M5 and M5-M6 connections above join to the rails and to M6.
+# from one side only, and the core grid's M5 straps (pdngen puts VSS first, at the offset, and VDD
+# half a pitch after it) can leave up to a pitch of rail beyond a net's last strap, which carries
+# all the current of the cells at the end. The top's ir check of run 84 found both worst drops at
+# such ends, under clock buffers: VDD 9.88 mV (1.41%) at the clock root's row on the core's west
+# edge, 4.2 um short of the first VDD strap, 5.8 mV of it along the rail; VSS 10.0 mV (1.43%) at
+# an H-tree buffer at a row's east end beside a plane memory, 4.7 um beyond the last VSS strap,
+# 7.7 mV of it along the rail. So wherever no strap of a net stands within row_end_reach inside a
+# row end, that net gets one more core-height M5 strap, 0.3 um inside the end or 0.5 um beside a
+# strap of the other net, which the M2-M5 and M5-M6 connections above join to the rails and M6.
 set row_end_reach 1.5
 set row_end_inset 0.3
 set row_end_clear 0.5
-set core_strap_first [dict create VSS [expr {$core_margin + 1.5}] VDD [expr {$core_margin + 1.5 + 2.7}]]
+set core_m5_first [dict create \
+  VSS [expr {$core_margin + $core_m5_offset}] \
+  VDD [expr {$core_margin + $core_m5_offset + $core_m5_pitch / 2.0}]]
 set dbu [[ord::get_db_tech] getDbUnitsPerMicron]
 set row_ends {}
 foreach row [[ord::get_db_block] getRows] {
   set box [$row getBBox]
-  lappend row_ends [list left [format %.3f [expr {double([$box xMin]) / $dbu}]]]
-  lappend row_ends [list right [format %.3f [expr {double([$box xMax]) / $dbu}]]]
+  lappend row_ends [list [format %.3f [expr {double([$box xMin]) / $dbu}]] 1]
+  lappend row_ends [list [format %.3f [expr {double([$box xMax]) / $dbu}]] -1]
 }
-set row_ends [lsort -unique $row_ends]
+set row_ends [lsort -real -index 0 [lsort -unique $row_ends]]
 
-# the regular strap of a net nearest to x on the row's side of the end (+1 east of it, -1 west)
-proc regular_strap {first x side} {
-  set k [expr {$side > 0 ? ceil(($x - $first) / 5.4 - 1e-6) : floor(($x - $first) / 5.4 + 1e-6)}]
-  return [expr {$first + $k * 5.4}]
+# the regular strap of a net next to x, east of it (side 1) or west of it (side -1)
+proc regular_strap {net x side} {
+  global core_m5_first core_m5_pitch
+  set first [dict get $core_m5_first $net]
+  set steps [expr {($x - $first) / $core_m5_pitch}]
+  set k [expr {$side > 0 ? ceil($steps - 1e-6) : floor($steps + 1e-6)}]
+  return [expr {$first + $k * $core_m5_pitch}]
+}
+
+# the straps of a net near x: both regular neighbours and every row-end strap already chosen
+proc straps_near {net x} {
+  global row_end_straps
+  set near [list [regular_strap $net $x 1] [regular_strap $net $x -1]]
+  foreach strap $row_end_straps {
+    if {[lindex $strap 0] eq $net} { lappend near [lindex $strap 1] }
+  }
+  return $near
 }
 
 set row_end_straps {}
 foreach end $row_ends {
-  lassign $end kind x
-  set side [expr {$kind eq "left" ? 1 : -1}]
-  # the places taken near this end: each net's nearest regular strap inside the row, then the new ones
-  set taken {}
-  set needed {}
-  foreach net {VDD VSS} {
-    set own [regular_strap [dict get $core_strap_first $net] $x $side]
-    lappend taken $own
-    if {abs($own - $x) > $row_end_reach} { lappend needed $net }
-  }
-  foreach net $needed {
+  lassign $end x side
+  foreach net {VDD VSS} other {VSS VDD} {
+    set served 0
+    foreach t [straps_near $net $x] {
+      set inside [expr {$side * ($t - $x)}]
+      if {$inside >= -1e-6 && $inside <= $row_end_reach + 1e-6} { set served 1 }
+    }
+    if {$served} { continue }
     set candidates [list [expr {$x + $side * $row_end_inset}]]
-    foreach t $taken { lappend candidates [expr {$t - $row_end_clear}] [expr {$t + $row_end_clear}] }
+    foreach t [straps_near $other $x] {
+      lappend candidates [expr {$t - $row_end_clear}] [expr {$t + $row_end_clear}]
+    }
     set place {}
     foreach c $candidates {
       set inside [expr {$side * ($c - $x)}]
       if {$inside < 0.15 || $inside > $row_end_reach + 1e-6} { continue }
       set free 1
-      foreach t $taken { if {abs($c - $t) < $row_end_clear - 1e-6} { set free 0 } }
+      foreach t [straps_near $other $c] {
+        if {abs($c - $t) < $row_end_clear - 1e-6} { set free 0 }
+      }
       if {$free && ($place eq "" || abs($c - $x) < abs($place - $x))} { set place $c }
     }
     if {$place eq ""} {
       utl::error FLW 191 "row end at x $x um: no place for a $net strap within $row_end_reach um"
     }
-    lappend taken $place
     lappend row_end_straps [list $net [format %.3f $place]]
   }
 }
-# where two row ends ask for a strap of the same net less than 0.5 um apart, the first one serves both
-set kept {}
-foreach strap [lsort -index 1 -real [lsort -unique $row_end_straps]] {
-  lassign $strap net x
-  set seen 0
-  foreach k $kept { if {[lindex $k 0] eq $net && abs([lindex $k 1] - $x) < 0.5} { set seen 1 } }
-  if {!$seen} { lappend kept $strap }
-}
-set row_end_straps $kept
-# every new strap stands clear of the other net's new and regular straps
 foreach strap $row_end_straps {
   lassign $strap net x
-  set other [expr {$net eq "VDD" ? "VSS" : "VDD"}]
-  set near [list [regular_strap [dict get $core_strap_first $other] $x 1] \
-    [regular_strap [dict get $core_strap_first $other] $x -1]]
-  foreach k $row_end_straps { if {[lindex $k 0] eq $other} { lappend near [lindex $k 1] } }
-  foreach t $near {
-    if {abs($t - $x) < $row_end_clear - 1e-6} {
-      utl::error FLW 193 "row-end $net strap at $x um is [format %.3f [expr {abs($t - $x)}]] um from a $other strap"
-    }
-  }
-}
-foreach strap $row_end_straps {
-  lassign $strap net x
-  add_pdn_stripe -grid core -layer M5 -width 0.12 -pitch 5.4 -number_of_straps 1 -nets $net \
+  add_pdn_stripe -grid core -layer M5 -width 0.12 -pitch $core_m5_pitch -number_of_straps 1 -nets $net \
     -offset [expr {$x - $core_margin}]
 }
 utl::info FLW 192 "power grid: [llength $row_end_straps] row-end M5 straps for [llength $row_ends] row end positions: $row_end_straps"
 
 pdngen
+
+# the first regular M5 strap of each net where the row-end straps took it to be
+foreach net {VSS VDD} {
+  set want [expr {round([dict get $core_m5_first $net] * $dbu)}]
+  set found 0
+  foreach swire [[[ord::get_db_block] findNet $net] getSWires] {
+    foreach box [$swire getWires] {
+      if {[$box isVia] || [[$box getTechLayer] getName] ne "M5"} { continue }
+      if {([$box xMin] + [$box xMax]) / 2 == $want} { set found 1 }
+    }
+  }
+  if {!$found} {
+    utl::error FLW 194 "no $net M5 strap at x [dict get $core_m5_first $net] um, where the row-end straps assume one"
+  }
+}
