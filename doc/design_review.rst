@@ -8,8 +8,9 @@ come from a second review, made in the same way, of the changes to the plan that
 from a review of the top's faster clock tree and the move of the merger's slot release registers (run 49), made in
 the same way on the change and its tree-stage database. Rows D1 to D5 come from a review, made in the same way,
 of the clock repeaters that the top's closing ECO puts on its longest clock nets (run 56), on the change, the
-routed database it started from and the ECO's log while it routed. Each row names the bench run or flow run that
-covers it.
+routed database it started from and the ECO's log while it routed. Rows E1 to E6 come from a review, made in the
+same way, of the M5 straps that the top's floorplan adds at the row ends (run 86), on the change and a floorplan
+database built with it. Each row names the bench run or flow run that covers it.
 
 .. list-table::
    :header-rows: 1
@@ -206,3 +207,55 @@ covers it.
      - Fixed: the comments say that the second setup pass may buffer (and inserted nothing on run 49) and that run
        49 had two nets over the trigger.
      - run 56 (log)
+   * - E1
+     - Two requests for a strap of the same net less than 0.5 um apart keep the western one whichever end asked: a
+       row starting at 100.008 um and another ending at 100.224 um get one VDD strap at 99.924 um, outside the
+       first row, whose nearest VDD strap is then 3.55 um away, with no message. This floorplan's one merge
+       (48.684 into 48.576 um) still lands inside its row.
+     - minor
+     - Fixed: a strap already chosen serves another row end only if it lies inside that row within the reach;
+       else the end gets its own.
+     - run 86 (floorplan stage, 13 straps)
+   * - E2
+     - The place of a new strap is chosen against the other net's regular strap inside the row only, while the
+       final clearance check also counts the one just outside: a lone left row end at 100.872 um stops the
+       floorplan (FLW-0193, VDD at 101.172 um is 0.312 um from VSS at 100.86 um), though a legal place is free nearby.
+     - minor
+     - Fixed: every candidate is checked against both neighbouring regular straps of the other net and every new
+       one.
+     - run 86 (floorplan stage)
+   * - E3
+     - Each row end is placed without seeing the straps chosen for other ends: rows starting at 101.304 um and
+       ending at 102.384 um ask for VSS at 101.584 um and VDD at 101.604 um, 0.02 um apart, which only the final
+       check stops.
+     - minor
+     - Fixed: all ends are placed against one shared list of the straps already chosen.
+     - run 86 (floorplan stage)
+   * - E4
+     - The reach test has no tolerance: at the row end x = 350.46 um the VDD strap at 351.96 um reads
+       1.5000000000000568 um away and gets an extra strap (350.76 um, 1,052 via stacks), while at x = 2.16 um the
+       VSS strap at exactly 1.5 um gets none.
+     - minor
+     - Fixed: the reach is compared with a tolerance of 1e-6 um; this floorplan now has 13 straps, VSS at 350.76 um
+       in place of the VDD and VSS pair at 350.76 and 351.26 um.
+     - run 86 (floorplan stage)
+   * - E5
+     - The regular straps' positions were typed in again (offset 1.5 um, pitch 5.4 um, VSS first, VDD half a pitch
+       after it, which is pdngen's own order), so a change of the M5 stripe would leave the row-end straps working
+       from wrong positions with no warning.
+     - minor
+     - Fixed: the M5 stripe and the row-end straps share the offset and pitch, and after ``pdngen`` the floorplan
+       stops (FLW-0194) unless the first strap of each net stands where the row-end straps assumed it; seen to
+       fail on a position moved by half a pitch.
+     - run 86 (floorplan stage)
+   * - E6
+     - Each new strap runs the whole core height wherever any row end asked for it, with a via stack on every rail
+       of its net: 20% of the 12,564 new stacks sit on rails with no row end within 1.5 um, mostly in the gaps
+       between the memory rows. In the west input strip (x = 2.16 to 10.8 um) the stacks double (3,157 new
+       against 3,158), the strip's unusable M3 and M5 tracks roughly double, and 53 of the 304 M4 pins on the
+       west edge, 35 of them load pins, now meet a VDD landing at x = 2.46 um, about 2.3 um from the pin.
+     - minor
+     - Not changed: the straps at 2.46, 10.0 and 10.5 um serve rows along the whole strip. The top's global and
+       detailed routing of run 87 show whether the strip still routes; trimming each strap to the rows that asked
+       for it is the fix if it does not.
+     - run 87 (routing)

@@ -299,7 +299,8 @@ Power
 Static IR drop may reach 2% of the supply on each rail. A tile cell sees the drop of the top's grid down to the
 tile's pins plus the drop inside the tile, so the two levels share the 2%. We give 0.6% to the tile and 1.4% to the
 top. The top carries the current of the whole die, SRAMs included, over long M8 and M9 paths, while a tile carries
-only its own current over at most 60 um of M1 to M6. At 0.63 V the shares are 3.8 mV and 8.8 mV.
+only its own current over at most 60 um of M1 to M6. Sign-off measures the drop at the typical corner, where at 0.7 V
+the shares are 4.2 mV and 9.8 mV.
 
 Verification
 ------------

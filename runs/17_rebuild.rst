@@ -366,17 +366,23 @@ Run 86: straps at the row ends
 
 ``flow/dgr_top/floorplan.tcl`` now adds, after the rows are cut around the macros, an M5 strap of a net wherever
 the regular straps leave a row end more than 1.5 um from that net's nearest strap inside the row, 0.3 um inside the
-end (or 0.5 um beside a strap already there). The floorplan stops when it finds no such place (FLW-0191) or when a
-new strap comes within 0.5 um of the other net's (FLW-0193). With a reach of 1.0 um, the first try stopped on
-FLW-0191 at the bank channel's west row end (x = 48.276 um), where no place was 0.5 um clear of both nets within
-1.0 um; 1.5 um leaves a place at every end::
+end (or 0.5 um beside a strap of the other net). The floorplan stops when it finds no such place (FLW-0191). With
+a reach of 1.0 um, the first try stopped on FLW-0191 at the bank channel's west row end (x = 48.276 um), where no
+place was 0.5 um clear of both nets within 1.0 um; 1.5 um leaves a place at every end. That first form
+(``b7f0caa``, 14 straps) went to a review made as for the earlier rows (rows E1 to E6 of the review table), which
+found no fault on this floorplan and five ways in which the code would go wrong on another: a shared strap that lies
+outside one of the rows it serves, places chosen without seeing the other net's strap outside the row or the straps
+chosen for other ends, a reach compared without tolerance (one extra VDD strap at 350.76 um), and the regular
+straps' positions typed in again. The form at ``3527a4f`` fixes all five and stops after ``pdngen`` (FLW-0194)
+unless the first regular strap of each net stands where it assumed (seen to fail on a position moved by half a
+pitch)::
 
-   [INFO FLW-0192] power grid: 14 row-end M5 straps for 11 row end positions: {VDD 2.460} {VSS 10.000} {VDD 10.500}
-   {VSS 26.416} {VDD 26.916} {VSS 48.576} {VSS 77.824} {VDD 78.324} {VDD 99.984} {VDD 116.508} {VSS 249.860}
-   {VDD 350.760} {VSS 351.260} {VSS 363.444}
+   [INFO FLW-0192] power grid: 13 row-end M5 straps for 11 row end positions: {VDD 2.460} {VDD 10.500} {VSS 10.000}
+   {VDD 26.916} {VSS 26.416} {VSS 48.576} {VDD 78.324} {VSS 77.824} {VDD 99.984} {VDD 116.508} {VSS 249.860}
+   {VSS 350.760} {VSS 363.444}
 
 In a scratch build folder (the clean build's synthesis and tile copied in, the stages run by hand at 4 threads), a
-scratch reading of the floorplan database finds each new strap built, full height where no macro crosses it and in
+scratch reading of the first form's floorplan database finds each new strap built, full height where no macro crosses it and in
 segments between the memories at 26.4, 26.9 and 99.98 um, with 1,052 V2, V3 and V4 stacks to the rails (326 for a
 segmented one) and 105 V5 vias to M6. The placement and the tree stage on that floorplan equal run 76's (legalized
 HPWL 1,762,672 um, tree stage WNS -8.9 ps, TNS -13.3 ps, 4,337 hold buffers): the straps change no placement.
@@ -399,11 +405,14 @@ The probe's worst VSS spot, a cluster of clock buffers at (108.9, 535.7) um insi
 sign-off map. Its worst VDD spot with the old grid, at a row end beside the kernel memories (99.74 um), is one of
 the ends that now get a strap. Whether the change holds the top inside 1.4% is known only from sign-off's ir check
 on the routed top built with it. The change also costs routing room: three of the new straps (2.46, 10.0 and 10.5
-um) stand in the west input strip beside the 269 load pins, with their via stacks on M3 and M4; the global route of
-the next build shows whether that strip still routes without overflow.
+um) stand in the west input strip beside the 269 load pins. There the review counts the via stacks doubled (3,157
+new against 3,158), the unusable M3 and M5 tracks roughly doubled, and 53 of the 304 M4 pins on the west edge
+meeting a VDD landing about 2.3 um from the pin; the global and detailed routing of the next build show whether
+that strip still routes (row E6).
 
 Run 87: the top built again from its floorplan
 ----------------------------------------------
 
-``make LEVEL=dgr_top build/dgr_top/5_route.odb`` in the clean build's clone at ``b7f0caa``, started once run 84 had
-ended: the floorplan with the row-end straps, placement, tree stage and routing.
+``make LEVEL=dgr_top build/dgr_top/5_route.odb`` in the clean build's clone at ``3527a4f``: the floorplan with the
+13 row-end straps, placement, tree stage and routing. A first start at ``b7f0caa``, once run 84 had ended, was stopped
+in its placement when the review's fixes changed the floorplan script.

@@ -38,7 +38,7 @@ Figures come from the runs named, at these commits:
 | 71 to 74 | the whole sign-off run of the top's leakage ECO (71); release runs of the tile and its ECO (72) and of the top's ECO (74); the tile, and the top to its placement, rebuilt from a clean checkout (73) | 71 at `3423823` with the pending list of `df67edf`; 72 and 73 at `3423823`; 74 at `df67edf` |
 | 75 to 77 | the top's release run on run 68 (75); the top built again in a clean build folder, to its tree stage, with review rows C1, C2 and D2 to D5 fixed in the flow (76); the top's leakage at TT and SS before and after its ECO (77) | 75 at `94efa45`; 76 at `84230dd` (its first try at `4ba166a`); 77 at `84230dd` on runs 68 and 69 |
 | 78, 79 | run 76 routed (78) and its closing ECO, the first with review rows D2 to D5 (79) | both at `77dc4d4`, whose flow is that of `84230dd` |
-| 80 to 87 | the clean build's second ECO round, slew, swap and leakage stages (80 to 83), its whole sign-off run (84) and the other steps of `make signoff` (85); straps at the row ends (86) and the top built again with them (87, under way) | 80 to 83 at `939c662` and 84, 85 at `c86c07e`, both with the flow of `84230dd`; 86 and 87 at `b7f0caa` |
+| 80 to 87 | the clean build's second ECO round, slew, swap and leakage stages (80 to 83), its whole sign-off run (84) and the other steps of `make signoff` (85); straps at the row ends (86) and the top built again with them (87, under way) | 80 to 83 at `939c662` and 84, 85 at `c86c07e`, both with the flow of `84230dd`; 86 at `b7f0caa` and `3527a4f`, 87 at `3527a4f` |
 
 Timing is at SS (0.63 V, 100 C) with 5% OCV and 27 ps of setup uncertainty, hold at FF, unless a row says
 otherwise. Timing at the top rests on the SRAMs' typical-only view and the tile's abstract, so its figures are
