@@ -416,3 +416,20 @@ Run 87: the top built again from its floorplan
 ``make LEVEL=dgr_top build/dgr_top/5_route.odb`` in the clean build's clone at ``3527a4f``: the floorplan with the
 13 row-end straps, placement, tree stage and routing. A first start at ``b7f0caa``, once run 84 had ended, was stopped
 in its placement when the review's fixes changed the floorplan script.
+
+The placement and the tree stage equal run 76's (legalized HPWL 1,762,672 um; tree stage WNS -8.9 ps, TNS -13.3 ps,
+4,337 hold buffers). The route stage's first global route, after the input strip's spreading (2,048 hold buffers
+removed, 1,468 cells spread, 3,889 hold buffers after its repair, all as in run 78), ends with no overflow:
+
+=====================================  =====================  =====================
+first global route                     run 78                 run 87
+=====================================  =====================  =====================
+routing resource (GRT-0096 total)      19,750,724             19,669,415 (-0.4%)
+demand, usage                          3,506,150, 17.75%      3,511,192, 17.85%
+overflow after the extra iterations    0                      0
+wire length (GRT-0018)                 2,233,444 um           2,236,336 um
+=====================================  =====================  =====================
+
+The straps took 0.4% of the routing resource, and the global router needed the same extra iterations as in run 78
+to clear the same overflow. Its setup and hold repair, the second global route and the detailed routing were
+under way at landing; row E6 (the west strip's routing) is judged on their result.

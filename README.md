@@ -103,7 +103,8 @@ Open:
   build every step of `make signoff` but the top's leakage ECO's sign-off has run (runs 84 and 85): all pass except
   the top's own sign-off run, which fails on static IR alone (VSS 1.428%, VDD 1.411% against 1.4%, at two row ends
   under clock buffers; setup +10.52 ps, hold +1.18 ps, port skew 41.9 ps). The floorplan now adds M5 straps at the
-  row ends (run 86), and the top is being built again with them from its floorplan (run 87); its sign-off runs,
+  row ends (run 86), and the top is being built again with them from its floorplan (run 87: placement and tree
+  stage as before, first global route without overflow, detailed routing under way); its sign-off runs,
   the release runs and release 1.0 follow.
 - The top's Liberty check: `load_credit`'s clock to output at FF is 5.4 ps early against a 4.5 ps bound on the
   signed-off views (run 69's). On the new build's views (run 83), with that port's buffer fixed beside its pin, the
