@@ -56,8 +56,10 @@ The units of the top, in the order a visibility meets them:
   pairing rule, and plane position and origin packets write the configuration registers. Since every packet passes
   here in order, a configuration packet takes effect exactly between the visibilities around it.
 - **Dispatcher.** Gives visibilities to the tiles in strict round-robin order 0 to 7. It waits until the next tile's
-  row sequencer is idle and the merger has a free result slot for that tile, then sends the descriptor on a bus
-  shared by all tiles with a one-hot strobe and starts the tile's sequencer in the same cycle.
+  row sequencer has issued its last row and the merger has a free result slot for that tile, then sends the
+  descriptor on a bus shared by all tiles with a one-hot strobe and starts the tile's sequencer in the same cycle.
+  A tile's next visibility can have its first row granted four cycles after the last one that the tile read from
+  the same bank, which full rate at q = 1/2 needs.
 - **Load port.** One register behind the ``load_*`` pins. It passes one word a cycle to the plane banks and returns
   a credit once the word is in the SRAM. A plane write always takes its bank, so the port's 4 credits need no queue.
   Up to its SRAM write edge a write passes this register and the three registers of the bank write path, one a cycle,
@@ -327,6 +329,10 @@ Changes since the freeze:
   clock edges. Reason: a failing test, the top's gate-level simulation of the sign-off command started from
   ones and from a random seed, in which the assertion fired while the top's reset synchronizer still held its
   start value. Synthesis reads no assertion, and the tile's synthesized netlist is unchanged.
+- The dispatcher takes a tile's readiness from its row sequencer's last issue, one cycle before the sequencer's idle
+  flag, and still registers it (``rtl/dgr_dispatcher.sv``, ``rtl/dgr_row_sequencer.sv``). Reason: a failing test of
+  the rate rule, streams with q = 1/2 at LANES = 4 ran at 4.13 cycles a visibility against at most 4.04. The top's
+  RTL changed, so the top was laid out again. The tile is unchanged.
 
 Planned figures
 ---------------

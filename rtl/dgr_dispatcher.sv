@@ -22,6 +22,7 @@ module dgr_dispatcher (
 
   // Row sequencers
   input  logic [7:0]   fetch_idle,
+  input  logic [7:0]   fetch_last,
   output logic [7:0]   fetch_start,
   output logic [2:0]   fetch_near,
   output logic [2:0]   fetch_far,
@@ -38,7 +39,7 @@ module dgr_dispatcher (
   localparam int SLOTS = 2;
 
   logic [TILES-1:0] turn;
-  logic [TILES-1:0] idle;
+  logic [TILES-1:0] ready;
   logic [TILES-1:0] slot_free;
   logic [1:0]       outstanding [TILES];
   logic             turn_clk;
@@ -46,13 +47,17 @@ module dgr_dispatcher (
   logic             fetch_clk;
 
   // READINESS
-  // fetch_idle is registered once more here. The same tile comes round again
-  // no sooner than eight cycles later, long after its idle flag has fallen.
+  // A sequencer is ready from the cycle after its last row issues, one cycle
+  // before its own idle flag rises, so a tile that gives its bank a row every
+  // fourth cycle gets its next visibility's first request granted four cycles
+  // after its last. The flag is registered here. The same tile comes round
+  // again no sooner than eight takes later, long after its ready flag has
+  // fallen.
   always_ff @(posedge clk) begin
     if (!rst_n)
-      idle <= '0;
+      ready <= '0;
     else
-      idle <= fetch_idle;
+      ready <= fetch_idle | fetch_last;
   end
 
   for (genvar t = 0; t < TILES; t++) begin : g_slots
@@ -66,7 +71,7 @@ module dgr_dispatcher (
     end
   end
 
-  assign desc_take = desc_valid & |(turn & idle & slot_free);
+  assign desc_take = desc_valid & |(turn & ready & slot_free);
 
   // TURN
   dgr_clock_gate u_turn_gate (

@@ -12,6 +12,7 @@ module dgr_row_sequencer (
   input  logic       granted,
   input  logic       row_credit,        // the row buffer sends a row next cycle
   output logic       idle,
+  output logic       last_issue,        // the last row of the visibility is issued this cycle
   output logic [7:0] request_bank,      // one-hot, zero when not requesting
   output logic [4:0] request_row,
   output logic [5:0] request_column,
@@ -69,6 +70,7 @@ module dgr_row_sequencer (
   // A zero row needs no bank, so it is issued as soon as a credit is free
   assign issue          = granted | (~idle & credit[0] & zero);
   assign state_load     = start | issue;
+  assign last_issue     = issue & advance_last;
   assign request_row    = row[4:0];
   assign request_column = column;
 

@@ -112,6 +112,7 @@ module dgr_top (
 
   logic [7:0]   slot_release;
   logic [7:0]   fetch_idle;
+  logic [7:0]   fetch_last;
   logic [7:0]   fetch_start;
   logic [2:0]   fetch_near;
   logic [2:0]   fetch_far;
@@ -171,6 +172,7 @@ module dgr_top (
     .desc_v_taps     (desc_v_taps),
     .slot_release    (slot_release),
     .fetch_idle      (fetch_idle),
+    .fetch_last      (fetch_last),
     .fetch_start     (fetch_start),
     .fetch_near      (fetch_near),
     .fetch_far       (fetch_far),
@@ -220,6 +222,7 @@ module dgr_top (
     .fetch_col_start   (fetch_col_start),
     .fetch_row_start   (fetch_row_start),
     .fetch_idle        (fetch_idle),
+    .fetch_last        (fetch_last),
     .plane_write_valid (plane_write_valid),
     .plane_write_addr  (plane_write_addr),
     .plane_write_data  (plane_write_data),
