@@ -398,21 +398,19 @@ In scan shift the tester has four of the ten nanoseconds on every port. The budg
 constraints of the macro, which also take a BUFx4 driver on every input and 10 fF on every output.
 
 The macro's own timing at these ports rests on the SRAMs' typical-only view and, for paths into and out of the
-tiles, on the tile's abstract, so every slack figure of the top is an estimate. The top is not signed off, and
-these of its misses concern the ports:
-
-- On run 36's hand-off, sign-off run 37 found setup -28.5 ps at SS into the merger's ``res_data`` output register,
-  and 17 of the 1,116 port registers more than 45.5 ps off the mean clock arrival (worst 55.1 ps at SS,
-  ``load_credit``).
-- On run 44's routed top the ``res_ready`` input misses its budget by 75.6 ps at SS (TNS -1,680 ps), because the
-  merger's registers see the clock about 200 ps before the mean that the budget counts from. The ECO of run 45 left
-  -39.9 ps on these paths before its routing, which did not finish.
+tiles, on the tile's abstract, so every slack figure of the top is an estimate. On the database whose views are
+handed off (run 69, the leakage ECO of run 68), sign-off run 71 times every port with the budgets above and finds
+no miss. The worst setup slack of the whole top is +10.07 ps at SS and the worst hold slack +1.17 ps at FF. The port
+registers lie within 41.2 ps of the mean clock arrival at SS, 32.8 ps at TT and 44.6 ps at FF
+(``plane_write_data[232]``), against 45.5 ps. The Liberty view's clock to output of ``load_credit`` at FF is 5.4 ps
+earlier than the block's (Views).
 
 Reset
 -----
 
 ``rst_n`` is active low and may be asserted and released asynchronously, since it is synchronized inside. It must be
-held for at least 8 cycles of a running ``clk``. While the macro is in reset it takes no transfer on any port, and
+held for at least 8 cycles of a running ``clk``. Transfers at the first three rising edges after ``rst_n`` falls
+still take place, and from the fourth edge, while the macro is in reset, it takes no transfer on any port, and
 ``vis_ready``, ``load_ready``, ``load_credit`` and ``res_valid`` are 0. The reset keeps the planes, the kernel tables,
 the plane positions, the inverse spacings and the patch origin, and loses every visibility and result in flight and
 every plane write not yet credited. The host waits for ``vis_ready`` and ``load_ready`` to rise after a reset rather
@@ -434,10 +432,10 @@ Configuration
 Rate and w interleaving
 ~~~~~~~~~~~~~~~~~~~~~~~
 
-The macro takes one visibility every max(4, 8q) cycles, where q is the largest share of any eight consecutive
-visibilities that read one plane bank. The full rate of 4 cycles needs q at most 1/2 in every such window. The host
-reaches it by placing the eight planes at equal-count positions of the batch's w and by interleaving visibilities
-from different w intervals. A stream sorted by w runs at 8 cycles.
+The macro takes one visibility every max(4, 8q) cycles, within 1%, where q is the largest share of any eight
+consecutive visibilities that read one plane bank. The full rate of 4 cycles needs q at most 1/2 in every such
+window. The host reaches it by placing the eight planes at equal-count positions of the batch's w and by
+interleaving visibilities from different w intervals. A stream sorted by w runs at 8 cycles.
 
 .. list-table:: Rates measured by the top testbench (run 37's record in ``runs/signoff.csv``)
    :header-rows: 1
@@ -458,10 +456,12 @@ from different w intervals. A stream sorted by w runs at 8 cycles.
 Plane load port
 ~~~~~~~~~~~~~~~
 
-The sender holds 4 credits once ``load_ready`` is 1, spends one on each write and gets one back on each
-``load_credit`` pulse. A credit returns only after the word is in the plane. There are no start-up credit pulses.
+The sender holds 4 credits once ``load_ready`` is 1, spends one on each write and gets one back for each cycle with
+``load_credit`` = 1. After writes on consecutive cycles ``load_credit`` stays at 1 for as many cycles, so a sender
+that counts rising edges loses credits and stops. Credits come back in the order of the writes, and a credit returns
+only after its word is in the plane. The port returns no credits at start-up.
 
-- When ``load_ready`` is 0 the sender sends nothing, sets its count to 4 and ignores credit pulses.
+- When ``load_ready`` is 0 the sender sends nothing, sets its count to 4 and ignores ``load_credit``.
 - When ``load_ready`` rises the sender may send at once with its 4 credits.
 - Writes whose credit had not come back when ``load_ready`` fell must be sent again once it rises.
 

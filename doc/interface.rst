@@ -56,7 +56,7 @@ All ports are sampled and driven on the rising edge of ``clk``. Every output com
    * - ``load_credit``
      - out
      - 1
-     - a one-cycle pulse returns one load credit
+     - each cycle with ``load_credit`` = 1 returns one load credit, in the order of the writes
    * - ``load_ready``
      - out
      - 1
@@ -342,9 +342,10 @@ A plane holds 32 x 32 samples. Load word ``load_addr[1:0]`` of patch row ``load_
 ``load_addr[9:7]`` holds columns 8 x word to 8 x word + 7, sample k of the word being column 8 x word + k.
 
 The port is credited. The sender starts with 4 credits, spends one on every cycle with ``load_valid`` = 1, and sends
-only while it holds a credit. Every ``load_credit`` pulse returns one credit. A credit comes back only after its word
-has been written into the plane, so a returned credit means that every visibility accepted on ``vis_data`` after the
-pulse sees the new word.
+only while it holds a credit. Each cycle with ``load_credit`` = 1 returns one credit, and after writes on consecutive
+cycles ``load_credit`` stays at 1 for as many cycles, so the sender counts cycles, not rising edges. Credits come
+back in the order of the writes. A credit comes back only after its word has been written into the plane, so every
+visibility accepted on ``vis_data`` at or after the clock edge that samples the credit sees the new word.
 
 A plane write always takes its bank, so no write ever waits inside the block. It passes four registers before its
 SRAM write edge, one a cycle: the input register behind the pins, the write command register, the bank arbiter's
@@ -354,8 +355,8 @@ room.
 ``load_ready`` tells the sender whether the port is in operation.
 
 - While ``load_ready`` is 0 the block ignores ``load_valid``, and the sender sends nothing, sets its count to 4 and
-  ignores credit pulses (there are none while in reset).
-- When ``load_ready`` rises the sender may send at once with its 4 credits. There are no start-up credit pulses.
+  ignores ``load_credit`` (it is 0 while in reset).
+- When ``load_ready`` rises the sender may send at once with its 4 credits. The port returns no credits at start-up.
 - A write whose credit had not come back when ``load_ready`` fell may or may not have reached the plane, and must be
   sent again.
 
@@ -364,7 +365,8 @@ Results
 
 Every visibility gives exactly one result, and results leave in the order in which their visibilities were accepted.
 ``res_ready`` may be held at 0 for any time. The block then stops taking visibilities once its internal queues are
-full, and no result is lost.
+full, and no result is lost. How many visibilities it takes before it stops depends on the traffic before the stall
+and is not specified.
 
 Ordering where requests meet
 ----------------------------
@@ -382,7 +384,7 @@ Ordering where requests meet
    * - table halves and the pending register
      - pending register
      - the pairing rule above
-   * - plane write whose credit has come back, visibility accepted after the credit pulse
+   * - plane write whose credit has come back, visibility accepted at or after the edge that samples the credit
      - plane bank
      - the visibility sees the new word
    * - plane write, visibility accepted before the write's credit came back
@@ -414,10 +416,16 @@ bank must give 8 x 8q rows for the window, so the window takes at least 64q cycl
 
    cycles per visibility = max(16/LANES, 8q)
 
-with q the largest value over the windows in the stream. Rows wholly outside the patch and rows of a far plane with
-f = 0 are not read and do not count. The full rate of 4 cycles needs q <= 1/2 in every window, and the host keeps to it
-by interleaving visibilities from different w intervals. A stream sorted by w puts all eight visibilities of a window
-on one plane pair, which gives q = 1 and 8 cycles a visibility.
+with q the largest value over the windows in the stream. Over a long stream the block takes at most
+1.01 max(16/LANES, 8q) cycles a visibility, since the equality cannot be met exactly. Rows wholly outside the patch
+and rows of a far plane with f = 0 are not read and do not count. A visibility counts towards q on a bank if it
+reads any row there, so with supports partly outside the patch the rule is an upper bound. The full rate of 4 cycles
+needs q <= 1/2 in every window, and the host keeps to it by interleaving visibilities from different w intervals. A
+stream sorted by w puts all eight visibilities of a window on one plane pair, which gives q = 1 and 8 cycles a
+visibility.
+
+Every packet, of any type, takes one cycle of the kernel lookup. A stream with n configuration packets for each
+visibility therefore runs at n + 1 cycles a visibility or more.
 
 Reset
 -----
@@ -445,10 +453,13 @@ reset.
    * - pending lower half of a table write
      -
 
-While the synchronized reset is asserted no port takes a transfer. ``vis_ready``, ``load_ready``, ``res_valid`` and
-``load_credit`` are 0, and ``load_valid`` is ignored. A visibility or result in flight when the reset starts is lost,
-and a packet accepted before the reset has taken effect only if it was a configuration packet that had passed the
-kernel lookup. A host that needs to know must send the configuration again.
+The ports close at the fourth rising edge of ``clk`` after ``rst_n`` falls, counting the first edge that samples
+``rst_n`` at 0 as the first. Transfers at the first three edges take place and count as made before the reset: a
+result taken then is valid, and a packet or a plane write taken then follows the rules for those in flight below.
+From the fourth edge on, while the synchronized reset is asserted, no port takes a transfer. ``vis_ready``,
+``load_ready``, ``res_valid`` and ``load_credit`` are 0, and ``load_valid`` is ignored. A visibility or result in
+flight when the reset starts is lost, and a packet accepted before the reset has taken effect only if it was a
+configuration packet that had passed the kernel lookup. A host that needs to know must send the configuration again.
 
 After ``rst_n`` rises, ``vis_ready`` and ``load_ready`` rise a few cycles later, when the synchronized reset has
 reached the port registers. The host waits for them rather than counting cycles. The first cycle with ``vis_ready``
