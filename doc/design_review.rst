@@ -255,7 +255,7 @@ database built with it. Each row names the bench run or flow run that covers it.
        against 3,158), the strip's unusable M3 and M5 tracks roughly double, and 53 of the 304 M4 pins on the
        west edge, 35 of them load pins, now meet a VDD landing at x = 2.46 um, about 2.3 um from the pin.
      - minor
-     - Not changed: the straps at 2.46, 10.0 and 10.5 um serve rows along the whole strip. The top's global and
-       detailed routing of run 87 show whether the strip still routes; trimming each strap to the rows that asked
-       for it is the fix if it does not.
+     - Not changed: the straps at 2.46, 10.0 and 10.5 um serve rows along the whole strip. Run 87 routes it: first
+       global route without overflow, detailed routing from 29,086 violations in its first iteration (run 78:
+       28,489) to 0, so the straps were not trimmed.
      - run 87 (routing)

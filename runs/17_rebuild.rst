@@ -431,5 +431,20 @@ wire length (GRT-0018)                 2,233,444 um           2,236,336 um
 =====================================  =====================  =====================
 
 The straps took 0.4% of the routing resource, and the global router needed the same extra iterations as in run 78
-to clear the same overflow. Its setup and hold repair, the second global route and the detailed routing were
-under way at landing; row E6 (the west strip's routing) is judged on their result.
+to clear the same overflow. The stage then finished (2 h 37 min from the floorplan, rc 0), with the figures below
+from its log (``build/dgr_top/logs/5_route.log``):
+
+=====================================  =====================  =====================
+route stage                            run 78                 run 87
+=====================================  =====================  =====================
+setup and hold repair, WNS / hold      -56.0 ps / +2.3 ps     -108.7 ps / -10.9 ps
+hold buffers after the repair          6,027                  6,165
+detailed routing, first iteration      28,489 violations      29,086 violations
+detailed routing, last iteration       0                      0
+extracted WNS / TNS / hold             -37.5 / -568.7 / -43.7 -43.1 / -470.4 / -64.2 ps
+=====================================  =====================  =====================
+
+The west input strip routes with the straps: the first iteration found 2% more violations than run 78's and the
+router cleared them all, so row E6 needs no trimming of the straps. The closing ECO was not started on this
+database. The build machine was replaced before the next session, and with it the build folder, so the top was
+laid out again from synthesis after the dispatcher change (``18_dispatch_rate.rst``).
