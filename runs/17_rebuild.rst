@@ -434,15 +434,15 @@ The straps took 0.4% of the routing resource, and the global router needed the s
 to clear the same overflow. The stage then finished (2 h 37 min from the floorplan, rc 0), with the figures below
 from its log (``build/dgr_top/logs/5_route.log``):
 
-=====================================  =====================  =====================
-route stage                            run 78                 run 87
-=====================================  =====================  =====================
-setup and hold repair, WNS / hold      -56.0 ps / +2.3 ps     -108.7 ps / -10.9 ps
-hold buffers after the repair          6,027                  6,165
-detailed routing, first iteration      28,489 violations      29,086 violations
-detailed routing, last iteration       0                      0
-extracted WNS / TNS / hold             -37.5 / -568.7 / -43.7 -43.1 / -470.4 / -64.2 ps
-=====================================  =====================  =====================
+=====================================  ==========================  ==========================
+route stage                            run 78                      run 87
+=====================================  ==========================  ==========================
+setup and hold repair, WNS / hold      -56.0 ps / +2.3 ps          -108.7 ps / -10.9 ps
+hold buffers after the repair          6,027                       6,165
+detailed routing, first iteration      28,489 violations           29,086 violations
+detailed routing, last iteration       0                           0
+extracted WNS / TNS / hold (ps)        -37.5 / -568.7 / -43.7      -43.1 / -470.4 / -64.2
+=====================================  ==========================  ==========================
 
 The west input strip routes with the straps: the first iteration found 2% more violations than run 78's and the
 router cleared them all, so row E6 needs no trimming of the straps. The closing ECO was not started on this
