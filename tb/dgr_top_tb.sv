@@ -12,6 +12,9 @@ module dgr_top_tb;
   localparam longint SUM_MINIMUM = -8388608;
   localparam longint INVERSE_MAXIMUM = 64'h0000_000f_ffff_ffff;
   localparam real GOAL_CYCLES_TIMES_LANES = 16.16;
+  localparam real RATE_MARGIN = 1.01;
+  localparam int HALF_SHARE_LENGTH = 1000;
+  localparam int HALF_SHARE_MEASURED = 800;
 
   // model vector file
   localparam string VECTOR_FILE = "tests/cases/top_vectors.hex";
@@ -1309,6 +1312,80 @@ module dgr_top_tb;
     $display("INFO zero rows: worst rate %0.4f of the rows read", worst);
   endtask
 
+  // RATE RULE AT HALF SHARE
+  // Kind 0 reads planes 0 and 1, kind 1 planes 2 and 3, each with its support inside the patch.
+  // An offset of more than 1/256 of the spacing above the lower plane gives f >= 1 with an inverse rounded up.
+  function automatic logic [95:0] half_share_visibility(int kind, bit near_only);
+    int k;
+    int spacing;
+    int w;
+    k = 2 * kind;
+    spacing = plan_position[k + 1] - plan_position[k];
+    if (near_only)
+      w = plan_position[k];
+    else
+      w = random_range(plan_position[k] + spacing / 256 + 1, plan_position[k + 1] - 1);
+    return visibility_at(random_range(0, 24), random_range(0, 255), random_range(0, 24), random_range(0, 255), w);
+  endfunction
+
+  task automatic run_half_share(string name, string pattern, bit near_only, inout string misses);
+    logic [95:0] batch [$];
+    int kind;
+    int near;
+    int far;
+    int share;
+    int first;
+    int low;
+    longint accepted_before;
+    longint pauses;
+    real q;
+    real bound;
+    real rate;
+
+    // stream and its share
+    for (int n = 0; n < HALF_SHARE_LENGTH; n++) begin
+      kind = (pattern[n % pattern.len()] == "a") ? 0 : 1;
+      batch.push_back(half_share_visibility(kind, near_only));
+      banks_of(batch[n], near, far);
+      if (near != 2 * kind || far != (near_only ? near : near + 1))
+        fail($sformatf("half-share stimulus %s: visibility %0d reads banks %0d and %0d", name, n, near, far));
+    end
+    share = batch_share(batch);
+    if (share != 4)
+      fail($sformatf("half-share stimulus %s has q = %0d/8", name, share));
+    q = real'(share) / 8.0;
+    bound = 8.0 * q;
+    if (16.0 / real'(LANES) > bound)
+      bound = 16.0 / real'(LANES);
+
+    // The host must neither pause the stream nor hold back results, or the rate is the host's.
+    wait_idle();
+    first = result_cycles.size();
+    accepted_before = accepted_visibilities;
+    pauses = 0;
+    foreach (batch[n])
+      send_packet(batch[n]);
+    while (work_outstanding()) begin
+      @(posedge clk);
+      if (!res_ready || (accepted_visibilities > accepted_before && vis_queue.size() > 0 && !vis_valid))
+        pauses++;
+    end
+    if (pauses != 0)
+      fail($sformatf("half-share stream %s paused by the host in %0d cycles", name, pauses));
+    if (result_cycles.size() - first != HALF_SHARE_LENGTH) begin
+      fail($sformatf("half-share stream %s returned %0d results", name, result_cycles.size() - first));
+      return;
+    end
+
+    // middle of the stream
+    low = first + (HALF_SHARE_LENGTH - HALF_SHARE_MEASURED) / 2;
+    rate = real'(result_cycles[low + HALF_SHARE_MEASURED] - result_cycles[low]) / real'(HALF_SHARE_MEASURED);
+    $display("INFO half_share: %s, q = %0d/8, %0.3f cycles a visibility against a rule of %0.2f", name, share, rate, bound);
+    $display("FIGURE cycles_per_visibility_half_share_%s %0.2f", name, rate);
+    if (rate > bound * RATE_MARGIN)
+      misses = {misses, (misses == "") ? "" : ", ", $sformatf("%s at %0.3f against at most %0.3f", name, rate, bound * RATE_MARGIN)};
+  endtask
+
   // TESTS
   task automatic test_workload();
     int draws [$];
@@ -1417,6 +1494,36 @@ module dgr_top_tb;
     $display("FIGURE cycles_per_visibility_random_order %0.2f", rate);
 
     check_zero_row_rate(10);
+  endtask
+
+  task automatic test_half_share();
+    int positions [0:7];
+    int spacing;
+    string misses;
+    if (LANES != 4) begin
+      $display("INFO half_share: not run, its streams are built for LANES = 4 and the block has LANES = %0d", LANES);
+      return;
+    end
+    ready_percent = 100;
+    ready_low = 1'b0;
+    vis_gap_percent = 0;
+    setup_block(1'b0, 32768, -21, 13);
+
+    // uneven spacings, inverses rounded up as the host computes them
+    positions = '{-1500 * 256, -1100 * 256, -650 * 256, -250 * 256, 0, 300 * 256, 800 * 256, 1500 * 256};
+    for (int k = 0; k < 8; k++) begin
+      spacing = (k < 7) ? positions[k + 1] - positions[k] : 0;
+      send_position(k, positions[k], (k < 7) ? ((longint'(1) <<< 36) + longint'(spacing) - 1) / longint'(spacing) : 0);
+    end
+    wait_idle();
+
+    misses = "";
+    run_half_share("runs_of_four", "aaaabbbb", 1'b0, misses);
+    run_half_share("alternating", "abababab", 1'b0, misses);
+    run_half_share("runs_of_two", "aabbaabb", 1'b0, misses);
+    run_half_share("near_planes", "aaaabbbb", 1'b1, misses);
+    if (misses != "")
+      fail($sformatf("rate rule max(16/LANES, 8q) plus 1%% missed at q = 1/2, in cycles a visibility: %s", misses));
   endtask
 
   task automatic test_backpressure();
@@ -2164,6 +2271,7 @@ module dgr_top_tb;
     wait (program_started);
     if (test_name == "crowded") begin
       test_crowded();
+      test_half_share();
       finish_run(64);
     end
   end
