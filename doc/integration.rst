@@ -432,12 +432,12 @@ Configuration
 Rate and w interleaving
 ~~~~~~~~~~~~~~~~~~~~~~~
 
-The macro takes one visibility every max(4, 8q) cycles, within 1%, where q is the largest share of any eight
-consecutive visibilities that read one plane bank. The full rate of 4 cycles needs q at most 1/2 in every such
+The macro takes one visibility every max(4, 8q) cycles or less, with at most 1% more over a long stream, where q
+is the largest share of any eight consecutive visibilities that read one plane bank. The full rate of 4 cycles needs q at most 1/2 in every such
 window. The host reaches it by placing the eight planes at equal-count positions of the batch's w and by
 interleaving visibilities from different w intervals. A stream sorted by w runs at 8 cycles.
 
-.. list-table:: Rates measured by the top testbench (run 37's record in ``runs/signoff.csv``)
+.. list-table:: Rates measured by the top testbench (run 88)
    :header-rows: 1
 
    * - stream
@@ -445,10 +445,12 @@ interleaving visibilities from different w intervals. A stream sorted by w runs 
    * - Gaussian w, equal-count planes, interleaved (the sustained workload)
      - 4.01
    * - the same w in drawn order, not interleaved
-     - 4.12
+     - 4.09
+   * - q = 1/2 in every window, four orders of two plane pairs
+     - 4.00
    * - Gaussian w, planes at uniform spacing
-     - 5.10
-   * - batch crowded into one plane pair
+     - 5.03
+   * - batch crowded into one plane pair (middle half of 200 visibilities)
      - 7.72
    * - sorted by w
      - 8.06

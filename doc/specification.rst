@@ -375,13 +375,13 @@ estimates.
      - within -7.4 to +2.4 ps of it at FF, 34.5 to 90.8 ps more at SS (run 25)
    * - cycles per visibility, sustained workload
      - 4
-     - 4.01 (run 37's record)
+     - 4.01 (run 88)
    * - cycles per visibility, Gaussian at uniform spacing
      - 4.5
-     - 5.10 (run 37's record)
+     - 5.03 (run 88)
    * - cycles per visibility, crowded batch
      - 8
-     - 7.72 (run 37's record)
+     - 7.72 (run 88, over the middle half of a 200-visibility batch)
    * - static IR drop, tile / top
      - within 0.6% / 1.4%
      - 0.47% (run 15) / VSS 8.64% (run 37), not measured since the grid fix of run 44's floorplan

@@ -1,0 +1,77 @@
+Full rate at q = 1/2, and the top laid out again (runs 88 onward)
+=================================================================
+
+Run 88: the rate rule at q = 1/2
+--------------------------------
+
+Streams whose every window of eight visibilities puts four on each of two plane pairs (q = 1/2) should run at
+max(16/LANES, 8q) = 4 cycles a visibility at LANES = 4. They ran at 4.125. With the visibility queue full, the
+dispatcher gives the four tiles of one plane pair their visibilities on consecutive cycles, so those tiles ask for
+the pair's near bank in lockstep and each must be granted it every fourth cycle. A sequencer needed five cycles from
+its last near-bank grant of one visibility to its first of the next: near row 7 granted in cycle n, far row 7 in
+n + 1, the sequencer's idle flag in n + 2, the dispatcher's registered copy of it and the take in n + 3, the start in
+n + 4 and the registered request granted in n + 5. The bank stood idle one cycle in every 33.
+
+The fix keeps the dispatcher's readiness register and feeds it one cycle earlier. Each row sequencer now has a
+``last_issue`` output, high in the cycle its last row is issued, and the dispatcher registers ``fetch_idle |
+fetch_last`` (``1284fcf``). The take comes in n + 2 and the next grant in n + 4. ``last_issue`` is the sequencer's
+issue (the arbiter's grant, or a zero row's credit) and its last-row state, so the new path runs from the bank
+arbiter's grant to the dispatcher's eight ready flops, beside the grant's existing paths into the sequencer's
+request and state registers. The sequencer's own assertion that a start never meets a busy sequencer still guards
+the earlier take, and the same tile comes round again only eight takes later.
+
+The top testbench now sends four 1,000-visibility streams at LANES = 4 with supports inside the patch, every
+window at q = 1/2, and checks the middle 800 against 1.01 max(16/LANES, 8q) = 4.04 with every result bit-exact.
+It was run on ``e1b270c`` (before) and on ``1284fcf`` with the same bench. The run before the change stops at the
+failing test, so the before column's drawn-order, crowded and sorted figures are the recorded ones of run 68
+(``runs/signoff.csv``), on the same RTL:
+
+===============================================  ============  ============
+cycles per visibility, top bench                 before        after
+===============================================  ============  ============
+A A A A B B B B                                  4.125         4.00
+A B A B A B A B                                  4.062         4.00
+A A B B A A B B                                  4.062         4.00
+A A A A B B B B, near planes only (f = 0)        4.125         4.00
+sustained workload                               4.01          4.01
+the same w in drawn order                        4.12          4.09
+Gaussian w at uniform spacing                    5.10          5.03
+crowded batch / sorted by w                      7.72 / 8.06   7.72 / 8.06
+===============================================  ============  ============
+
+Before the change the bench fails (``FAIL bench 14 of 15 items passed``)::
+
+   BENCH FAIL rate rule max(16/LANES, 8q) plus 1% missed at q = 1/2, in cycles a visibility: runs_of_four at
+   4.125 against at most 4.040, alternating at 4.062 against at most 4.040, runs_of_two at 4.062 against at most
+   4.040, near_planes at 4.125 against at most 4.040 (test crowded, cycle 43041)
+
+After it, ``signoff run signoff/dgr_top.toml --only bench,coverage,mutants``: bench 15 of 15, coverage 560 of 560
+lines and 158 of 158 branches, mutants 30 of 30 and 17 of 20 in control logic, the same three control survivors
+as before (``rtl/dgr_row_sequencer.sv`` credit gate enable under reset, ``rtl/dgr_row_buffer.sv`` ``head_free``,
+``rtl/dgr_tile.sv`` ``row_first_in``). Coverage and mutants were not run on the bench before the change.
+
+The streams of kind A read planes 0 and 1 and those of kind B planes 2 and 3, at positions with uneven spacings
+and inverses rounded up as the host computes them. The test runs in the bench's ``crowded`` run, the sign-off's
+run list being fixed, so a miss names that run.
+
+Found while writing the test, and left as they are:
+
+- The bench's ``inverse_of`` rounds the inverse spacing down, where the host rule rounds up. At some spacings a
+  fraction that a test asks for comes out one lower. The results stay checked against the model with the same
+  inverse. The new test computes its own inverses.
+- The crowded batch's 7.72 lies below the floor of 8 that one bank giving 64 rows a window sets. It is read over
+  the middle half of a 200-visibility batch, which leaves part of the batch's fill in the window. A scratch copy of
+  the bench read 8.00 over the middle 80% and 8.00 on a 2,000-visibility batch.
+- ``batch_share`` counts a visibility on its near bank even when its support lies wholly outside the patch, so it
+  can overstate q for streams at the patch edge. The new streams lie inside.
+- The rule is an upper bound. The Gaussian stream at uniform spacing has a window with all eight visibilities on
+  one bank and runs at 5.03, not 8, because q is the largest share over windows while the rate follows the long-run
+  share.
+
+Run 89: the top laid out again
+------------------------------
+
+The build machine was replaced after run 87, and the build folders with it. The tile was built again from
+synthesis to its abstract in the clean build folder (20 min) and the top, with the dispatcher change, from
+synthesis: 67,499 cells after synthesis (67,457 before). ``make LEVEL=dgr_top build/dgr_top/9_leakage.odb`` runs
+its floorplan with the row-end straps, placement, tree stage, routing and the ECO stages in one go.

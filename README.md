@@ -38,7 +38,8 @@ Figures come from the runs named, at these commits:
 | 71 to 74 | the whole sign-off run of the top's leakage ECO (71); release runs of the tile and its ECO (72) and of the top's ECO (74); the tile, and the top to its placement, rebuilt from a clean checkout (73) | 71 at `3423823` with the pending list of `df67edf`; 72 and 73 at `3423823`; 74 at `df67edf` |
 | 75 to 77 | the top's release run on run 68 (75); the top built again in a clean build folder, to its tree stage, with review rows C1, C2 and D2 to D5 fixed in the flow (76); the top's leakage at TT and SS before and after its ECO (77) | 75 at `94efa45`; 76 at `84230dd` (its first try at `4ba166a`); 77 at `84230dd` on runs 68 and 69 |
 | 78, 79 | run 76 routed (78) and its closing ECO, the first with review rows D2 to D5 (79) | both at `77dc4d4`, whose flow is that of `84230dd` |
-| 80 to 87 | the clean build's second ECO round, slew, swap and leakage stages (80 to 83), its whole sign-off run (84) and the other steps of `make signoff` (85); straps at the row ends (86) and the top built again with them (87, under way) | 80 to 83 at `939c662` and 84, 85 at `c86c07e`, both with the flow of `84230dd`; 86 at `b7f0caa` and `3527a4f`, 87 at `3527a4f` |
+| 80 to 87 | the clean build's second ECO round, slew, swap and leakage stages (80 to 83), its whole sign-off run (84) and the other steps of `make signoff` (85); straps at the row ends (86) and the top built again with them to its routing (87) | 80 to 83 at `939c662` and 84, 85 at `c86c07e`, both with the flow of `84230dd`; 86 at `b7f0caa` and `3527a4f`, 87 at `3527a4f` |
+| 88, 89 | the dispatcher change and the top bench's rate rule at q = 1/2, before and after (88); the tile rebuilt and the top laid out again with the change (89, under way) | 88 at `e1b270c` (before) and `1284fcf` with the bench of `701678c`; 89 from `0646537`, whose RTL and flow are those of `1284fcf` |
 
 Timing is at SS (0.63 V, 100 C) with 5% OCV and 27 ps of setup uncertainty, hold at FF, unless a row says
 otherwise. Timing at the top rests on the SRAMs' typical-only view and the tile's abstract, so its figures are
@@ -49,9 +50,10 @@ estimates.
 | clock, tile | 909 ps, setup and hold met | sign-off: setup +19.5 ps at SS, hold +8.3 ps at FF, both modes | run 15 |
 | clock, top | 909 ps | sign-off on run 68, the hand-off: setup +10.39 ps at SS, hold +1.17 ps at FF, both modes (`signoff run`, whole run, SIGNOFF PASS); on its leakage ECO (run 69, whole run 71, SIGNOFF PASS): +10.07 ps, +1.17 ps. Run 63: +10.4 ps, +0.32 ps (that run failed on clocks and electrical). Earlier: run 62 in the flow -3.2 ps; run 57 +9.0 ps, +1.8 ps (sign-off `--only`); run 49 before its ECO rounds -32.3 ps, TNS -408.6 ps, hold -28.7 ps; run 37 sign-off -28.5 ps, hold -58.5 ps | runs 37, 49, 57, 62, 63, 68, 71 |
 | clock, flat across the levels | 909 ps | sta on the top's and tiles' netlists and SPEF: on run 68 (the hand-off), setup +7.21 ps at SS, hold +1.17 ps at FF, both modes. Run 63: +8.42 ps, +0.32 ps, with `flat-timing-selftest` passing; run 62: setup -4.64 ps on three endpoints; run 57, before the tile's views had setup and hold tables: setup -25.9 ps, hold -7.2 ps | runs 57, 62, 63, 68, `make LEVEL=dgr_top flat-timing` |
-| throughput | cycles per visibility x LANES at most 16.16 | 4.01 x 4 = 16.04 | top bench, workload run |
-| throughput, Gaussian w at uniform spacing | recorded | 5.10 cycles per visibility | top bench |
-| throughput, crowded batch | recorded | 7.72 (w-sorted stream 8.06) | top bench |
+| throughput | cycles per visibility x LANES at most 16.16 | 4.01 x 4 = 16.04 | top bench, workload run (run 88) |
+| throughput at q = 1/2 | at most 1.01 max(16/LANES, 8q) = 4.04 | 4.00 on each of four orders (A A A A B B B B, A B A B, A A B B, near planes only); 4.12 and 4.06 before the dispatcher change | top bench (run 88) |
+| throughput, Gaussian w at uniform spacing | recorded | 5.03 cycles per visibility (5.10 before the dispatcher change) | top bench (run 88) |
+| throughput, crowded batch | recorded | 7.72 (w-sorted stream 8.06); 7.72 is read over the middle half of a 200-visibility batch, below the floor of 8 | top bench (run 88) |
 | clock arrival across the levels | tile registers' mean within 45.5 ps (5%) of the top registers' | +18.1 ps at SS, +3.8 ps at FF (`make level-clock`, run 63; run 57: +18.2 and +4.1 ps; run 36: +46.3 ps at SS, missed) | runs 57, 63 |
 | port clock skew and clock slew | port registers within 45.5 ps of the mean at every corner; clock-pin slew at most 60 ps at TT | run 68 (hand-off, sign-off's clocks check passes): 41.2 ps at SS, 32.8 ps at TT, 44.6 ps at FF (`plane_write_data[232]`, 0.85 ps from the bound), slew 52.4 ps; run 63: 42.3, 35.5 and 45.9 ps (missed at FF); run 57: 42.1, 33.5 and 43.9 ps; run 37: 55.1 ps at SS, 64.9 ps slew | runs 37, 57, 63, 68 |
 | tile latency | at most 16 cycles | 13 cycles, fixed (bench and `make tile-latency`) | tile bench |
@@ -71,8 +73,9 @@ estimates.
 
 ## Closed and open
 
-Both levels and both leakage-recovery ECOs are signed off. The tile gives SIGNOFF PASS (runs 15, 31 and 40), and so
-does its ECO (runs 55, 65 and 70). The top's hand-off, run 68, gives `SIGNOFF PASS dgr_top: 29 passed` in its whole
+The tile and its leakage-recovery ECO are signed off on the current RTL. The top is signed off on the RTL before the
+dispatcher change of run 88 (below), which the current top has not yet been laid out and signed off with. The tile
+gives SIGNOFF PASS (runs 15, 31 and 40), and so does its ECO (runs 55, 65 and 70). The top's hand-off, run 68, gives `SIGNOFF PASS dgr_top: 29 passed` in its whole
 `signoff run signoff/dgr_top.toml --record` (`runs/15_hold_at_the_clock.rst`), and its leakage ECO, run 69, gives
 `SIGNOFF PASS dgr_top_leakage: 30 passed` (run 71, `runs/16_release.rst`). Run 68 is the swap stage on the slew
 repair of run 62's second ECO round: flavour swaps in place for setup, hold at the clock for two scan shift hops,
@@ -87,25 +90,32 @@ checkout has not been run to its end (below).
 
 Closed:
 - Specification, interface, integration notes, review table and the bit-exact Python model.
-- RTL of both levels at LANES = 4, frozen at `0c2d45a` with one assertion change since. Both benches pass, with
-  mutants and 100% line and branch coverage, and CI runs them all.
+- RTL of both levels at LANES = 4, frozen at `0c2d45a` with two changes since: an assertion of the tile, and the
+  dispatcher's readiness taken one cycle earlier from the row sequencers' last issue (`1284fcf`), since streams with
+  q = 1/2 ran at 4.125 cycles a visibility against at most 4.04 (run 88, `runs/18_dispatch_rate.rst`; now 4.00).
+  Both benches pass, with mutants and 100% line and branch coverage, and CI runs them all.
 - Tile: every stage to GDS, SIGNOFF PASS, its hand-off views (`make handoff`; the Liberty views with setup and
   hold tables over clock and data slew, each checked against the routed tile at its ports), and its leakage-recovery
   ECO with SIGNOFF PASS (228 cells downsized, leakage -1.3% at TT). Rebuilt from a clean checkout, its netlists, DEF,
   LEF and Liberty views are byte for byte those signed off (run 73).
-- Top, run 68: SIGNOFF PASS on the whole run; flat timing across the levels passes (+7.21 ps at SS, +1.17 ps at FF).
-  Its leakage ECO (run 69): SIGNOFF PASS on the whole run, Vt mix 96.6% RVT, 1.1% SLVT.
+- Top, run 68, on the RTL before the dispatcher change: SIGNOFF PASS on the whole run; flat timing across the
+  levels passes (+7.21 ps at SS, +1.17 ps at FF). Its leakage ECO (run 69): SIGNOFF PASS on the whole run, Vt mix
+  96.6% RVT, 1.1% SLVT.
 
 Open:
+- The top with the dispatcher change (run 88) is being laid out in a clean build folder, from synthesis, with the
+  row-end straps (run 89, `runs/18_dispatch_rate.rst`). Its sign-off run, its leakage ECO's sign-off, the other
+  steps of `make signoff`, the release runs and release 1.0 follow. Until then the top's signed-off layout and
+  views (runs 68 and 69) are those of the RTL before the change, and the top's leakage-recovery ECO is bounded at
+  run 68's leakage (2.411 mW at TT, row `leakage_bound` in `signoff/pending`).
 - `make signoff` from a clean checkout has not been run to its end in one go. It takes about 15 hours (the top's
   stages about 7 in runs 76 to 83, the four sign-off runs about 6.5), more than one 8-hour session, and a rebuild of the top does not
   give run 68, so the top was built again in a clean build folder (runs 76 to 83, `runs/17_rebuild.rst`). On that
   build every step of `make signoff` but the top's leakage ECO's sign-off has run (runs 84 and 85): all pass except
   the top's own sign-off run, which fails on static IR alone (VSS 1.428%, VDD 1.411% against 1.4%, at two row ends
   under clock buffers; setup +10.52 ps, hold +1.18 ps, port skew 41.9 ps). The floorplan now adds M5 straps at the
-  row ends (run 86), and the top is being built again with them from its floorplan (run 87: placement and tree
-  stage as before, first global route without overflow, detailed routing under way); its sign-off runs,
-  the release runs and release 1.0 follow.
+  row ends (run 86). The top built again with them (run 87) routed with no overflow and no router violation, the
+  west input strip included; the build machine was replaced before its ECO stages, and the next build is run 89.
 - The top's Liberty check: `load_credit`'s clock to output at FF is 5.4 ps early against a 4.5 ps bound on the
   signed-off views (run 69's). On the new build's views (run 83), with that port's buffer fixed beside its pin, the
   check passes at every corner (run 85).
