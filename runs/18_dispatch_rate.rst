@@ -72,6 +72,19 @@ Run 89: the top laid out again
 ------------------------------
 
 The build machine was replaced after run 87, and the build folders with it. The tile was built again from
-synthesis to its abstract in the clean build folder (20 min) and the top, with the dispatcher change, from
-synthesis: 67,499 cells after synthesis (67,457 before). ``make LEVEL=dgr_top build/dgr_top/9_leakage.odb`` runs
-its floorplan with the row-end straps, placement, tree stage, routing and the ECO stages in one go.
+synthesis to its abstract in the clean build folder (20 min), and ``make signoff-tile`` and ``make
+signoff-tile-leakage`` (``SIGNOFF_CORES=4``) on it give::
+
+   SIGNOFF PASS dgr_tile: 27 passed; not applicable: frozen, macros, antenna, rebuilt, levels, faults, record
+   SIGNOFF PASS dgr_tile_leakage: 28 passed; not applicable: macros, antenna, rebuilt, levels, faults, record
+
+with every recorded figure equal to those in ``runs/signoff.csv`` (setup +19.5 ps and hold +8.3 ps for the tile,
++10.7 ps and +8.5 ps for its ECO).
+
+The top, with the dispatcher change, was synthesized again (67,499 cells, 67,457 before), and ``make LEVEL=dgr_top
+build/dgr_top/9_leakage.odb`` runs its floorplan with the row-end straps, placement, tree stage, routing and the
+ECO stages in one go. The placement ends at WNS -0.2 ps, TNS -0.2 ps (legalized HPWL 1,763,359 um, run 76's
+1,762,672 um), with ``load_credit``'s output buffer fixed beside its pin at (2.3, 289.7). The new path was timed on
+that database with placement parasitics and ideal clocks, at SS (a scratch sta session): the worst path into the
+dispatcher's ready flops starts at a bank arbiter's ``write_hit`` register and has +163.6 ps of slack. The tree
+stage ends at WNS +9.9 ps, TNS 0, with 4,293 hold buffers (run 76: -8.9 ps, -13.3 ps, 4,337).
