@@ -88,3 +88,21 @@ ECO stages in one go. The placement ends at WNS -0.2 ps, TNS -0.2 ps (legalized 
 that database with placement parasitics and ideal clocks, at SS (a scratch sta session): the worst path into the
 dispatcher's ready flops starts at a bank arbiter's ``write_hit`` register and has +163.6 ps of slack. The tree
 stage ends at WNS +9.9 ps, TNS 0, with 4,293 hold buffers (run 76: -8.9 ps, -13.3 ps, 4,337).
+
+The route stage took 3 h 8 min (``build/dgr_top/logs/5_route.log``):
+
+=====================================  ==========================  ==========================
+route stage                            run 87                      run 89
+=====================================  ==========================  ==========================
+input strip's hold buffers removed     2,048                       1,788
+first global route, overflow           0                           0
+wire length (GRT-0018)                 2,236,336 um                2,227,402 um
+setup and hold repair, WNS / hold      -108.7 ps / -10.9 ps        -28.9 ps / +0.8 ps
+hold buffers after the repair          6,165                       6,115
+detailed routing, first iteration      29,086 violations           29,446 violations
+detailed routing, last iteration       0                           0
+extracted WNS / TNS / hold (ps)        -43.1 / -470.4 / -64.2      -41.0 / -489.3 / -50.1
+=====================================  ==========================  ==========================
+
+The worst setup paths after routing run from ``res_ready`` into the merger's slot registers (-41.0 ps), as in the
+earlier builds, and are the closing ECO's to repair. The closing ECO (run 90) started on this database.
