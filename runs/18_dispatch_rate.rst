@@ -106,3 +106,6 @@ extracted WNS / TNS / hold (ps)        -43.1 / -470.4 / -64.2      -41.0 / -489.
 
 The worst setup paths after routing run from ``res_ready`` into the merger's slot registers (-41.0 ps), as in the
 earlier builds, and are the closing ECO's to repair. The closing ECO (run 90) started on this database.
+
+The routed top (``make LEVEL=dgr_top picture STAGE=5_route``, ``dgr_top_5_route_run89.png``) has the floorplan of
+runs 76 and 87: plane SRAM columns west, the spine's logic in the middle, the tile column east.
