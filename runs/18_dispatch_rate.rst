@@ -107,5 +107,24 @@ extracted WNS / TNS / hold (ps)        -43.1 / -470.4 / -64.2      -41.0 / -489.
 The worst setup paths after routing run from ``res_ready`` into the merger's slot registers (-41.0 ps), as in the
 earlier builds, and are the closing ECO's to repair. The closing ECO (run 90) started on this database.
 
+Run 90: the closing ECO
+-----------------------
+
+The closing ECO on run 89 (about 2 h 18 min, ``build/dgr_top/logs/8_eco.log``)::
+
+   [INFO FLW-0190] eco: worst clock sink slew 246 ps
+   [INFO FLW-0131] eco: 0 clock repeaters
+   [INFO FLW-0097] eco: 7464 hold buffers
+   [INFO FLW-0095] eco: 42 Vt swaps in place, 1949 instances added, moved or resized, 3260 nets to route again
+   [WARNING FLW-0053] detailed route leaves 448 violations, see build/dgr_top/reports/eco_drc.rpt
+   [INFO FLW-0008] eco: WNS -21.5 ps, TNS -67.6 ps
+   worst slack min 1.3
+
+Its router stopped at 448 violations after 64 iterations, as the closing ECO of run 79 stopped at 482; the second
+round (run 91) takes them up and was under way at landing. The ECO ends at setup -21.5 ps and hold +1.3 ps.
+
+Layout picture
+--------------
+
 The routed top (``make LEVEL=dgr_top picture STAGE=5_route``, ``dgr_top_5_route_run89.png``) has the floorplan of
 runs 76 and 87: plane SRAM columns west, the spine's logic in the middle, the tile column east.
