@@ -123,6 +123,15 @@ The closing ECO on run 89 (about 2 h 18 min, ``build/dgr_top/logs/8_eco.log``)::
 Its router stopped at 448 violations after 64 iterations, as the closing ECO of run 79 stopped at 482; the second
 round (run 91) takes them up and was under way at landing. The ECO ends at setup -21.5 ps and hold +1.3 ps.
 
+Run 91: the second ECO round
+----------------------------
+
+The round on run 90 (7,522 hold buffers, 19 Vt swaps, 207 instances changed, 368 nets routed again) routed from
+1,805 violations to 0, run 90's 448 included, so its routing at the markers found nothing
+(``eco round drc: no routing violation, the database stands``). Its extraction session reads WNS -16.8 ps,
+TNS -49.5 ps and hold -0.4 ps; that session reads the SDC before the wires, so its port-path figures are not the
+next stage's. The slew repair (run 92) was running when the session ended.
+
 Layout picture
 --------------
 

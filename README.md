@@ -106,8 +106,8 @@ Open:
 - The top with the dispatcher change (run 88) is being laid out in a clean build folder, from synthesis, with the
   row-end straps (`runs/18_dispatch_rate.rst`). Run 89 routed it with no overflow and no router violation (extracted
   WNS -41.0 ps, hold -50.1 ps, as before the closing ECO of earlier builds). Its closing ECO (run 90) ends at
-  setup -21.5 ps, hold +1.3 ps, with 448 router violations left for the second round (run 91, under way at
-  landing); the slew repair and the swaps follow. Its sign-off run, its leakage ECO's sign-off, the other
+  setup -21.5 ps, hold +1.3 ps, with 448 router violations left for the second round. The round (run 91) routes them all (0 violations,
+  setup -16.8 ps, hold -0.4 ps in its extraction session); the slew repair and the swaps follow. Its sign-off run, its leakage ECO's sign-off, the other
   steps of `make signoff`, the release runs and release 1.0 follow. Until then the top's signed-off layout and
   views (runs 68 and 69) are those of the RTL before the change, and the top's leakage-recovery ECO is bounded at
   run 68's leakage (2.411 mW at TT, row `leakage_bound` in `signoff/pending`).
