@@ -132,6 +132,32 @@ The round on run 90 (7,522 hold buffers, 19 Vt swaps, 207 instances changed, 368
 TNS -49.5 ps and hold -0.4 ps; that session reads the SDC before the wires, so its port-path figures are not the
 next stage's. The slew repair (run 92) was running when the session ended.
 
+Run 93: the same build on a replaced machine
+--------------------------------------------
+
+The build machine was replaced again after run 91, with both build folders, so the slew repair of run 92 and every
+database before it were lost. The clean clone was made again at ``86b9b86`` (RTL and flow of ``1284fcf``), with the
+same pinned thread counts, and built from synthesis:
+
+- The tile, ``make LEVEL=dgr_tile abstract``: 36 min 38 s (final stage WNS +14.6 ps, TNS 0, as before). ``make
+  signoff-tile`` and ``make signoff-tile-leakage`` (``SIGNOFF_CORES=4``) beside the top's placement and tree stage:
+  ``SIGNOFF PASS dgr_tile: 27 passed`` and ``SIGNOFF PASS dgr_tile_leakage: 28 passed``, and ``--record`` left
+  ``runs/signoff.csv`` unchanged, so every recorded figure is equal.
+- The top, ``make LEVEL=dgr_top build/dgr_top/9_leakage.odb``: synthesis 67,499 cells; placement WNS -0.2 ps,
+  TNS -0.2 ps; tree stage WNS +9.9 ps, TNS 0, 4,293 hold buffers; the route stage's global route and repair
+  (``FLW-0050``: overflow 0, setup -28.9 ps, hold +0.8 ps, 6,115 hold buffers; wire length 2,227,402 um) and its
+  first detailed routing iteration (29,446 violations, 58 min, peak 42.0 GB) are run 89's figures to the digit. The
+  stages repeat at their pinned thread counts, so the later stages are expected to repeat runs 89 to 91; each
+  figure is compared as it comes.
+
+A 24 GB swap file was added to the machine by hand (not part of the flow) as a guard for the router's peak of
+about 42 GB on a 47 GB machine; no swap was in use at the router's first iteration.
+
+When this record was written the route stage was in its third detailed routing iteration: the second ended
+at 6,572 violations after 1 h 3 min (peak 42.7 GB). The closing ECO, its second round, the slew repair, the swaps
+and the leakage stage follow in the same make. A stop of the session ends the run; the next session goes on from
+the last saved database where the build folder survives, and starts again from synthesis where it does not.
+
 Layout picture
 --------------
 
