@@ -153,10 +153,15 @@ same pinned thread counts, and built from synthesis:
 A 24 GB swap file was added to the machine by hand (not part of the flow) as a guard for the router's peak of
 about 42 GB on a 47 GB machine; no swap was in use at the router's first iteration.
 
-When this record was written the route stage was in its third detailed routing iteration: the second ended
-at 6,572 violations after 1 h 3 min (peak 42.7 GB). The closing ECO, its second round, the slew repair, the swaps
-and the leakage stage follow in the same make. A stop of the session ends the run; the next session goes on from
-the last saved database where the build folder survives, and starts again from synthesis where it does not.
+The route stage's detailed routing went 29,446, 6,572, 5,313, 256, 21, 5, 5 and 0 violations over eight
+iterations (3 h 26 min, peak 42.7 GB), and the stage ended after 5 h 13 min with the flow's extracted WNS -41.0 ps,
+TNS -489.3 ps: run 89's figures again. ``5_route.odb`` was saved; the closing ECO had started when the session
+stopped and was ended with it.
+
+The build folder survived into the next session, the clean clone did not, so the clone was made again (at the
+commit that records this run; its later commits change documents only) on the same build folder. Every stage
+stamp was unchanged, and ``make -o build/dgr_top/5_route.odb LEVEL=dgr_top build/dgr_top/9_leakage.odb`` goes on
+from the routed database with the closing ECO, its second round, the slew repair, the swaps and the leakage stage.
 
 Layout picture
 --------------
