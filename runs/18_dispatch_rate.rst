@@ -163,6 +163,28 @@ commit that records this run; its later commits change documents only) on the sa
 stamp was unchanged, and ``make -o build/dgr_top/5_route.odb LEVEL=dgr_top build/dgr_top/9_leakage.odb`` goes on
 from the routed database with the closing ECO, its second round, the slew repair, the swaps and the leakage stage.
 
+Run 94: the closing ECO on run 93
+---------------------------------
+
+The closing ECO from run 93's routed database, in the surviving build folder (``build/dgr_top/logs/8_eco.log``)::
+
+   [INFO FLW-0190] eco: worst clock sink slew 246 ps
+   [INFO FLW-0131] eco: 0 clock repeaters
+   [INFO FLW-0097] eco: 7464 hold buffers
+   [INFO FLW-0095] eco: 42 Vt swaps in place, 1949 instances added, moved or resized, 3260 nets to route again
+   [WARNING FLW-0096] eco: no access point on u_fetch.tile\[1\].u_buffer.store\[0\].entry_row\[36\]$_DFF_P_/SE, its instance's nets are routed again (try 1)
+   [WARNING FLW-0053] detailed route leaves 448 violations, see build/dgr_top/reports/eco_drc.rpt
+   [INFO FLW-0008] eco: WNS -21.5 ps, TNS -67.6 ps
+   worst slack min 1.3
+
+Every figure is run 90's. The stage took 5 h 13 min. Its router's first try went 6,711 and 449 violations (2 h 3
+min) and stopped at the start of its third iteration on ``DRT-1231`` (no access point on the scan enable of a
+fetch buffer flop); the stage's retry took the wires off that instance's nets and routed again: 7,180, 897, 791,
+460, then 448 in each of its last 61 iterations (65 in all, 2 h 32 min, peak 43.4 GB). Run 90's record gives
+about 2 h 18 min for the stage and shows no retry line; its log was lost with the machine, so whether run 90
+retried too is not known. The second round, the slew repair, the swaps and the leakage stage follow from
+``8_eco.odb`` in the same make; the round was running when this record was written.
+
 Layout picture
 --------------
 
