@@ -183,7 +183,7 @@ fetch buffer flop); the stage's retry took the wires off that instance's nets an
 460, then 448 in each of its last 61 iterations (65 in all, 2 h 32 min, peak 43.4 GB). Run 90's record gives
 about 2 h 18 min for the stage and shows no retry line; its log was lost with the machine, so whether run 90
 retried too is not known. The second round, the slew repair, the swaps and the leakage stage follow from
-``8_eco.odb`` in the same make; the round was running when this record was written.
+``8_eco.odb``; the round was started and then stopped before landing, so that the session ends between runs.
 
 Layout picture
 --------------

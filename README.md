@@ -110,8 +110,8 @@ Open:
   setup -16.8 ps, hold -0.4 ps in its extraction session). The build machine was then replaced and the build
   folders lost; runs 93 and 94 build the same again from synthesis (the tile signed off again on equal figures; the
   top's route stage and closing ECO equal runs 89 and 90 figure for figure: extracted WNS -41.0 ps after routing,
-  setup -21.5 ps, hold +1.3 ps and 448 router violations after the ECO), and the second round was running when
-  these figures were written. The slew repair and the swaps follow. Its sign-off run, its leakage ECO's sign-off, the other
+  setup -21.5 ps, hold +1.3 ps and 448 router violations after the ECO), and the second round starts from the
+  ECO's saved database. The slew repair and the swaps follow. Its sign-off run, its leakage ECO's sign-off, the other
   steps of `make signoff`, the release runs and release 1.0 follow. Until then the top's signed-off layout and
   views (runs 68 and 69) are those of the RTL before the change, and the top's leakage-recovery ECO is bounded at
   run 68's leakage (2.411 mW at TT, row `leakage_bound` in `signoff/pending`).
