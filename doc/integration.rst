@@ -17,7 +17,9 @@ of its ECO, the slew repair and the swaps that follow it, ``8_4_swap``), and the
 ``VIEWS_SOURCE`` names another stage of it instead. The rules are in ``flow/handoff.mk``, and every script runs in an
 OpenROAD session of its own. None of the views is kept in the repository.
 
-The top's views were last written from run 69, the leakage ECO of run 68 (``runs/15_hold_at_the_clock.rst``). Run 69
+The top's views were last written from run 69, the leakage ECO of run 68 (``runs/15_hold_at_the_clock.rst``). They
+are of the top's RTL before the dispatcher change (the RTL of ``2efbc26``), not of the current RTL, whose layout is
+not finished; see Rate and w interleaving for what that changes. Run 69
 gives SIGNOFF PASS in its whole sign-off run (run 71, ``runs/16_release.rst``) and in its release run (run 74).
 Release 1.0 is not made yet, so the views are not a release (the README says which release runs have passed). Their Liberty check (``make LEVEL=dgr_top handoff-check``
 on run 69) gives the same figures as run 63's views below within 0.1 ps: every input within 0.01 ps at all three
@@ -437,22 +439,33 @@ is the largest share of any eight consecutive visibilities that read one plane b
 window. The host reaches it by placing the eight planes at equal-count positions of the batch's w and by
 interleaving visibilities from different w intervals. A stream sorted by w runs at 8 cycles.
 
-.. list-table:: Rates measured by the top testbench (run 88)
+The views handed off (run 69, see Views) are of the RTL before the dispatcher change of the specification's
+changes since the freeze, and that macro misses the rule at q = 1/2: it runs such streams at 4.07 to 4.13 cycles a
+visibility. The current RTL meets it. The second column below is the macro handed off, the first the current RTL.
+
+.. list-table:: Rates measured by the top testbench (run 88), cycles per visibility
    :header-rows: 1
 
    * - stream
-     - cycles per visibility
+     - current RTL
+     - views handed off (RTL before the change)
    * - Gaussian w, equal-count planes, interleaved (the sustained workload)
+     - 4.01
      - 4.01
    * - the same w in drawn order, not interleaved
      - 4.09
+     - 4.12
    * - q = 1/2 in every window, four orders of two plane pairs
      - 4.00
+     - 4.07 to 4.13 (4.0625 and 4.125)
    * - Gaussian w, planes at uniform spacing
      - 5.03
+     - 5.10
    * - batch crowded into one plane pair (middle half of 200 visibilities)
      - 7.72
+     - 7.72
    * - sorted by w
+     - 8.06
      - 8.06
 
 Plane load port

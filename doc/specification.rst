@@ -332,7 +332,8 @@ Changes since the freeze:
 - The dispatcher takes a tile's readiness from its row sequencer's last issue, one cycle before the sequencer's idle
   flag, and still registers it (``rtl/dgr_dispatcher.sv``, ``rtl/dgr_row_sequencer.sv``). Reason: a failing test of
   the rate rule, streams with q = 1/2 at LANES = 4 ran at 4.13 cycles a visibility against at most 4.04. The top's
-  RTL changed, so the top was laid out again. The tile is unchanged.
+  RTL changed; its layout with the change is not finished, and the top's signed-off layout and hand-off views are of
+  the RTL before it. The tile is unchanged.
 
 Planned figures
 ---------------

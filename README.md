@@ -51,8 +51,8 @@ estimates.
 | clock, top | 909 ps | sign-off on run 68, the hand-off: setup +10.39 ps at SS, hold +1.17 ps at FF, both modes (`signoff run`, whole run, SIGNOFF PASS); on its leakage ECO (run 69, whole run 71, SIGNOFF PASS): +10.07 ps, +1.17 ps. Run 63: +10.4 ps, +0.32 ps (that run failed on clocks and electrical). Earlier: run 62 in the flow -3.2 ps; run 57 +9.0 ps, +1.8 ps (sign-off `--only`); run 49 before its ECO rounds -32.3 ps, TNS -408.6 ps, hold -28.7 ps; run 37 sign-off -28.5 ps, hold -58.5 ps | runs 37, 49, 57, 62, 63, 68, 71 |
 | clock, flat across the levels | 909 ps | sta on the top's and tiles' netlists and SPEF: on run 68 (the hand-off), setup +7.21 ps at SS, hold +1.17 ps at FF, both modes. Run 63: +8.42 ps, +0.32 ps, with `flat-timing-selftest` passing; run 62: setup -4.64 ps on three endpoints; run 57, before the tile's views had setup and hold tables: setup -25.9 ps, hold -7.2 ps | runs 57, 62, 63, 68, `make LEVEL=dgr_top flat-timing` |
 | throughput | cycles per visibility x LANES at most 16.16 | 4.01 x 4 = 16.04 | top bench, workload run (run 88) |
-| throughput at q = 1/2 | at most 1.01 max(16/LANES, 8q) = 4.04 | 4.00 on each of four orders (A A A A B B B B, A B A B, A A B B, near planes only); 4.12 and 4.06 before the dispatcher change | top bench (run 88) |
-| throughput, Gaussian w at uniform spacing | recorded | 5.03 cycles per visibility (5.10 before the dispatcher change) | top bench (run 88) |
+| throughput at q = 1/2 | at most 1.01 max(16/LANES, 8q) = 4.04 | RTL since `1284fcf`: 4.00 on each of four orders (A A A A B B B B, A B A B, A A B B, near planes only). The hand-off (runs 68 and 69, RTL of `2efbc26`): 4.07 to 4.13 (4.0625 on A B A B and A A B B, 4.125 on the other two, rounded up), **missed** | top bench on each RTL (run 88) |
+| throughput, Gaussian w at uniform spacing | recorded | RTL since `1284fcf`: 5.03 cycles per visibility; the hand-off (RTL of `2efbc26`): 5.10 | top bench on each RTL (run 88) |
 | throughput, crowded batch | recorded | 7.72 (w-sorted stream 8.06); 7.72 is read over the middle half of a 200-visibility batch, below the floor of 8 | top bench (run 88) |
 | clock arrival across the levels | tile registers' mean within 45.5 ps (5%) of the top registers' | +18.1 ps at SS, +3.8 ps at FF (`make level-clock`, run 63; run 57: +18.2 and +4.1 ps; run 36: +46.3 ps at SS, missed) | runs 57, 63 |
 | port clock skew and clock slew | port registers within 45.5 ps of the mean at every corner; clock-pin slew at most 60 ps at TT | run 68 (hand-off, sign-off's clocks check passes): 41.2 ps at SS, 32.8 ps at TT, 44.6 ps at FF (`plane_write_data[232]`, 0.85 ps from the bound), slew 52.4 ps; run 63: 42.3, 35.5 and 45.9 ps (missed at FF); run 57: 42.1, 33.5 and 43.9 ps; run 37: 55.1 ps at SS, 64.9 ps slew | runs 37, 57, 63, 68 |
@@ -73,8 +73,13 @@ estimates.
 
 ## Closed and open
 
-The tile and its leakage-recovery ECO are signed off on the current RTL. The top is signed off on the RTL before the
-dispatcher change of run 88 (below), which the current top has not yet been laid out and signed off with. The tile
+The tile and its leakage-recovery ECO are signed off on the current RTL. The top is not: its signed-off layout and
+every hand-off view of it (GDS, LEF, netlist, SPEF, SS, TT and FF Liberty; runs 68 and 69) are of the RTL before the
+dispatcher change of `1284fcf`. That layout is of the RTL of `2efbc26`, placed and routed by the flow of `cbb1f53`
+(run 49) and finished by the ECO stages of the commits that the figures table gives for runs 56 to 69, the last of
+them the leakage stage of `8b25b53` (run 69). The macro handed off runs streams with q = 1/2 at 4.07 to 4.13 cycles a
+visibility against at most 4.04; the RTL at this commit runs them at 4.00. No layout of the current RTL of the top
+is finished or signed off (Open, below). The tile
 gives SIGNOFF PASS (runs 15, 31 and 40), and so does its ECO (runs 55, 65 and 70). The top's hand-off, run 68, gives `SIGNOFF PASS dgr_top: 29 passed` in its whole
 `signoff run signoff/dgr_top.toml --record` (`runs/15_hold_at_the_clock.rst`), and its leakage ECO, run 69, gives
 `SIGNOFF PASS dgr_top_leakage: 30 passed` (run 71, `runs/16_release.rst`). Run 68 is the swap stage on the slew
@@ -103,29 +108,23 @@ Closed:
   96.6% RVT, 1.1% SLVT.
 
 Open:
-- The top with the dispatcher change (run 88) is being laid out in a clean build folder, from synthesis, with the
-  row-end straps (`runs/18_dispatch_rate.rst`). Run 89 routed it with no overflow and no router violation (extracted
-  WNS -41.0 ps, hold -50.1 ps, as before the closing ECO of earlier builds); its closing ECO (run 90) ended at setup
-  -21.5 ps, hold +1.3 ps with 448 router violations, and its second round (run 91) routed them all (setup -16.8 ps,
-  hold -0.4 ps in its extraction session). The build machine has been replaced twice since, each time with the
-  build folders: runs 93 to 95 built the same again to the second round, figure for figure, and the slew stage on it
-  (run 96) was lost in its routing; run 97 builds it again from synthesis on a third machine, equal to runs 89 and 93
-  through the route stage's global route and repair (overflow 0, setup -28.9 ps, hold +0.8 ps, 6,115 hold buffers),
-  and its first two detailed routing iterations (29,446 and 6,572 violations); at their pace the route stage would take about
-  6 h, and it was stopped at the start of its third iteration, before landing, so `5_route.odb` is not written yet. The closing ECO's router now stops after 16 iterations (`9d24a5f`), where runs
-  79, 90 and 94 spent about 2 h without a change after the fifth, so the next closing ECO will not repeat runs 90 and
-  94. The closing ECO, its second round, the slew repair, the swaps, the leakage ECO, the top's sign-off runs, the
-  other steps of `make signoff`, the release runs and release 1.0 follow. Until then the top's signed-off layout and
-  views (runs 68 and 69) are those of the RTL before the change, and the top's leakage-recovery ECO is bounded at run
-  68's leakage (2.411 mW at TT, row `leakage_bound` in `signoff/pending`).
+- The top with the dispatcher change has no finished layout. Its furthest builds reached the second ECO round (runs
+  89 to 91, and the same again in runs 93 to 95, figure for figure): routed with no overflow and no router
+  violation (extracted WNS -41.0 ps, hold -50.1 ps), then setup -16.8 ps and hold -0.4 ps in the second round's
+  extraction session. Its slew repair, swaps and leakage ECO, its sign-off runs, the other steps of `make signoff`
+  on it, its netlist runs of the top bench and its hand-off views have not run. Its stages from synthesis to the
+  leakage ECO take longer than one working session on the build machines used (route stage 3 h 8 min to 5 h 13 min,
+  closing ECO 2 h 18 min to 5 h 13 min, second round 3 h 0 min), and its build folder has been lost with the build
+  machine three times, each time before the slew repair had finished (`runs/18_dispatch_rate.rst`). Run 99 builds
+  it again from synthesis. The pending rows stay as they are, and the top's leakage-recovery ECO stays bounded at
+  run 68's leakage (2.411 mW at TT, row `leakage_bound` in `signoff/pending`).
 - `make signoff` from a clean checkout has not been run to its end in one go. It takes about 15 hours (the top's
   stages about 7 in runs 76 to 83, the four sign-off runs about 6.5), more than one 8-hour session, and a rebuild of the top does not
   give run 68, so the top was built again in a clean build folder (runs 76 to 83, `runs/17_rebuild.rst`). On that
   build every step of `make signoff` but the top's leakage ECO's sign-off has run (runs 84 and 85): all pass except
   the top's own sign-off run, which fails on static IR alone (VSS 1.428%, VDD 1.411% against 1.4%, at two row ends
   under clock buffers; setup +10.52 ps, hold +1.18 ps, port skew 41.9 ps). The floorplan now adds M5 straps at the
-  row ends (run 86). The top built again with them (run 87) routed with no overflow and no router violation, the
-  west input strip included; the build machine was replaced before its ECO stages, and the next build is run 89.
+  row ends (run 86); no sign-off run has measured static IR with them yet.
 - The top's Liberty check: `load_credit`'s clock to output at FF is 5.4 ps early against a 4.5 ps bound on the
   signed-off views (run 69's). On the new build's views (run 83), with that port's buffer fixed beside its pin, the
   check passes at every corner (run 85).
