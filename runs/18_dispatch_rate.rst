@@ -255,6 +255,42 @@ The closing ECO's router stops after 16 iterations from ``9d24a5f`` on, where it
 94, and the second round routes what is left at its markers (runs 80, 91 and 95 left none). The ECO of this build
 will therefore not repeat runs 90 and 94; every stage before it is unchanged.
 
+Run 98: the route stage again, lost
+-----------------------------------
+
+A new clean clone at ``16b23b0`` on run 97's build folder, which had survived, ran the route stage again from
+``4_cts.odb`` (``make -o build/dgr_top/4_cts.odb LEVEL=dgr_top build/dgr_top/5_route.odb``). Every stage stamp was
+read by hand first (each stage's inputs and settings hashed as ``flow/lib/stamp.py`` does and compared with its
+stamp) and was unchanged. Its log repeated run 97's through the input strip's repair (1,788 hold buffers removed,
+1,455 cells spread, 3,983 hold buffers after the repair, the same repair table) and was in the repair after global
+routing when the session stopped, about an hour after its start. The build machine was replaced after that
+session with the build folder, so nothing of runs 97 and 98 remains.
+
+Run 99: the same build on a fourth machine
+------------------------------------------
+
+A new clean clone at ``16b23b0`` (RTL and flow of ``1284fcf``; the closing ECO's of ``9d24a5f``), with an empty
+build folder and the same pinned thread counts, builds the tile and the top again from synthesis (``make kit``;
+``make LEVEL=dgr_tile abstract`` with ``make LEVEL=dgr_top synth`` beside it; then ``make LEVEL=dgr_top route``, and
+``make LEVEL=dgr_top build/dgr_top/9_leakage.odb`` after it). The machine has 15 cores and 47 GB like the others,
+and a 24 GB swap file was added by hand as before. Its stages take about half the time of run 97's:
+
+=====================================  ==========================  ==========================
+figure                                 run 97                      run 99
+=====================================  ==========================  ==========================
+tile, ``abstract`` from synthesis      31 min 59 s                 17 min 12 s
+tile, final stage WNS / TNS            +14.6 ps / 0                +14.6 ps / 0
+top, synthesized cells                 67,499                      67,499
+top, placement WNS / TNS               -0.2 ps / -0.2 ps           -0.2 ps / -0.2 ps
+``load_credit``'s output buffer        fixed at (2.3, 289.7)       fixed at (2.3, 289.7)
+tree stage WNS / TNS                   +9.9 ps / 0                 +9.9 ps / 0
+hold buffers after the tree stage      4,293                       4,293
+placement, tree stage                  20 min, 19 min              11 min 50 s, 11 min 38 s
+=====================================  ==========================  ==========================
+
+The route stage (``build/dgr_top/logs/5_route.log``) removes the input strip's 1,788 hold buffers and has 3,983
+after its repair, as in runs 89 to 98.
+
 Layout picture
 --------------
 

@@ -39,7 +39,7 @@ Figures come from the runs named, at these commits:
 | 75 to 77 | the top's release run on run 68 (75); the top built again in a clean build folder, to its tree stage, with review rows C1, C2 and D2 to D5 fixed in the flow (76); the top's leakage at TT and SS before and after its ECO (77) | 75 at `94efa45`; 76 at `84230dd` (its first try at `4ba166a`); 77 at `84230dd` on runs 68 and 69 |
 | 78, 79 | run 76 routed (78) and its closing ECO, the first with review rows D2 to D5 (79) | both at `77dc4d4`, whose flow is that of `84230dd` |
 | 80 to 87 | the clean build's second ECO round, slew, swap and leakage stages (80 to 83), its whole sign-off run (84) and the other steps of `make signoff` (85); straps at the row ends (86) and the top built again with them to its routing (87) | 80 to 83 at `939c662` and 84, 85 at `c86c07e`, both with the flow of `84230dd`; 86 at `b7f0caa` and `3527a4f`, 87 at `3527a4f` |
-| 88 to 97 | the dispatcher change and the top bench's rate rule at q = 1/2, before and after (88); the tile rebuilt and signed off again, and the top laid out again with the change to its routing (89); the closing ECO (90) and its second round (91); the same build again on a replaced machine, to its routing (93), its closing ECO (94) and its second round (95), its slew stage lost (96); the same build again on a third machine (97) | 88 at `e1b270c` (before) and `1284fcf` with the bench of `701678c`; 89 to 91 from `0646537`, 93 from `86b9b86`, 94 to 96 from `f6670b5` and 97 from `90229e6`, whose RTL and flow are those of `1284fcf` |
+| 88 to 99 | the dispatcher change and the top bench's rate rule at q = 1/2, before and after (88); the tile rebuilt and signed off again, and the top laid out again with the change to its routing (89); the closing ECO (90) and its second round (91); the same build again on a replaced machine, to its routing (93), its closing ECO (94) and its second round (95), its slew stage lost (96); the same build again on a third machine (97), its route stage again (98), and the same build on a fourth machine (99) | 88 at `e1b270c` (before) and `1284fcf` with the bench of `701678c`; 89 to 91 from `0646537`, 93 from `86b9b86`, 94 to 96 from `f6670b5`, 97 from `90229e6` and 98 and 99 from `16b23b0`, whose RTL and flow are those of `1284fcf` (the closing ECO's, used from run 99 on, that of `9d24a5f`) |
 
 Timing is at SS (0.63 V, 100 C) with 5% OCV and 27 ps of setup uncertainty, hold at FF, unless a row says
 otherwise. Timing at the top rests on the SRAMs' typical-only view and the tile's abstract, so its figures are
