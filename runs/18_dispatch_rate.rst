@@ -288,8 +288,18 @@ hold buffers after the tree stage      4,293                       4,293
 placement, tree stage                  20 min, 19 min              11 min 50 s, 11 min 38 s
 =====================================  ==========================  ==========================
 
-The route stage (``build/dgr_top/logs/5_route.log``) removes the input strip's 1,788 hold buffers and has 3,983
-after its repair, as in runs 89 to 98.
+The route stage (``build/dgr_top/logs/5_route.log``) repeats run 89's figures::
+
+   [INFO FLW-0093] input strip: 1788 hold buffers removed, 1455 cells spread to twice the height
+   [INFO FLW-0094] 3983 hold buffers after the strip's repair
+   [INFO FLW-0050] global route: overflow 0, setup -28.9 ps, hold 0.8 ps, 6115 hold buffers
+   [INFO FLW-0008] route: WNS -41.0 ps, TNS -489.3 ps
+   worst slack min -50.1
+
+Global routing and its repair took 59 min (``5_1_global.odb`` written), the repair's setup pass running on one
+thread. Detailed routing went 29,446, 6,572, 5,313, 256, 21, 5, 5 and 0 violations, as in runs 89 and 93, in 1 h 37
+min 50 s (first iterations 27 min 47 s and 32 min 34 s; peak 43.0 GB), with 2,013,675 um of wire. The stage took 2 h
+46 min and wrote ``5_route.odb``. The closing ECO followed at once.
 
 Layout picture
 --------------
