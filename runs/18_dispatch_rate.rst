@@ -301,6 +301,19 @@ thread. Detailed routing went 29,446, 6,572, 5,313, 256, 21, 5, 5 and 0 violatio
 min 50 s (first iterations 27 min 47 s and 32 min 34 s; peak 43.0 GB), with 2,013,675 um of wire. The stage took 2 h
 46 min and wrote ``5_route.odb``. The closing ECO followed at once.
 
+The closing ECO (``build/dgr_top/logs/8_eco.log``, read while it ran) repeats run 94 so far::
+
+   [INFO FLW-0190] eco: worst clock sink slew 246 ps
+   [INFO FLW-0131] eco: 0 clock repeaters
+   [INFO FLW-0097] eco: 7464 hold buffers
+   [INFO FLW-0095] eco: 42 Vt swaps in place, 1949 instances added, moved or resized, 3260 nets to route again
+
+Its router's first try went 6,711 and 449 violations (25 min 12 s and 23 min 26 s) and stopped on DRT-1231, no
+access point on ``u_fetch.tile[1].u_buffer.store[0].entry_row[36]`` SE, as in run 94; the stage's retry went
+7,180, 897 and 791 violations (27 min 36 s, 26 min 2 s, 5 min 25 s; peak 43.8 GB), again run 94's counts, and was
+routing on at this record's commit, 2 h 4 min after the stage's start. The second round, slew, swap and leakage
+stages follow in the same ``make`` run.
+
 Layout picture
 --------------
 

@@ -117,7 +117,8 @@ Open:
   closing ECO 2 h 18 min to 5 h 13 min, second round 3 h 0 min), and its build folder has been lost with the build
   machine three times, each time before the slew repair had finished (`runs/18_dispatch_rate.rst`). Run 99 built
   it again from synthesis on a faster machine and routed it with run 89's figures (route stage 2 h 46 min); its
-  closing ECO was running at this commit. The pending rows stay as they are, and the top's leakage-recovery ECO stays bounded at
+  closing ECO, with run 94's figures so far, was routing at this commit, in a build folder that a later session
+  continues only if it survives. The pending rows stay as they are, and the top's leakage-recovery ECO stays bounded at
   run 68's leakage (2.411 mW at TT, row `leakage_bound` in `signoff/pending`).
 - `make signoff` from a clean checkout has not been run to its end in one go. It takes about 15 hours (the top's
   stages about 7 in runs 76 to 83, the four sign-off runs about 6.5), more than one 8-hour session, and a rebuild of the top does not
