@@ -310,9 +310,11 @@ The closing ECO (``build/dgr_top/logs/8_eco.log``, read while it ran) repeats ru
 
 Its router's first try went 6,711 and 449 violations (25 min 12 s and 23 min 26 s) and stopped on DRT-1231, no
 access point on ``u_fetch.tile[1].u_buffer.store[0].entry_row[36]`` SE, as in run 94; the stage's retry went
-7,180, 897 and 791 violations (27 min 36 s, 26 min 2 s, 5 min 25 s; peak 43.8 GB), again run 94's counts, and was
-routing on at this record's commit, 2 h 4 min after the stage's start. The second round, slew, swap and leakage
-stages follow in the same ``make`` run.
+7,180, 897, 791, 460 and then 448 violations to its 16th iteration (first three 27 min 36 s, 26 min 2 s, 5 min 25
+s; peak 43.8 GB), again run 94's counts, and stopped there. The stage ended at ``WNS -21.5 ps, TNS -67.6 ps``, hold
++1.3 ps, 448 router violations left for the second round (run 90's and 94's figures), and wrote ``8_eco.odb`` 2 h 12
+min after its start, against 5 h 13 min for run 94. The second round had started at this record's commit; the slew,
+swap and leakage stages follow in the same ``make`` run.
 
 Layout picture
 --------------

@@ -117,7 +117,8 @@ Open:
   closing ECO 2 h 18 min to 5 h 13 min, second round 3 h 0 min), and its build folder has been lost with the build
   machine three times, each time before the slew repair had finished (`runs/18_dispatch_rate.rst`). Run 99 built
   it again from synthesis on a faster machine and routed it with run 89's figures (route stage 2 h 46 min); its
-  closing ECO, with run 94's figures so far, was routing at this commit, in a build folder that a later session
+  closing ECO ended with run 94's figures (setup -21.5 ps, hold +1.3 ps, 448 router violations for the second
+  round) in 2 h 12 min, and its second round was running at this commit, in a build folder that a later session
   continues only if it survives. The pending rows stay as they are, and the top's leakage-recovery ECO stays bounded at
   run 68's leakage (2.411 mW at TT, row `leakage_bound` in `signoff/pending`).
 - `make signoff` from a clean checkout has not been run to its end in one go. It takes about 15 hours (the top's
