@@ -216,7 +216,7 @@ include flow/flat.mk
 SIGNOFF_CORES ?= 8
 SIGNOFF_OUT := build/signoff
 SIGNOFF_RECORD ?= --record
-OWN_CHECKS := xcheck tile-latency tile-latency-selftest \
+OWN_CHECKS := xcheck lanes lanes-selftest tile-latency tile-latency-selftest \
   tile-scan-sim tile-scan-sim-selftest top-scan-sim top-scan-sim-selftest \
   tile-final-targets tile-final-targets-selftest top-final-targets top-final-targets-selftest \
   top-flat-timing top-flat-timing-selftest level-clock \

@@ -15,15 +15,24 @@ xcheck:
 model-test:
 	python3 -m pytest -q tests/test_model.py
 
-.PHONY: scan-sim scan-sim-selftest xcheck model-test
+# BENCHES AT LANES = 2
+# Both benches on the RTL built at the LANES value that the package does not set, with a self-test
+# on a tile whose lane sequence ends at the wrong phase
+lanes:
+	tests/lanes/run.sh
+
+lanes-selftest:
+	tests/lanes/run.sh --self-test
+
+.PHONY: scan-sim scan-sim-selftest xcheck model-test lanes lanes-selftest
 
 # CI
-# Function of both levels with mutants and coverage, the tile through global placement with its floorplan and scan
+# Function of both levels with mutants and coverage, both benches at LANES = 2, the tile through global placement with its floorplan and scan
 # checks, and the early sign-off of every level: the tile on its placed database, the top on its netlist
 SIGNOFF_CORES ?= 8
 CI_OUT := build/ci
 
-ci: model-test xcheck
+ci: model-test xcheck lanes lanes-selftest
 	signoff run signoff/dgr_tile.toml --only lock,design,bench,mutants,coverage --out $(CI_OUT)/dgr_tile.function -j $(SIGNOFF_CORES)
 	signoff run signoff/dgr_top.toml --only lock,design,bench,mutants,coverage --out $(CI_OUT)/dgr_top.function -j $(SIGNOFF_CORES)
 	$(MAKE) ci-tile

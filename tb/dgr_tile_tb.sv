@@ -532,7 +532,8 @@ module dgr_tile_tb;
     int pattern;
     segment.desc_time.delete();
     segment.row_time.delete();
-    time_now = (segment.timing == TIMING_FULL_RATE) ? 1 : Stimulus::range(1, 3);
+    // The first row of a plan comes at least ROW_CYCLES cycles after the last row of the plan before
+    time_now = (ROW_CYCLES - 1) + ((segment.timing == TIMING_FULL_RATE) ? 0 : Stimulus::range(0, 2));
     for (int v = 0; v < segment.vis.size(); v++) begin
       pattern = (segment.timing == TIMING_VARIED) ? Stimulus::range(0, 6) : -1;
       if (v > 0) begin

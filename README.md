@@ -143,7 +143,7 @@ Open:
 ## Building and testing
 
 The test command is `make ci` (CI runs it through `.ci/run`). It runs the model's unit tests, the four-state reset
-check, `signoff run --only lock,design,bench,mutants,coverage` on both levels, the tile through synthesis, floorplan and
+check, both benches on the RTL built at LANES = 2 with their self-test, `signoff run --only lock,design,bench,mutants,coverage` on both levels, the tile through synthesis, floorplan and
 global and detailed placement with the floorplan and scan target check and its self-test, the scan shift
 simulation of the placed tile, and `signoff run --early` on the placed tile and on the synthesized top.
 
@@ -157,6 +157,7 @@ simulation of the placed tile, and `signoff run --early` on the placed tile and 
 | `make LEVEL=dgr_tile check` | the floorplan and scan target check on a placed database |
 | `make LEVEL=dgr_tile scan-sim` | the scan shift simulation through every chain |
 | `make xcheck` | the four-state reset check in Icarus, with its self-test |
+| `make lanes` | every run of the tile and top benches in Verilator on the RTL built at LANES = 2, the value of the range that `rtl/dgr_pkg.sv` does not set (the sign-off command's bench, mutants and coverage run at the package's LANES = 4 alone); `lanes-selftest` needs them to fail on a tile whose lane sequence ends at phase PHASES + 1 |
 | `make LEVEL=L flat-timing` | flat timing in sta on the final netlists and SPEF, each tile instance by `read_spef -path`, SS and FF, both modes; `flat-timing-selftest` |
 | `make LEVEL=L final-targets` | tile outline and utilization, pin sides, channels between tiles, Vt mix and clock-path slew on the final database; `final-targets-selftest` |
 | `make tile-latency` | the tile's latency measured in simulation against 16 cycles; `tile-latency-selftest` |
@@ -185,6 +186,6 @@ Verilog, KLayout, GNU make, Python 3 with pytest, and the ASAP7 platform of Open
 | `flow/` | the Tcl flow library, stage scripts, per-level setup, floorplan and clock files, scan swap and stitch, checks |
 | `signoff/` | sign-off configurations and the locked limits of `dgr_tile` and `dgr_top` |
 | `designs/`, `design.json` | design descriptions of the tile and the top |
-| `tests/` | model tests, the four-state check, the scan shift simulation, test vectors |
+| `tests/` | model tests, the four-state check, the benches at LANES = 2, the scan shift simulation, test vectors |
 | `runs/` | the run table, run records and layout pictures |
 | `doc/` | specification, interface, integration notes and review table |
