@@ -10,7 +10,8 @@ the same way on the change and its tree-stage database. Rows D1 to D5 come from 
 of the clock repeaters that the top's closing ECO puts on its longest clock nets (run 56), on the change, the
 routed database it started from and the ECO's log while it routed. Rows E1 to E6 come from a review, made in the
 same way, of the M5 straps that the top's floorplan adds at the row ends (run 86), on the change and a floorplan
-database built with it. Each row names the bench run or flow run that covers it.
+database built with it. Row F1 is a one-line fault in the tile that no test at LANES = 4 can show and that shows at
+the top's ports at LANES = 2. Each row names the bench run or flow run that covers it.
 
 .. list-table::
    :header-rows: 1
@@ -68,7 +69,7 @@ database built with it. Each row names the bench run or flow run that covers it.
      - moderate
      - The latency is stated for each LANES value, and at LANES = 2 the lane's final add merges into the row-sum
        tree.
-     - dgr_tile_tb
+     - dgr_tile_tb (13 cycles at LANES = 4); dgr_tile_tb at LANES = 2 in ``make lanes`` (15 cycles, run 101)
    * - R8
      - A table entry whose tap magnitudes add to more than 1.0 saturates the row and plane sums, and the model
        saturates the same way, so bit-exact tests alone cannot show it.
@@ -259,3 +260,14 @@ database built with it. Each row names the bench run or flow run that covers it.
        global route without overflow, detailed routing from 29,086 violations in its first iteration (run 78:
        28,489) to 0, so the straps were not trimmed.
      - run 87 (routing)
+   * - F1
+     - The lane sequence's last phase written as ``PHASE_BITS'(PHASES + 1)`` in place of ``PHASES - 1``. At LANES = 4
+       the sequence has two phases in one bit and both constants are 1, so no output at that size can show it; at
+       LANES = 2 the faulty constant is 1 in two bits and each row leaves the lanes after two of its four phases.
+       The sign-off command's bench, mutants and coverage run at the package's LANES = 4 alone.
+     - moderate
+     - ``make lanes`` (in CI) builds both benches on the RTL with LANES = 2 and runs each of their runs;
+       ``lanes-selftest`` requires the fault to fail them at both levels (run 101: 7 of 7 tile runs and 12 of 12
+       top runs fail on wrong results). The tile bench starts each plan at least 8/LANES cycles after the last row
+       of the one before. No RTL change.
+     - make lanes, make lanes-selftest (run 101)

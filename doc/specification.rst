@@ -366,7 +366,8 @@ estimates.
      - 365.904 x 572.4 um (runs 4 to 44)
    * - tile latency, LANES = 4 / LANES = 2
      - 13 / 15 cycles
-     - 13 cycles at LANES = 4 (tile testbench), LANES = 2 not built
+     - 13 cycles at LANES = 4 (tile testbench); 15 cycles at LANES = 2 (tile testbench on the RTL built at LANES = 2,
+       ``make lanes``, run 101); no layout at LANES = 2
    * - tile clock insertion delay
      - about 80 ps
      - 180.0 ps at SS, 103.6 ps at FF (the routed tile's abstract), 206.6 ps as the sign-off's latency at SS (run 15),

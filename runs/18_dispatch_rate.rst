@@ -313,8 +313,14 @@ access point on ``u_fetch.tile[1].u_buffer.store[0].entry_row[36]`` SE, as in ru
 7,180, 897, 791, 460 and then 448 violations to its 16th iteration (first three 27 min 36 s, 26 min 2 s, 5 min 25
 s; peak 43.8 GB), again run 94's counts, and stopped there. The stage ended at ``WNS -21.5 ps, TNS -67.6 ps``, hold
 +1.3 ps, 448 router violations left for the second round (run 90's and 94's figures), and wrote ``8_eco.odb`` 2 h 12
-min after its start, against 5 h 13 min for run 94. The second round had started at this record's commit; the slew,
-swap and leakage stages follow in the same ``make`` run.
+min after its start, against 5 h 13 min for run 94.
+
+Run 100
+-------
+
+``make LEVEL=dgr_top build/dgr_top/9_leakage.odb`` on run 99's build folder: the second round (``8_2_eco``) started
+at 22:18, about 15 minutes before the working session ended. The build machine was replaced with its build folder
+before the next session, and no log or database of the round was kept. Its figures were not read.
 
 Layout picture
 --------------

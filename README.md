@@ -39,7 +39,8 @@ Figures come from the runs named, at these commits:
 | 75 to 77 | the top's release run on run 68 (75); the top built again in a clean build folder, to its tree stage, with review rows C1, C2 and D2 to D5 fixed in the flow (76); the top's leakage at TT and SS before and after its ECO (77) | 75 at `94efa45`; 76 at `84230dd` (its first try at `4ba166a`); 77 at `84230dd` on runs 68 and 69 |
 | 78, 79 | run 76 routed (78) and its closing ECO, the first with review rows D2 to D5 (79) | both at `77dc4d4`, whose flow is that of `84230dd` |
 | 80 to 87 | the clean build's second ECO round, slew, swap and leakage stages (80 to 83), its whole sign-off run (84) and the other steps of `make signoff` (85); straps at the row ends (86) and the top built again with them to its routing (87) | 80 to 83 at `939c662` and 84, 85 at `c86c07e`, both with the flow of `84230dd`; 86 at `b7f0caa` and `3527a4f`, 87 at `3527a4f` |
-| 88 to 99 | the dispatcher change and the top bench's rate rule at q = 1/2, before and after (88); the tile rebuilt and signed off again, and the top laid out again with the change to its routing (89); the closing ECO (90) and its second round (91); the same build again on a replaced machine, to its routing (93), its closing ECO (94) and its second round (95), its slew stage lost (96); the same build again on a third machine (97), its route stage again (98), and the same build on a fourth machine (99) | 88 at `e1b270c` (before) and `1284fcf` with the bench of `701678c`; 89 to 91 from `0646537`, 93 from `86b9b86`, 94 to 96 from `f6670b5`, 97 from `90229e6` and 98 and 99 from `16b23b0`, whose RTL and flow are those of `1284fcf` (the closing ECO's, used from run 99 on, that of `9d24a5f`) |
+| 88 to 99 | the dispatcher change and the top bench's rate rule at q = 1/2, before and after (88); the tile rebuilt and signed off again, and the top laid out again with the change to its routing (89); the closing ECO (90) and its second round (91); the same build again on a replaced machine, to its routing (93), its closing ECO (94) and its second round (95), its slew stage lost (96); the same build again on a third machine (97), its route stage again (98), and the same build on a fourth machine (99), its second round lost (100) | 88 at `e1b270c` (before) and `1284fcf` with the bench of `701678c`; 89 to 91 from `0646537`, 93 from `86b9b86`, 94 to 96 from `f6670b5`, 97 from `90229e6` and 98 and 99 from `16b23b0`, whose RTL and flow are those of `1284fcf` (the closing ECO's, used from run 99 on, that of `9d24a5f`); 100 from `16b23b0` |
+| 101 | both benches on the RTL built at LANES = 2 and their self-test (`make lanes`, `make lanes-selftest`) | `c3efe76` |
 
 Timing is at SS (0.63 V, 100 C) with 5% OCV and 27 ps of setup uncertainty, hold at FF, unless a row says
 otherwise. Timing at the top rests on the SRAMs' typical-only view and the tile's abstract, so its figures are
@@ -56,8 +57,8 @@ estimates.
 | throughput, crowded batch | recorded | 7.72 (w-sorted stream 8.06); 7.72 is read over the middle half of a 200-visibility batch, below the floor of 8 | top bench (run 88) |
 | clock arrival across the levels | tile registers' mean within 45.5 ps (5%) of the top registers' | +18.1 ps at SS, +3.8 ps at FF (`make level-clock`, run 63; run 57: +18.2 and +4.1 ps; run 36: +46.3 ps at SS, missed) | runs 57, 63 |
 | port clock skew and clock slew | port registers within 45.5 ps of the mean at every corner; clock-pin slew at most 60 ps at TT | run 68 (hand-off, sign-off's clocks check passes): 41.2 ps at SS, 32.8 ps at TT, 44.6 ps at FF (`plane_write_data[232]`, 0.85 ps from the bound), slew 52.4 ps; run 63: 42.3, 35.5 and 45.9 ps (missed at FF); run 57: 42.1, 33.5 and 43.9 ps; run 37: 55.1 ps at SS, 64.9 ps slew | runs 37, 57, 63, 68 |
-| tile latency | at most 16 cycles | 13 cycles, fixed (bench and `make tile-latency`) | tile bench |
-| multiply lanes | 2 to 4 | 4 | `rtl/dgr_pkg.sv` |
+| tile latency | at most 16 cycles | 13 cycles, fixed (bench and `make tile-latency`); 15 cycles on the RTL built at LANES = 2 (tile bench in `make lanes`) | tile bench, run 101 |
+| multiply lanes | 2 to 4 | 4; both benches also pass every run on the RTL built at LANES = 2 (`make lanes`), with no layout | `rtl/dgr_pkg.sv`, run 101 |
 | tile size | about 25,000 cells (requirements' estimate) | 19,482 synthesized, 18,495 without buffers; 20,733 placed after routing | run 15 |
 | top size | about 20,000 cells (requirements' estimate) | 67,457 synthesized, 59,619 without buffers (size check passes); 92,130 placed; 99,130 routed | runs 21, 33 |
 | placed cells, whole macro | about 220,000 | 266,157 after routing (run 44's top, 100,293, and eight of run 15's tiles, 20,733 each); 264,994 with run 36's hand-off | runs 15, 36, 44 |
@@ -98,7 +99,8 @@ Closed:
 - RTL of both levels at LANES = 4, frozen at `0c2d45a` with two changes since: an assertion of the tile, and the
   dispatcher's readiness taken one cycle earlier from the row sequencers' last issue (`1284fcf`), since streams with
   q = 1/2 ran at 4.125 cycles a visibility against at most 4.04 (run 88, `runs/18_dispatch_rate.rst`; now 4.00).
-  Both benches pass, with mutants and 100% line and branch coverage, and CI runs them all.
+  Both benches pass, with mutants and 100% line and branch coverage, and CI runs them all; CI also runs every run of
+  both benches on the RTL built at LANES = 2 (run 101), without mutants, coverage or netlist.
 - Tile: every stage to GDS, SIGNOFF PASS, its hand-off views (`make handoff`; the Liberty views with setup and
   hold tables over clock and data slew, each checked against the routed tile at its ports), and its leakage-recovery
   ECO with SIGNOFF PASS (228 cells downsized, leakage -1.3% at TT). Rebuilt from a clean checkout, its netlists, DEF,
@@ -115,11 +117,10 @@ Open:
   on it, its netlist runs of the top bench and its hand-off views have not run. Its stages from synthesis to the
   leakage ECO take longer than one working session on the build machines used (route stage 3 h 8 min to 5 h 13 min,
   closing ECO 2 h 18 min to 5 h 13 min, second round 3 h 0 min), and its build folder has been lost with the build
-  machine three times, each time before the slew repair had finished (`runs/18_dispatch_rate.rst`). Run 99 built
+  machine four times, each time before the slew repair had finished (`runs/18_dispatch_rate.rst`). Run 99 built
   it again from synthesis on a faster machine and routed it with run 89's figures (route stage 2 h 46 min); its
   closing ECO ended with run 94's figures (setup -21.5 ps, hold +1.3 ps, 448 router violations for the second
-  round) in 2 h 12 min, and its second round was running at this commit, in a build folder that a later session
-  continues only if it survives. The pending rows stay as they are, and the top's leakage-recovery ECO stays bounded at
+  round) in 2 h 12 min; its second round (run 100) was lost with the build machine before it ended. The pending rows stay as they are, and the top's leakage-recovery ECO stays bounded at
   run 68's leakage (2.411 mW at TT, row `leakage_bound` in `signoff/pending`).
 - `make signoff` from a clean checkout has not been run to its end in one go. It takes about 15 hours (the top's
   stages about 7 in runs 76 to 83, the four sign-off runs about 6.5), more than one 8-hour session, and a rebuild of the top does not
