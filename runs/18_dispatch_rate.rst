@@ -322,6 +322,40 @@ Run 100
 at 22:18, about 15 minutes before the working session ended. The build machine was replaced with its build folder
 before the next session, and no log or database of the round was kept. Its figures were not read.
 
+Run 102: the same build on a fifth machine
+------------------------------------------
+
+A new clean clone at ``0e65ad3`` (RTL and flow of ``1284fcf``; the closing ECO's of ``9d24a5f``), with an empty
+build folder, the same pinned thread counts and a 24 GB swap file, builds the tile and the top again from synthesis
+in the order of run 99 (``make kit``; ``make LEVEL=dgr_tile abstract`` with ``make LEVEL=dgr_top synth`` beside
+it; ``make LEVEL=dgr_top route``; then ``make LEVEL=dgr_top build/dgr_top/9_leakage.odb``). This machine runs at
+about run 97's pace:
+
+=====================================  ==========================  ==========================
+figure                                 run 99                      run 102
+=====================================  ==========================  ==========================
+tile, ``abstract`` from synthesis      17 min 12 s                 28 min 2 s
+tile, final stage WNS / TNS            +14.6 ps / 0                +14.6 ps / 0
+top, synthesized cells                 67,499                      67,499
+top, placement WNS / TNS               -0.2 ps / -0.2 ps           -0.2 ps / -0.2 ps
+``load_credit``'s output buffer        fixed at (2.3, 289.7)       fixed at (2.3, 289.7)
+tree stage WNS / TNS                   +9.9 ps / 0                 +9.9 ps / 0
+hold buffers after the tree stage      4,293                       4,293
+placement, tree stage                  11 min 50 s, 11 min 38 s    19 min 51 s, 22 min 18 s
+=====================================  ==========================  ==========================
+
+The route stage (``build/dgr_top/logs/5_route.log``) repeats run 99's figures through global routing::
+
+   [INFO FLW-0093] input strip: 1788 hold buffers removed, 1455 cells spread to twice the height
+   [INFO FLW-0094] 3983 hold buffers after the strip's repair
+   [INFO FLW-0050] global route: overflow 0, setup -28.9 ps, hold 0.8 ps, 6115 hold buffers
+
+``5_1_global.odb`` was written 1 h 27 min after the stage's start. Detailed routing went 29,446 and 6,572
+violations in its first two iterations (1 h 3 min 53 s and 1 h 20 min 27 s; peak 42.6 GB), run 99's counts, and was
+in its third iteration when these records were written, about 4 h 20 min into the stage. At run 97's pace the stage
+ends about 5 h 30 min after its start. The closing ECO, the second round, the slew, swap and leakage stages and
+every sign-off step of this build have not run.
+
 Layout picture
 --------------
 
