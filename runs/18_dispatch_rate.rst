@@ -350,11 +350,17 @@ The route stage (``build/dgr_top/logs/5_route.log``) repeats run 99's figures th
    [INFO FLW-0094] 3983 hold buffers after the strip's repair
    [INFO FLW-0050] global route: overflow 0, setup -28.9 ps, hold 0.8 ps, 6115 hold buffers
 
-``5_1_global.odb`` was written 1 h 27 min after the stage's start. Detailed routing went 29,446 and 6,572
-violations in its first two iterations (1 h 3 min 53 s and 1 h 20 min 27 s; peak 42.6 GB), run 99's counts, and was
-in its third iteration when these records were written, about 4 h 20 min into the stage. At run 97's pace the stage
-ends about 5 h 30 min after its start. The closing ECO, the second round, the slew, swap and leakage stages and
-every sign-off step of this build have not run.
+``5_1_global.odb`` was written 1 h 27 min after the stage's start. Detailed routing went 29,446, 6,572, 5,313, 256,
+21, 5, 5 and 0 violations, as in runs 89, 93 and 99 (first three iterations 1 h 3 min 53 s, 1 h 20 min 27 s and 28
+min 52 s; peak 42.6 GB), with 2,013,675 um of wire, and the stage ended as run 99's did::
+
+   [INFO FLW-0008] route: WNS -41.0 ps, TNS -489.3 ps
+   worst slack min -50.1
+
+The stage took 5 h 30 min and wrote ``5_route.odb``. The closing ECO started at once and was stopped with the
+working session, about 4 h short of its end at this pace. The closing ECO, the second round, the slew, swap and
+leakage stages and every sign-off step of this build have not run; they continue from ``5_route.odb`` where the
+build folder survives.
 
 Layout picture
 --------------

@@ -41,7 +41,7 @@ Figures come from the runs named, at these commits:
 | 80 to 87 | the clean build's second ECO round, slew, swap and leakage stages (80 to 83), its whole sign-off run (84) and the other steps of `make signoff` (85); straps at the row ends (86) and the top built again with them to its routing (87) | 80 to 83 at `939c662` and 84, 85 at `c86c07e`, both with the flow of `84230dd`; 86 at `b7f0caa` and `3527a4f`, 87 at `3527a4f` |
 | 88 to 99 | the dispatcher change and the top bench's rate rule at q = 1/2, before and after (88); the tile rebuilt and signed off again, and the top laid out again with the change to its routing (89); the closing ECO (90) and its second round (91); the same build again on a replaced machine, to its routing (93), its closing ECO (94) and its second round (95), its slew stage lost (96); the same build again on a third machine (97), its route stage again (98), and the same build on a fourth machine (99), its second round lost (100) | 88 at `e1b270c` (before) and `1284fcf` with the bench of `701678c`; 89 to 91 from `0646537`, 93 from `86b9b86`, 94 to 96 from `f6670b5`, 97 from `90229e6` and 98 and 99 from `16b23b0`, whose RTL and flow are those of `1284fcf` (the closing ECO's, used from run 99 on, that of `9d24a5f`); 100 from `16b23b0` |
 | 101 | both benches on the RTL built at LANES = 2 and their self-test (`make lanes`, `make lanes-selftest`) | `c3efe76` |
-| 102 | the tile and the top built again from synthesis on a fifth machine, to the top's detailed routing | `0e65ad3`, whose RTL and flow are those of `1284fcf` (the closing ECO's that of `9d24a5f`) |
+| 102 | the tile and the top built again from synthesis on a fifth machine, to the top's routing | `0e65ad3`, whose RTL and flow are those of `1284fcf` (the closing ECO's that of `9d24a5f`) |
 
 Timing is at SS (0.63 V, 100 C) with 5% OCV and 27 ps of setup uncertainty, hold at FF, unless a row says
 otherwise. Timing at the top rests on the SRAMs' typical-only view and the tile's abstract, so its figures are
@@ -123,8 +123,8 @@ Open:
   closing ECO ended with run 94's figures (setup -21.5 ps, hold +1.3 ps, 448 router violations for the second
   round) in 2 h 12 min; its second round (run 100) was lost with the build machine before it ended. Run 102 builds
   it again from synthesis on a fifth machine, at about half run 99's pace, with run 99's figures through global
-  routing (overflow 0, setup -28.9 ps, hold +0.8 ps) and the first two detailed routing iterations (29,446 and 6,572
-  violations); its route stage was still running at this commit. The pending rows stay as they are, and the top's leakage-recovery ECO stays bounded at
+  and detailed routing (no overflow, 0 router violations, extracted WNS -41.0 ps, hold -50.1 ps; route stage 5 h 30
+  min); its closing ECO was stopped with the working session, about 4 h short of its end. The pending rows stay as they are, and the top's leakage-recovery ECO stays bounded at
   run 68's leakage (2.411 mW at TT, row `leakage_bound` in `signoff/pending`).
 - `make signoff` from a clean checkout has not been run to its end in one go. It takes about 15 hours (the top's
   stages about 7 in runs 76 to 83, the four sign-off runs about 6.5), more than one 8-hour session, and a rebuild of the top does not
